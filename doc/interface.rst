@@ -135,7 +135,7 @@ A tick arrives at every slice in one slot (see Epoch timer) and carries the numb
 
 A sweep operation on a valid entry sends the record {E, subtable, bucket, way, packets, bytes, key}. If the entry's seen bit is set, the entry is carried: bytes = 0, packets = 0, seen = 0. Otherwise it is evicted: valid = 0. A sweep operation on an invalid entry does nothing but still counts towards the room. A packet older than the sweep operation of its entry is in the record, and a younger one counts in the next epoch. A packet younger than an eviction misses.
 
-Every valid entry is exported once in each epoch. The sweep of a slice is done after its 512th sweep operation.
+Every entry that is valid when the sweep reaches it is exported once in that sweep. An entry inserted ahead of the sweep pointer is exported with the closing epoch's number, and one inserted behind it waits for the next sweep. The sweep of a slice is done after its 512th sweep operation.
 
 Epoch timer
 ~~~~~~~~~~~
@@ -157,10 +157,11 @@ The export path is synchronous. For each FIFO, "count" is its number of records 
 
 - A sweep record of slot t enters the slice's export queue at the edge of slot t+4.
 - A FIFO offers its oldest record to its parent when count >= 1. The output stage offers it on ``exp_valid`` and ``exp_data``.
-- A node with count < 2 takes one record per edge from a child that offers one. If both offer, it takes the child that it did not take last, and after reset the lower child comes first.
+- A node with count < 2 takes one record per edge from a child that offers one. If both offer, it takes the child that it did not take last, where every take counts, and after reset the lower child comes first. The output stage takes from the root by the same rule.
+- A slice's export queue counts a record taken by the leaf at an edge as gone after that edge, and the room rule of the sweep uses that count.
 - A record leaves the output stage at an edge where ``exp_valid`` and ``exp_ready`` are both high.
 
-A record therefore reaches ``exp_valid`` no sooner than four edges after it leaves its slice.
+A record of a sweep operation in slot t is offered on ``ex_valid`` after the edge of slot t+4 and reaches ``exp_valid`` no sooner than after the edge of slot t+8.
 
 Timing
 ------
