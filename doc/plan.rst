@@ -1,0 +1,491 @@
+BAMBERG-FAC design plan
+=======================
+
+BAMBERG-FAC is the flow-accounting cache of one port group of an 800 Gb/s edge-router network processor, which carries two of them. It takes one 148-bit packet descriptor per cycle from the parser and keeps byte and packet counts for up to 4,096 flows. At the end of every epoch it sends one 208-bit record for each cached flow to the statistics export engine. We build it in ASAP7 at 1.20 GHz (833 ps) as a top level ``fac`` with eight hardened copies of the partition ``fac_slice`` and 96 SRAM macros.
+
+The ingress never backpressures the parser. A new flow is cached only when a length-scaled random draw admits it, so large packets are sampled more often than small ones. Each flow lives in one slice, chosen by a hash of its key, and within the slice in a d-left table of two subtables.
+
+Everything that can be seen at the ports and registers, slot by slot, is given in the interface specification. This plan refers to it for the exact rules and does not repeat them.
+
+Units
+-----
+
+The top, ``fac``, has about 15,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - work
+   * - ``fac_ingress``
+     - input register beside the descriptor pins, type decode, configuration writes, descriptor pipeline to the broadcast
+   * - ``fac_config``
+     - configuration registers: hash matrix A (9 columns of 128 bits), hash matrix B (6 columns), sixteen 18-bit admission rates, the epoch period and the draw generator seed
+   * - ``fac_hash`` (two)
+     - H3 hash, each output bit the parity of the key masked by one matrix column. Hash A gives the slice (bits 8:6) and the bucket in subtable A, hash B the bucket in subtable B
+   * - ``fac_admit``
+     - draw generator, product of length and rate, saturation to 24 bits and the compare
+   * - ``fac_bcast``
+     - broadcast registers at the centre and at the middle of each half, with a valid for each slice
+   * - ``fac_epoch``
+     - epoch timer: counts the period, holds the tick until every slice has finished its sweep, keeps the epoch number
+   * - ``fac_merge``
+     - merge tree of 2:1 round-robin nodes in three levels and the output stage, each a two-record FIFO. Each level adds one bit of the slice number, so the 205-bit slice record leaves as 208 bits
+   * - ``fac_reset``
+     - reset synchronizer and the registered reset towards the slices
+
+The draw generator is a 63-bit LFSR (x^63 + x^62 + 1) that advances 24 steps for every packet. Because the taps are bits 62 and 61, each of the 24 new bits is the XOR of two bits of the old state, so the whole advance is 24 XOR gates in one cycle. Successive draws share no bits.
+
+The admission product is 14 x 18 bits. We form the 14 partial-product rows in T1 and reduce them to two rows with a tree of 4:2 compressors, then add the two rows with a prefix adder in T2 and saturate the 32-bit sum to 24 bits. The compressor and adder choices follow "Performance Evaluation of High Speed Compressors for High Speed Multipliers Using 90nm Technology" (section II, Wallace tree) and "Design and Implementation of 32-bit Wallace Multiplier using Compressors and Various Adders" (sections 2 and 3, compressors and the Kogge-Stone and Brent-Kung adders). The 37-bit counter adds in the slice are prefix adders of the same kind.
+
+The slice, ``fac_slice``, has about 26,000 cells and is placed eight times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - work
+   * - ``fac_lookup``
+     - key memory reads, eight 128-bit way compares, the valid and seen flops (512 each), the hit and the d-left choice of a free way, forwarding from the operations ahead of the lookup
+   * - ``fac_pending``
+     - pending-insert buffer of ``PENDING_DEPTH`` key words, its key match beside the way compares, choice of the word to write
+   * - ``fac_update``
+     - counter select, bypass from the two previous operations, saturating adds of the length (37 bits) and one packet (27 bits), counter memory write
+   * - ``fac_sweep``
+     - epoch sweeper: one sweep operation in each eligible slot, export of the entry, then eviction or carry
+   * - ``fac_export``
+     - export queue of four records with valid and ready towards the merge leaf
+
+The memories, clock gates and synchronizers sit behind wrappers: ``fac_key_ram`` (fakeram7_64x256), ``fac_count_ram`` (fakeregfile_64x64), ``fac_clock_gate`` (ICG cell with its test enable on ``scan_en``) and ``fac_sync`` (two-stage synchronizer). The kit ships no behavioural model of either memory that fits, so we write our own in ``macros/``.
+
+Pipeline
+--------
+
+A descriptor accepted at edge *a* reaches its slice at edge *a* + 5, and its counter write is sampled at edge *a* + 9. The work done at each edge is in the interface specification (section Timing). The table gives where each stage sits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - stage
+     - edge
+     - place
+   * - T0
+     - a
+     - north band, under the descriptor pins
+   * - T1, T2
+     - a + 1, a + 2
+     - middle third of the north band, beside the configuration registers
+   * - T3
+     - a + 3
+     - centre of the north band
+   * - T4
+     - a + 4
+     - north band above the channels 1|2 and 5|6, one register for each half
+   * - S0
+     - a + 5
+     - slice, beside its north pins
+   * - S1 to S4
+     - a + 6 to a + 9
+     - slice. Lookup and pending match in the middle, update below it
+
+The counter write comes nine cycles after the accept, against the limit of ten. We keep the spare cycle for a broadcast stage that placement may call for. Using it moves every slice edge in the interface specification by one.
+
+A slice runs exactly one operation in each slot. A packet for the slice always takes the slot. Otherwise a pending key write takes it when one is eligible, then a sweep operation, else the slot is empty. The key memories are single-port, so only the packet reads them in a busy slot. Operations never stall.
+
+The paths we expect to bind are these:
+
+- T1: the H3 parity over 128 masked key bits (seven levels of XOR) and the compressor tree.
+- S1 to S2: key memory output, eight 128-bit compares, the pending match and the choice of the hit or free way.
+- S4: bypass select and the 37-bit saturating add, into the counter memory write and the bypass registers. This loop runs every cycle under a heavy flow.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 10 12 42
+
+   * - memory
+     - macro
+     - per slice
+     - words x bits
+     - contents
+   * - key
+     - fakeram7_64x256 (1RW), 33.25 x 46.8 um
+     - 4
+     - 64 x 256
+     - two 128-bit keys of one bucket, ways 0 and 1 or ways 2 and 3
+   * - counter
+     - fakeregfile_64x64 (1R1W), 8.36 x 28.0 um
+     - 8
+     - 64 x 64
+     - 37-bit byte count and 27-bit packet count of one way of each bucket
+
+Subtable A uses key memories ``u_key_a0`` (ways 0 and 1) and ``u_key_a1`` (ways 2 and 3) and counter memories ``u_count_a0`` to ``u_count_a3``, all indexed by bucket A. Subtable B is the same at bucket B. Eight slices give 32 key memories and 64 counter memories.
+
+The key memory has no write mask, so every key write stores a whole 256-bit word with both of its ways. An insert therefore keeps the word that its lookup has just read, puts the new key into its own way and writes the pair. The partner key comes from that read, or from a newer pending key in the same word (see Pending key words below).
+
+A counter memory read and write of one address at one edge is undefined. Our model of the macro returns a scrambled word then, and the design never uses such a read (see Counter bypass below).
+
+The kit has only a typical view of each macro (0.7 V, 25 C), which we use at every corner. Its figures are 218 ps from clock to output and 50 ps of setup and of hold on every input. Every timing figure in this plan that rests on them is an estimate. The constraints derate the memories' arcs by 10% instead of the cells' 5% for the same reason.
+
+Hazards and how the slice resolves them
+---------------------------------------
+
+The rule is that every operation sees the effect of every older one, whether that effect has reached the flops and memories or is still in the pipeline. The interface specification states the outcome of each case (section Where requests meet). The slice meets the rule with forwarding into the lookup, a counter bypass, and eligibility rules for key writes and sweep operations.
+
+Forwarding into the lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lookup registers the valid and seen bits of its two buckets at S1 and decides in the following cycle. At that time the three older operations sit in S2, S3 and S4, and their effects may not have reached the flops and the pending buffer. Each carries its entry number and what it did to it (reserved a way, evicted, carried, set the seen bit, opened or merged a pending entry). The lookup compares these with its own buckets and applies them over what it read, nearest first. Operations older than S4 have landed.
+
+Counter bypass
+~~~~~~~~~~~~~~
+
+The counters are read at the S2 edge and written at the S4 edge. An operation one slot younger reads before the write, and one two slots younger reads at the edge of the write, where the memory result is undefined. S4 therefore compares its entry with those of the two previous operations and takes the nearer one's sum in place of the memory value, then adds. The entry compare works on registered entry numbers, so the select and the add take most of the cycle. A sweep operation that carries an entry forwards zero counts in the same way.
+
+Inserts in flight
+~~~~~~~~~~~~~~~~~
+
+A miss with the admit bit set and a free way reserves the way, writes the first counts (bytes = length, packets = 1) at S4 and takes a pending entry. The reservation reaches younger lookups through the forwarding, so a flow's second packet one slot later hits its own insert, and two new flows in one bucket never take the same way. The pending-full test counts these inserts as soon as they are made.
+
+Pending key words
+~~~~~~~~~~~~~~~~~
+
+An insert opens or merges its pending entry at its S2 edge. A pending entry holds one whole key word, its word number and the ways that are new. A second insert into a word that already has an entry merges its key into that entry, so the entry always holds the newest copy of both keys, and a key write never restores a stale partner key.
+
+In a key write slot the oldest entry opened two or more slots earlier is written whole. The write of slot *t* is sampled by the memory at edge *t* + 1, the same edge at which an insert of slot *t* - 1 registers. The write therefore carries the entry as it stood before that insert. If the insert merged into the entry being written, the entry stays pending and is written again in a later key write slot, because otherwise the merged key would never reach the memory.
+
+Reserved ways
+~~~~~~~~~~~~~
+
+Between an insert and its key write the way is valid but its key memory still holds an old key, possibly that of an evicted flow. A way whose word has a pending entry is therefore compared with the pending key only, never with the memory's.
+
+Declines
+~~~~~~~~
+
+With no free way in either bucket, or with ``PENDING_DEPTH`` keys pending, the packet is declined and counted nowhere. Every inserted key counts once against ``PENDING_DEPTH`` whether it merged or not, from its insert up to its key write, and inserts in flight count too. An insert is declined when the buffer is at its depth even if it could merge.
+
+``PENDING_DEPTH`` is the burst of new flows that one slice absorbs while it has no free slot for key writes. It is planned at 8 and may be set from 4 to 12 after trial synthesis. Each entry costs about 270 flops (a 256-bit word, its word number and flags), so eight entries are the largest register bank of the slice after the valid and seen bits.
+
+Sweep against update
+~~~~~~~~~~~~~~~~~~~~
+
+A sweep operation runs through the same stages as a packet. It reads the key at S1 and the counts at S2, forms the record at S4 with the bypass applied, and writes zero counts (carry) or clears the valid bit (eviction). The forwarding and the bypass then give the rule of the interface specification. A packet older than the sweep operation is in the record, a younger one counts in the next epoch, and one younger than an eviction misses and is handled as a new flow.
+
+A sweep operation also needs an empty pending buffer and no packet in the previous slot. The record must carry the key from the memory, and an insert of the previous slot would register its pending entry only at the edge at which the sweep reads that memory.
+
+Export room
+~~~~~~~~~~~
+
+The export queue holds four records, and a sweep record enters it four edges after its slot. A sweep operation issues only when the records in the queue plus the sweep operations of the three previous slots are fewer than four. Sweep operations on invalid entries count as well, which keeps the test to one small counter. The sweeper waits and the pipeline never does.
+
+Epoch ticks
+~~~~~~~~~~~
+
+Each slice raises ``ex_sweep_done`` after its 512th sweep operation, and the epoch timer holds the next tick until all eight have done so. With every entry valid, the merge passes one record a cycle for the whole block, so a sweep of 4,096 records takes at least 4,096 cycles (3.4 us) and a shorter period is stretched. The counters saturate at all ones, which the record shows, so a flow that outlasts a stretched epoch is never wrapped.
+
+Hash matrix rewrite
+~~~~~~~~~~~~~~~~~~~
+
+The matrices are meant to be written before traffic. Written with flows cached, a flow can move to new buckets or another slice, and its old entry ages out through the sweeps. A lookup that finds its key twice takes the first hit in the order A0 to A3, then B0 to B3.
+
+Clocks
+------
+
+There is one clock, ``clk``, which enters at the middle of the north edge. Every register, clock gate and memory clock pin is on it. Functional mode runs at 833 ps and scan shift (``scan_en`` = 1) at 10 ns.
+
+The top tree runs east and west along the north band from the clock pin and is balanced to the eight slice clock pins, each at the middle of its slice's north edge. Inside a slice, the memory clock pins are balanced as a group of their own, 20 ps ahead of the flops. That moves 20 ps of the memories' 50 ps input hold (estimate, typical view) into the launch, and the memory outputs leave 20 ps earlier for the S1 and S2 compares and selects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - insertion delay
+     - target
+     - window
+   * - clock pin to each slice clock pin (top tree)
+     - 300 ps
+     - +/- 10 ps
+   * - slice clock pin to slice flops
+     - 230 ps
+     - +/- 10 ps
+   * - slice clock pin to slice memory clock pins
+     - 210 ps
+     - +/- 10 ps
+   * - slice latency budget
+     - 220 ps
+     - every slice sink within 20 ps
+   * - clock pin to top flops
+     - 530 ps
+     - +/- 10 ps
+
+The slice is budgeted with one latency of 220 ps. Its flops (220 to 240 ps) and its memory pins (200 to 220 ps) then lie within 20 ps of it, inside the specification's 25 ps. The largest insertion is 310 + 240 = 550 ps, at a slice flop, and the smallest is 290 + 200 = 490 ps, at a slice memory pin. The spread is 60 ps, against the specification's 600 ps and 100 ps. The top's own flops at 520 to 540 ps lie inside that range and match the mean arrival at the slice flops (530 ps), so a boundary path sees at most 40 ps of skew.
+
+Clock gates sit on banks that load rarely: the valid and seen flops (one gate for each group of 32), the pending entries, the export queue entries, the merge node records and the configuration registers. Each gate's test enable is ``scan_en``, so every gated flop shifts.
+
+Reset
+-----
+
+``rst_n`` enters on the west edge. It is released through a two-stage synchronizer at the centre of the north band and then registered beside the T3 register and again beside each T4 register on the way to the slices. No register has an asynchronous clear, because the kit's scan flops have none, and every register that needs a reset takes it synchronously. The assertion still acts at once at the ports, because ``desc_ready`` and ``exp_valid`` are gated by ``rst_n`` itself. The minimum reset length and the cycle at which ``desc_ready`` rises are given in the interface specification (section Reset).
+
+Scan
+----
+
+The block has 16 scan chains at the top ports, with scan in and out on the west edge. Top chain *i* runs from ``scan_in[i]`` through top segment *i* into chain *i* mod 2 of slice *i*/2, and from that slice's scan output to ``scan_out[i]``. Each slice has two chains of equal length, so each takes half of the slice's flops. The top segments share the top's flops in sixteen equal parts by position from west to east, so that segment *i* lies nearest to slice *i*/2 and all 16 chains have the same length. The chains are stitched by location after the first global placement. The RTL ties the slice scan outputs low and wires the top scan ports straight to the slices. The chain lengths are recorded with the layout runs in ``runs/``.
+
+Partition interfaces
+--------------------
+
+The slice ports and their meaning are in the interface specification (section Partition ports). The table gives their edges and budgets. Input and output delays count from the mean clock arrival at the slice's own registers (see Budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 8 44
+
+   * - ports
+     - edge
+     - bits
+     - budget outside the slice
+   * - ``clk``
+     - north, middle
+     - 1
+     - clock
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - north, west part
+     - 6
+     - 333 ps in, 333 ps out
+   * - ``bc_valid``, ``bc_key``, ``bc_len``, ``bc_bucket_a``, ``bc_bucket_b``, ``bc_admit``, ``bc_tick``, ``bc_epoch``
+     - north
+     - 161
+     - 333 ps in
+   * - ``ex_sweep_done``
+     - north
+     - 1
+     - 333 ps out
+   * - ``ex_data``
+     - south
+     - 205
+     - 333 ps out
+   * - ``ex_valid``, ``ex_ready``
+     - south
+     - 2
+     - 625 ps out, 625 ps in
+
+Every slice input is registered at the slice edge and every output comes from a register, except ``ex_ready``. The merge leaf computes it from its own count and both slices' ``ex_valid``, so the path from one slice's queue register through the leaf to a queue register of either slice has no top register on it. That path gets its own split (see Budgets).
+
+The top ports are given in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 8 28
+
+   * - ports
+     - edge
+     - bits
+     - budget outside the block
+   * - ``clk``
+     - north, middle
+     - 1
+     - clock
+   * - ``desc_valid``, ``desc_data``
+     - north, middle third
+     - 149
+     - 330 ps in
+   * - ``desc_ready``
+     - north, middle third
+     - 1
+     - high outside reset
+   * - ``exp_valid``, ``exp_data``
+     - south, middle third
+     - 209
+     - 375 ps out
+   * - ``exp_ready``
+     - south, middle third
+     - 1
+     - 415 ps in
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - 34
+     - reset and shift mode
+
+Floorplan
+---------
+
+The block is a strip of eight slices in a row, ``u_slice0`` at the west end and ``u_slice7`` at the east end, between the parser on the north and the statistics export engine on the south. Each slice faces the north band with its broadcast pins and the south band with its export pins, so data flows north to south as it does in the processor.
+
+.. code-block:: text
+
+   +--------------------------------------------------------------------+
+   | north band 18 um: ingress, hashes, admission, broadcast, clock     |
+   +-------+-+-------+-+-------+-+-------+-+-------+-+-------+-+-------+
+   | slice | | slice | |  ...  | |   3   | |   4   | |  ...  | | slice |
+   |   0   | |   1   | |       | |       | |       | |       | |   7   |
+   +-------+-+-------+-+-------+-+-------+-+-------+-+-------+-+-------+
+   | south band 20 um: merge nodes at the channels, output stage        |
+   +--------------------------------------------------------------------+
+
+Slice outline
+~~~~~~~~~~~~~
+
+The macro area of one slice follows from the kit's sizes:
+
+- key memories: 4 x 33.25 x 46.8 = 4 x 1,556.1 = 6,224.4 um2
+- counter memories: 8 x 8.36 x 28.0 = 8 x 234.1 = 1,872.6 um2
+- together 8,097.0 um2
+
+We estimate the standard cells at 26,000 cells and about 4,000 um2 after the tree and repair, with a scan flop (SDFHx1) at 1.35 x 0.27 = 0.36 um2. At the specification's utilization of 54% the outline is (8,097 + 4,000) / 0.54 = 22,400 um2. We fix the height at 180 um and get a width of 124.5 um, which we round to 125 um (22,500 um2, 53.8%). The flow derives the width from the synthesized cell area at the same 54%, so it follows trial synthesis until the outline is frozen.
+
+The height comes from the memory columns. Down each side we stack two key memories (2 x 46.8 um), a keep-out of 2.16 um between them and below them, and a group of four counter memories in two rows (2 x 28 um with one keep-out). That column is 46.8 + 2.16 + 46.8 + 2.16 + 28 + 2.16 + 28 = 156.1 um, and 180 um leaves about 24 um below it for the update logic's outer part and the export queue. In width, the key memories leave 125 - 2 x 33.25 = 58.5 um between them for the lookup and the pending buffer, and the counter groups (8.36 + 5 + 8.36 = 21.7 um each) leave 81.6 um for the update logic.
+
+Slice arrangement
+~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+                 north edge: reset, scan, clock, broadcast
+   +-----------+---------------------------------+-----------+
+   | key a0    |                                 |    key b0 |
+   |        >> |       lookup, valid and seen,   | <<        |
+   | key a1    |       pending buffer            |    key b1 |
+   |        >> |                                 | <<        |
+   +--+--+--+--+                                 +--+--+--+--+
+   |c0|><|c1|         update, bypass               |c0|><|c1|
+   |c2|><|c3|                                      |c2|><|c3|
+   +--+--+--+--------------------------------------+--+--+--+
+   |                      export queue                       |
+   +---------------------------------------------------------+
+                 south edge: export
+
+- Subtable A is on the west and B on the east.
+- The key memories stand along the outer edges, ``u_key_a0`` and ``u_key_b0`` at the top. Their pin edges face the lookup logic in the middle, so the A memories are mirrored.
+- The counter memories of each subtable stand below its key memories in two rows of two. In each row the two memories are mirrored so that their pin edges face one shared channel of about 5 um, which runs north to south and opens towards the update logic. Four memories with their pin edges all facing the middle would need a 112 um column, which does not fit under 93.6 um of key memories.
+- Macro corners are on the M4 track pitch so that the pins land on tracks, and rows stop 2.16 um short of each memory. Pin access to every memory is checked at the first floorplan.
+- The export queue sits along the south edge.
+
+Pins of the slice
+~~~~~~~~~~~~~~~~~
+
+The slice has 169 pins on its north edge and 207 on its south edge. The clock pin is at the middle of the north edge, reset and scan are on the west part of the north edge, where the top's west distribution arrives, and the broadcast inputs and ``ex_sweep_done`` are spread over the rest of it. ``ex_sweep_done`` goes to the north edge because the epoch timer is in the north band. The export pins are spread over the south edge. That gives about one pin for every 0.6 um, or one in twelve M5 tracks.
+
+Strip and bands
+~~~~~~~~~~~~~~~
+
+The strip width is 8 x 125 + 7 x 6 = 1,042 um, with channels of 6 um against the specification's 10 um. The channels hold rows for the top's repeaters and keep the slices' edges apart. The 4 um left in each channel under the limit lets the channels widen, up to a strip of 1,070 um, without a change to the slice.
+
+The south band is 20 um high. Its worst point is above slice 2, just east of the second-level node at channel 1|2. There it carries slice 2's record to the leaf at 2|3, that leaf's record back to the node at 1|2, and the node's record on to the root at 3|4, three buses of about 210 wires each. The horizontal layers M2, M4 and M6 have 64 tracks per um, of which about two thirds are usable after rails, cell pins and vias. 20 um then gives about 880 usable tracks for about 630 wires, where 14 um gave 615.
+
+The north band is 18 um high. Its middle third (347 x 18 = 6,250 um2) holds the ingress, configuration, hash and admission logic. The configuration registers have 9 x 128 + 6 x 128 + 16 x 18 + 32 + 63 = 2,303 bits, and with the input register and the T1 and T2 registers this makes about 2,900 flops, about 1,050 um2 as scan flops. With about 500 um2 of hash and multiplier gates the middle third is about a quarter full, which leaves room for the broadcast repeaters and the clock trunk. The band carries at most about 210 wires lengthwise (one broadcast bus, the reset and the scan wires), well under its tracks.
+
+The strip height is 18 + 180 + 20 = 218 um, so the outline is 1,042 x 218 um (0.227 mm2) and the aspect ratio is 4.8:1. An exact 5:1 would need a slice height of about 175 um, which leaves too little below the memory columns.
+
+The merge nodes sit in the south band at the channels 0|1, 2|3, 4|5 and 6|7 (leaves), 1|2 and 5|6 (second level) and 3|4 (root), with the output stage under the export pins. The longest hop is 262 um, from a second-level node to the root.
+
+The top ports take the middle third of the north edge (x from 347 to 695 um) for the descriptor and the middle third of the south edge for the export, which is about one pin every 2.3 um north and every 1.7 um south. Reset and scan take 34 pins on the west edge, and the clock pin is at the middle of the north edge (x = 521 um).
+
+Layers and supply
+~~~~~~~~~~~~~~~~~
+
+The slices route on M1 to M6 and carry their grid there, with rails on M1 and M2 and straps on M5 and M6 at a pitch of 6.48 um over the whole slice, memories included. The M6 straps are the slice's supply pins. The top routes signals on M1 to M7 and crosses the slices on M7 only. Its grid is on M8 (horizontal) and M9 (vertical) and reaches the slice pins through via stacks with M7 landing pieces.
+
+The processor's grid feeds the block at supply points on M9, which we place here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - array
+     - 40 columns x 4 rows, 160 points
+   * - pitch
+     - 26.05 um along the strip, 54.5 um across it
+   * - first point
+     - x = 13.025 um, y = 27.25 um from the south-west corner
+   * - rows
+     - y = 27.25, 81.75, 136.25 and 190.75 um
+   * - nets
+     - VDD where row + column is even, VSS where it is odd (80 points each)
+   * - size
+     - 16 x 16 um pad on M9, across the straps under it
+
+Each rail's points are then 52.1 um apart along a row, with a point of the same rail in the next row 26 um off. M9 is thin, so a point the width of one strap would concentrate the current, and we take a pad for each.
+
+Budgets
+-------
+
+Port delays
+~~~~~~~~~~~
+
+Port delays at both levels count from the mean clock arrival at the block's own registers, because the processor balances its tree to them. The SDC gives them with ``at_mean_arrival``. The integration notes state the insertion delay that the neighbours must match.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - top port
+     - delay
+     - inside the block (833 - delay - 25 ps uncertainty)
+   * - ``desc_valid``, ``desc_data``
+     - 330 ps in
+     - 478 ps to the T0 registers beside the pins
+   * - ``exp_ready``
+     - 415 ps in
+     - 393 ps into a register. The output stage is a two-record FIFO that offers ``exp_valid`` from its count, so ``exp_ready`` feeds no other logic
+   * - ``exp_valid``, ``exp_data``
+     - 375 ps out
+     - 433 ps from the output stage registers, which drive the pins directly
+
+Hold on the inputs then needs only the spread of the top flops (+/- 10 ps) and the 8 ps hold uncertainty, instead of the full insertion.
+
+Slice ports
+~~~~~~~~~~~
+
+The slice SDC gives its inputs and outputs 40% of the period (333 ps) outside the slice, from the mean arrival at the slice's registers. The outside part of a boundary path is the top's side, which holds a register's clock to output and up to 300 um of wire from a T4 register or to a merge leaf. On M7 at the kit's values (12.5 ohm and 0.15 fF per um) that is about 3.8 kohm and 44 fF, which with two repeaters we estimate at well under 200 ps at SS, so 333 ps covers it. The inside part then has 833 - 333 - 25 = 475 ps, far more than a port register beside its pin needs. The two sides add up to the period, so each level closes its own side.
+
+The one path without a top register, from a slice's ``ex_valid`` through the leaf's choice to ``ex_ready`` and back into the queue registers of both slices, would get 475 ps inside each slice under that rule, more than the period allows for the whole path. We give ``ex_valid`` an output delay and ``ex_ready`` an input delay of 75% (625 ps) instead. Each slice then has 183 ps for a clock to output, or for the few gates of its pop decision, and the top has 625 - 183 = 442 ps for two wires of up to 125 um and the leaf's choice.
+
+Hold across the ports is closed at the top with the extracted slice model and checked in flat timing across both levels.
+
+Stage length and other limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A broadcast stage is at most 300 um long. From the middle third to the centre is at most 174 um, from the centre to a T4 register 262 um, and from a T4 register to the farthest slice pin 254 um plus the drop of up to 18 um into the band. The registered reset follows the same registers. The longest top path between registers is ``ex_sweep_done`` from slice 0 or 7 to the epoch timer, up to about 460 um. It has the 333 ps outside budget on M7 with repeaters and leaves the slice from a register beside the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - budget
+     - value
+   * - static IR drop, all levels
+     - 3% of each rail (18.9 mV at 0.63 V)
+   * - slice share, from its M6 pins
+     - 1.0% (6.3 mV)
+   * - top share, from the supply points to the slice pins and top cells
+     - 2.0% (12.6 mV)
+   * - key memory power
+     - 3.0 mW each, 12 mW per slice
+   * - counter memory power
+     - 1.5 mW each, 12 mW per slice
+   * - memory power per slice and block
+     - 24 mW, 192 mW for the 96 macros
+   * - SLVT cells
+     - at most 28% of cells, at each level
+   * - hold buffers
+     - under 10% of cell area, at each level
+
+The drops of the two levels add, so the 3% is shared out between them. The memory power figures are the specification's and set the current that the grid must carry, about 38 mA per slice from the memories alone.
+
+Throughput
+----------
+
+The smallest Ethernet frame takes 84 bytes on the wire, with its preamble and gap. At 800 Gb/s that is 800 x 10^9 / (84 x 8) = 1,190.5 million slots a second. The block accepts one descriptor per cycle, and at 833 ps that is 1,200.5 million a second, so line rate holds with 0.8% to spare for configuration writes. The testbench's workload run measures the accepted rate and reports it as ``FIGURE ingress_mpps N``, and sign-off compares it with 1,190.
+
+Sizes
+-----
+
+The planned figures are about 15,000 cells for the top and about 26,000 for each slice, about 223,000 placed cells in all. The measured figures of each synthesis and layout run are in ``runs/``.
