@@ -1,0 +1,77 @@
+{
+ "top": "fac_slice",
+ "files": [
+  "rtl/fac_clock_gate.sv",
+  "rtl/fac_key_ram.sv",
+  "rtl/fac_count_ram.sv",
+  "rtl/fac_lookup.sv",
+  "rtl/fac_pending.sv",
+  "rtl/fac_update.sv",
+  "rtl/fac_sweep.sv",
+  "rtl/fac_export.sv",
+  "rtl/fac_slice.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.833,
+   "target_ns": 0.833
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "fac_tb",
+  "files": [
+   "rtl/fac_sync.sv",
+   "rtl/fac_reset.sv",
+   "rtl/fac_ingress.sv",
+   "rtl/fac_config.sv",
+   "rtl/fac_hash.sv",
+   "rtl/fac_compress42.sv",
+   "rtl/fac_compress_row.sv",
+   "rtl/fac_compress_tree.sv",
+   "rtl/fac_prefix_adder.sv",
+   "rtl/fac_admit.sv",
+   "rtl/fac_bcast.sv",
+   "rtl/fac_epoch.sv",
+   "rtl/fac_merge_node.sv",
+   "rtl/fac_merge.sv",
+   "rtl/fac.sv",
+   "model/fac_model_pkg.sv",
+   "tb/fac_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "instance": "dut.u_slice0",
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/fac_model_pkg.sv",
+ "macros": [
+  "fakeram7_64x256",
+  "fakeregfile_64x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": null,
+  "sdc": [
+   "constraints/fac_slice_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,46 @@
+include = "signoff/fac.limits.toml"
+design = "designs/fac.json"
+
+[files]
+synth = "build/fac/synth/fac.v"
+def = "build/fac/final/fac.def"
+gds = "build/fac/final/fac.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fac_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fac_shift.sdc"]
+
+# PARTITION
+[[macro]]
+name = "fac_slice"
+lef = "build/fac_slice/views/fac_slice.lef"
+gds = "build/fac_slice/final/fac_slice.gds"
+lib = { slow = "build/fac_slice/views/fac_slice_SS.lib", typical = "build/fac_slice/views/fac_slice_TT.lib", fast = "build/fac_slice/views/fac_slice_FF.lib" }
+
+# MEMORIES
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "an outside pin, asserted asynchronously and released through the two-stage synchronizer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
