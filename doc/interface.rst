@@ -209,7 +209,7 @@ counter memory read and write of one address in one cycle       never relied upo
 Reset
 -----
 
-Asserting ``rst_n`` resets every register: the configuration registers and the draw generator to their reset values, the epoch number to 0, every entry to invalid, the pending buffers, sweeps, export queues and merge tree to empty. Memory contents are kept but never read as valid. Records and descriptors in flight are lost.
+Asserting ``rst_n`` resets every control register: the configuration registers and the draw generator to their reset values, the epoch number to 0, every entry to invalid, the pending buffers, sweeps, export queues and merge tree to empty. Data registers (keys, counts and records in the pipelines and queues) and memory contents keep their values, but none of them is read while its valid bit is low, so ``exp_data`` is undefined until the first record. Records and descriptors in flight are lost.
 
 ``desc_ready`` and ``exp_valid`` are low in every cycle in which ``rst_n`` is low and stay low until the release has reached every slice. No transfer happens while any part of the block is in reset. ``rst_n`` must be held low for at least 16 rising edges of ``clk``. That covers the two-stage synchronizer, the two reset registers on the way to each slice and the slice pipeline, with margin. After ``rst_n`` rises, ``desc_ready`` rises within 8 cycles, and the first descriptor can be accepted at that edge.
 

@@ -260,7 +260,6 @@ module fac (
 
   // SLICES
   // Scan chain i enters slice i/2 as its chain i%2, and layout adds the top segment ahead of it.
-
   fac_slice u_slice0 (
     .clk,
     .rst_n(west_rst_n),

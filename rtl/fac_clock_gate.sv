@@ -1,4 +1,4 @@
-// Clock gate for a register bank; scan shift enable forces the clock on.
+// Clock gate for a register bank, forced on during scan shift.
 module fac_clock_gate (
   input  logic clk,
   input  logic enable,

@@ -10,6 +10,9 @@ module fac_compress42 (
   output logic carry_out    // to the column above, independent of carry_in
 );
 
+  // The two adders are chained as in section 2.2 of "Design and Implementation of 32-bit Wallace
+  // Multiplier using Compressors and Various Adders". carry_out leaves the first adder, so carries
+  // cross at most one column within a row.
   logic first_sum;
 
   // FIRST FULL ADDER

@@ -7,9 +7,11 @@ module fac_compress_tree #(
   output logic [WIDTH-1:0]       carry
 );
 
-  // Every level compresses all of its rows at once, as in the Wallace tree of "Design and
-  // Implementation of 32-bit Wallace Multiplier using Compressors and Various Adders"
-  // (sections 2 and 4.1). Fourteen rows take three levels of 4:2 compressors (14, 8, 4, 2).
+  // Every level compresses all of its rows at once, in the Wallace tree of section 4.1 of "Design
+  // and Implementation of 32-bit Wallace Multiplier using Compressors and Various Adders" and
+  // section II of "Performance Evaluation of High Speed Compressors for High Speed Multipliers
+  // Using 90nm Technology". Fourteen rows take three levels of 4:2 compressors (14, 8, 4, 2).
+  // Columns that only zeros reach are removed by synthesis.
 
   // LEVEL 1
   logic [2:0][WIDTH-1:0] level1_sum;

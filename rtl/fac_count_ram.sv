@@ -1,4 +1,4 @@
-// Counter memory of one way of a subtable, {packets, bytes} in each word.
+// Counter memory holding {packets, bytes} of one way of a subtable.
 module fac_count_ram (
   input  logic        clk,
   input  logic        read_enable,

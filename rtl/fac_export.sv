@@ -1,4 +1,4 @@
-// Export queue of four records; the oldest waits in the output register.
+// Export queue of four records, the oldest held in the output register.
 module fac_export (
   input  logic         clk,
   input  logic         reset_n,

@@ -1,4 +1,4 @@
-// Key memory of one subtable half: a word holds two ways of one bucket.
+// Key memory holding two ways of every bucket of one subtable.
 module fac_key_ram (
   input  logic         clk,
   input  logic         enable,

@@ -1,4 +1,4 @@
-// Decision stage: way compares, valid and seen bits, and the hit or free way of each operation.
+// Decision stage with the way compares, the valid and seen bits and the hit or free way.
 module fac_lookup (
   input  logic         clk,
   input  logic         reset_n,

@@ -1,4 +1,4 @@
-// Pending-insert buffer: key words waiting for a slot without a packet, oldest written first.
+// Pending-insert buffer of key words that wait for a slot without a packet.
 module fac_pending #(
   parameter int PENDING_DEPTH = 8
 ) (
@@ -54,6 +54,8 @@ module fac_pending #(
   logic                          slot_equal;
   logic                          merging;
   logic                          remove;
+  logic                          head_merge;
+  logic [1:0]                    head_waiting;
   logic [1:0]                    head_keys;
   logic [5:0]                    insert_bucket;
   logic [1:0]                    insert_word;
@@ -118,12 +120,27 @@ module fac_pending #(
 
   // KEY WRITE
   // An entry that takes a key in the slot before its write stays, and is written again.
-  assign remove = write_head && !(insert && merge[head]);
-  assign head_keys = {1'b0, waiting[head][0]} + {1'b0, waiting[head][1]};
-  assign head_sub = entry_sub[head];
-  assign head_half = entry_half[head];
-  assign head_bucket = entry_bucket[head];
-  assign head_word = {entry_key[head][1], entry_key[head][0]};
+  always_comb begin
+    head_merge = 1'b0;
+    head_waiting = '0;
+    head_sub = 1'b0;
+    head_half = 1'b0;
+    head_bucket = '0;
+    head_word = '0;
+    for (int e = 0; e < PENDING_DEPTH; e++) begin
+      if (head == PW'(e)) begin
+        head_merge = merge[e];
+        head_waiting = waiting[e];
+        head_sub = entry_sub[e];
+        head_half = entry_half[e];
+        head_bucket = entry_bucket[e];
+        head_word = {entry_key[e][1], entry_key[e][0]};
+      end
+    end
+  end
+
+  assign remove = write_head && !(insert && head_merge);
+  assign head_keys = {1'b0, head_waiting[0]} + {1'b0, head_waiting[1]};
 
   // CONTROL
   always_ff @(posedge clk) begin

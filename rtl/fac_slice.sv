@@ -1,4 +1,4 @@
-// Slice partition: 512 flow entries with their lookup, counters, sweep and export queue.
+// Slice partition holding 512 flow entries with their lookup, counters, sweep and export queue.
 module fac_slice #(
   parameter int PENDING_DEPTH = 8
 ) (
@@ -123,7 +123,7 @@ module fac_slice #(
   assign issue_sweep = !s0_valid && pending_empty && !s1_packet && sweep_ready;
 
   // KEY MEMORY PORTS
-  // Memory index {subtable, half}: a0, a1, b0, b1.
+  // Memories a0, a1, b0 and b1 by {subtable, half}
   for (genvar m = 0; m < 4; m++) begin : g_key_port
     logic here_write;
     logic here_sweep;
@@ -254,7 +254,7 @@ module fac_slice #(
   );
 
   // COUNTER MEMORIES
-  // Index {subtable, way}; every way reads at the decision edge of a packet or sweep.
+  // Memories a0 to b3 by {subtable, way}. All eight read at the decision edge of a packet or sweep.
   fac_count_ram u_count_a0 (
     .clk(clk),
     .read_enable(s1_packet || s1_sweep),

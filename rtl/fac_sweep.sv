@@ -1,4 +1,4 @@
-// Epoch sweeper: walks the 512 entries after a tick, one operation when the slice allows it.
+// Epoch sweeper that walks the 512 entries after a tick.
 module fac_sweep (
   input  logic       clk,
   input  logic       reset_n,

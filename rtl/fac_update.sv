@@ -1,4 +1,4 @@
-// Counter update: select the entry's counts, forward the two newer sums, add and write back.
+// Counter update with the two-deep bypass, the saturating add and the write back.
 module fac_update (
   input  logic             clk,
   input  logic             reset_n,

@@ -1,10 +1,11 @@
 // Self-checking testbench of fac against the reference model.
 
-`timescale 1ns / 1ps
-
 module fac_tb;
 
   import fac_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
 
   // REGISTER MAP AND LIMITS
   localparam logic [7:0] ADDR_HASH_A = 8'h00;
@@ -891,12 +892,12 @@ module fac_tb;
     // Slices 5 to 7 were seen only before the last tick.
     tick_prepare();
     tick_slot = slot;
-    idle(1);
+    idle(2);
     flow = first[5];
     send_packet(PORT_OPEN, open_length(), flow);             // eviction 1 earlier
     send_packet(PORT_OPEN, open_length(), first[6]);         // eviction 2 earlier
     send_packet(PORT_SHUT, open_length(), flow);             // hits the insert in flight
-    send_packet(PORT_OPEN, open_length(), first[7]);
+    send_packet(PORT_OPEN, open_length(), first[7]);         // eviction 4 earlier
     send_config(ADDR_PERIOD, 64'd0);
     expect_tick(tick_slot);
     idle(8);
@@ -1387,9 +1388,9 @@ module fac_tb;
     send_packet(PORT_OPEN, open_length(), pool[2]);
     do_reset(1'b1, packet(PORT_OPEN, open_length(), pool[3]), 1'b0);
 
-    // nothing presented
+    // with a packet of a flow cached before the reset
     traffic(50, 90);
-    do_reset(1'b0, '0, 1'b1);
+    do_reset(1'b1, packet(PORT_OPEN, open_length(), pool[4]), 1'b1);
     send_config(ADDR_PERIOD, 64'd100);
     traffic(1500, 60);
     check_case(resets == 7, "seven resets of 16 edges");
