@@ -49,7 +49,16 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=heavy",
+   "+test=bypass",
+   "+test=insert",
+   "+test=full",
+   "+test=epoch",
+   "+test=config",
+   "+test=reset",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
   ]
  },
  "spec": "doc/interface.rst",

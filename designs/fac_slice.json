@@ -50,7 +50,16 @@
   "seconds": 40,
   "instance": "dut.u_slice0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=heavy",
+   "+test=bypass",
+   "+test=insert",
+   "+test=full",
+   "+test=epoch",
+   "+test=config",
+   "+test=reset",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
   ]
  },
  "spec": "doc/interface.rst",

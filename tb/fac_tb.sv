@@ -195,8 +195,9 @@ module fac_tb;
   // KEY SEARCH
   // The hashes are linear, so a key is steered to a slice and buckets by
   // adding unit keys, with elimination over the bits that are constrained.
-  // Under the reset matrices both hashes XOR to the key's parity, so only
-  // half of the slice and bucket combinations exist.
+  // Under the reset matrices a key bit feeds hash A bit i mod 9 and hash B
+  // bit i mod 6, so each residue mod 3 ties the two hashes by one parity and
+  // a slice and bucket A leave only 8 of the 64 buckets B.
   function automatic logic [14:0] hash_of(logic [127:0] key);
     return {model.bucket_b_of(key), model.slice_of(key), model.bucket_a_of(key)};
   endfunction
@@ -294,7 +295,8 @@ module fac_tb;
     return bucket;
   endfunction
 
-  function automatic int fresh_b_for(int slice, int bucket_a);
+  // An empty bucket B, for flows that must take subtable B.
+  function automatic int spare_b_for(int slice, int bucket_a);
     int bucket;
     for (int attempt = 0; attempt < 1000; attempt++) begin
       bucket = $urandom_range(0, 63);
@@ -303,21 +305,19 @@ module fac_tb;
         return bucket;
       end
     end
-    error("no unused bucket left in subtable B");
+    error("no empty bucket left in subtable B");
     return bucket;
   endfunction
 
-  // Into an empty table such a key goes to way 0 of its bucket in subtable A.
+  // A new flow into an empty bucket A takes its way 0, whatever bucket B holds.
   function automatic logic [127:0] fresh_key(int slice);
-    int bucket;
-    bucket = fresh_a(slice);
-    return key_for(slice, bucket, fresh_b_for(slice, bucket));
+    return key_for(slice, fresh_a(slice), -1);
   endfunction
 
   function automatic logic [127:0] key_elsewhere(int slice);
     int other;
     other = (slice + $urandom_range(1, 7)) % 8;
-    return key_for(other, -1, -1);
+    return fresh_key(other);
   endfunction
 
   function automatic int valid_total();
@@ -475,6 +475,7 @@ module fac_tb;
           if (wake_edges > WAKE_EDGES)
             error($sformatf("desc_ready rose %0d edges after the release", wake_edges));
           phase = PHASE_RUN;
+          $display("reset %0d: desc_ready high %0d edges after the release", resets, wake_edges);
           run_edge();
         end
         else begin
@@ -649,6 +650,8 @@ module fac_tb;
   // Every count leaves through a sweep that starts after the last packet.
   task automatic drain();
     ready_mode = READY_HIGH;
+    if (period_now != 0)
+      send_config(ADDR_PERIOD, 64'd0);
     idle(8);
     if (packets_sent != 0 && (!ticked || last_packet_slot > last_tick_slot))
       force_tick();
@@ -738,8 +741,8 @@ module fac_tb;
     // Flow 8 would merge into the word of flow 0, whose way 1 is free,
     // because flow 1 leaves one entry in the bucket B that they share.
     bucket = fresh_a(s);
-    spare = fresh_b_for(s, bucket);
-    flow[0] = key_for(s, bucket, fresh_b_for(s, bucket));
+    spare = spare_b_for(s, bucket);
+    flow[0] = key_for(s, bucket, -1);
     flow[1] = key_for(s, bucket, spare);
     for (int i = 2; i < 8; i++)
       flow[i] = fresh_key(s);
@@ -797,9 +800,9 @@ module fac_tb;
       used_a[s][0] = 1'b1;
       used_a[s][1] = 1'b1;
       used_a[s][2] = 1'b1;
-      first[s] = key_for(s, 0, fresh_b_for(s, 0));
-      second[s] = key_for(s, 1, fresh_b_for(s, 1));
-      third[s] = key_for(s, 2, fresh_b_for(s, 2));
+      first[s] = key_for(s, 0, -1);
+      second[s] = key_for(s, 1, -1);
+      third[s] = key_for(s, 2, -1);
     end
     for (int s = 0; s < 8; s++) begin
       send_packet(PORT_OPEN, open_length(), first[s]);
@@ -943,8 +946,8 @@ module fac_tb;
     // buckets of subtable B that hold one entry each, slice 1
     for (int i = 0; i < 6; i++) begin
       bucket = fresh_a(1);
-      spare[i] = fresh_b_for(1, bucket);
-      filler[2 * i] = key_for(1, bucket, fresh_b_for(1, bucket));
+      spare[i] = spare_b_for(1, bucket);
+      filler[2 * i] = key_for(1, bucket, -1);
       filler[2 * i + 1] = key_for(1, bucket, spare[i]);
       send_packet(PORT_OPEN, open_length(), filler[2 * i]);
       send_packet(PORT_OPEN, open_length(), filler[2 * i + 1]);
@@ -956,7 +959,7 @@ module fac_tb;
     // entry, so it takes the next way of the same bucket.
     for (int distance = 1; distance <= 3; distance++) begin
       bucket = fresh_a_for(1, spare[distance - 1]);
-      send_packet(PORT_OPEN, open_length(), key_for(1, bucket, fresh_b_for(1, bucket)));
+      send_packet(PORT_OPEN, open_length(), key_for(1, bucket, -1));
       for (int gap = 1; gap < distance; gap++)
         send_packet(random_port(), random_length(), key_elsewhere(1));
       send_packet(PORT_OPEN, open_length(), key_for(1, bucket, spare[distance - 1]));
@@ -964,7 +967,7 @@ module fac_tb;
     end
     for (int distance = 1; distance <= 3; distance++) begin
       bucket = fresh_a_for(1, spare[distance + 2]);
-      send_packet(PORT_OPEN, open_length(), key_for(1, bucket, fresh_b_for(1, bucket)));
+      send_packet(PORT_OPEN, open_length(), key_for(1, bucket, -1));
       idle(distance - 1);
       send_packet(PORT_OPEN, open_length(), key_for(1, bucket, spare[distance + 2]));
       idle(6);
@@ -974,7 +977,7 @@ module fac_tb;
     // the older takes subtable A, the younger subtable B.
     for (int distance = 1; distance <= 3; distance++) begin
       bucket = fresh_a(1);
-      bucket_b = fresh_b_for(1, bucket);
+      bucket_b = spare_b_for(1, bucket);
       send_packet(PORT_OPEN, open_length(), key_for(1, bucket, bucket_b));
       for (int gap = 1; gap < distance; gap++)
         send_packet(random_port(), random_length(), filler[$urandom_range(0, 11)]);
@@ -1001,12 +1004,12 @@ module fac_tb;
     heavy = fresh_key(3);
     send_packet(PORT_OPEN, open_length(), heavy);
     bucket = fresh_a(3);
-    spare[0] = fresh_b_for(3, bucket);
-    send_packet(PORT_OPEN, open_length(), key_for(3, bucket, fresh_b_for(3, bucket)));
+    spare[0] = spare_b_for(3, bucket);
+    send_packet(PORT_OPEN, open_length(), key_for(3, bucket, -1));
     send_packet(PORT_OPEN, open_length(), key_for(3, bucket, spare[0]));
     idle(10);
     bucket = fresh_a_for(3, spare[0]);
-    keys[0] = key_for(3, bucket, fresh_b_for(3, bucket));
+    keys[0] = key_for(3, bucket, -1);
     keys[1] = key_for(3, bucket, spare[0]);
     repeat (4)
       send_packet(random_port(), random_length(), heavy);
@@ -1030,12 +1033,12 @@ module fac_tb;
     // two new flows into one key word back to back in an idle slice, slice 4:
     // the second merges one slot before the word's key write
     bucket = fresh_a(4);
-    spare[0] = fresh_b_for(4, bucket);
-    send_packet(PORT_OPEN, open_length(), key_for(4, bucket, fresh_b_for(4, bucket)));
+    spare[0] = spare_b_for(4, bucket);
+    send_packet(PORT_OPEN, open_length(), key_for(4, bucket, -1));
     send_packet(PORT_OPEN, open_length(), key_for(4, bucket, spare[0]));
     idle(8);
     bucket = fresh_a_for(4, spare[0]);
-    keys[0] = key_for(4, bucket, fresh_b_for(4, bucket));
+    keys[0] = key_for(4, bucket, -1);
     keys[1] = key_for(4, bucket, spare[0]);
     send_packet(PORT_OPEN, open_length(), keys[0]);
     send_packet(PORT_OPEN, open_length(), keys[1]);
@@ -1048,7 +1051,7 @@ module fac_tb;
     // Eight flows of one bucket pair fill A0, B0, A1, B1 and so on. Way 3
     // merges into the word of way 2 one slot before that word's key write.
     bucket = fresh_a(5);
-    bucket_b = fresh_b_for(5, bucket);
+    bucket_b = spare_b_for(5, bucket);
     heavy = fresh_key(5);
     for (int i = 0; i < 8; i++)
       keys[i] = key_for(5, bucket, bucket_b);
@@ -1075,14 +1078,14 @@ module fac_tb;
     send_packet(PORT_OPEN, open_length(), heavy);
     for (int i = 0; i < 5; i++) begin
       bucket = fresh_a(7);
-      spare[i] = fresh_b_for(7, bucket);
-      send_packet(PORT_OPEN, open_length(), key_for(7, bucket, fresh_b_for(7, bucket)));
+      spare[i] = spare_b_for(7, bucket);
+      send_packet(PORT_OPEN, open_length(), key_for(7, bucket, -1));
       send_packet(PORT_OPEN, open_length(), key_for(7, bucket, spare[i]));
     end
     idle(16);
     for (int i = 0; i < 5; i++) begin
       bucket = fresh_a_for(7, spare[i]);
-      keys[2 * i] = key_for(7, bucket, fresh_b_for(7, bucket));
+      keys[2 * i] = key_for(7, bucket, -1);
       keys[2 * i + 1] = key_for(7, bucket, spare[i]);
     end
     for (int i = 0; i < 8; i++) begin
