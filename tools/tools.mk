@@ -1,0 +1,38 @@
+# Tool commands for each step of the flow. Only this file, the synthesis script and the
+# equivalence script name the tools; the flow scripts are plain OpenROAD Tcl.
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+OPENROAD ?= openroad
+EQCHECK  ?= eqcheck
+SIGNOFF  ?= signoff
+SIGNOFF_CORES ?= 8
+
+# SYNTHESIS
+# $(call synthesize,TOP,OUT_DIR,SDC,RTL_FILES)
+synthesize = mkdir -p $(2) && $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
+	|| { tail -20 $(2)/synth.log; exit 1; }
+
+# LAYOUT STAGE
+# $(call layout_stage,SCRIPT,LOG,VARIABLES) runs one flow/ script in the router.
+layout_stage = mkdir -p $(dir $(2)) && $(3) $(LAYPNR) -exit flow/$(1).tcl > $(2) 2>&1 \
+	|| { tail -20 $(2); exit 1; }
+
+# LAYOUT PICTURE
+# $(call picture,DEF,PNG) draws a layout in OpenROAD, since the router draws none.
+picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE=$(2) \
+	$(OPENROAD) -exit -no_init flow/picture.tcl > $(2:.png=.log) 2>&1 \
+	|| { tail -20 $(2:.png=.log); exit 1; }
+
+# EQUIVALENCE
+# $(call equivalence,TOP,WORK_DIR,STAGE_DIR,SYNTH_DIR,RTL_FILES)
+equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
+
+# SIGN-OFF GROUPS
+# $(call signoff_groups,CONFIG,GROUPS,OUT_DIR), with the groups parted by $(comma)
+comma := ,
+signoff_groups = $(SIGNOFF) run -j $(SIGNOFF_CORES) $(1) --only $(2) --out $(3)
+
+# EARLY SIGN-OFF
+# $(call early_signoff,CONFIG,DEF,OUT_DIR)
+early_signoff = $(SIGNOFF) run -j 4 $(1) --early $(2) --out $(3)
