@@ -18,9 +18,9 @@ sdc = ["constraints/fac_shift.sdc"]
 # PARTITION
 [[macro]]
 name = "fac_slice"
-lef = "build/fac_slice/views/fac_slice.lef"
+lef = "build/fac/views/fac_slice.lef"
 gds = "build/fac_slice/final/fac_slice.gds"
-lib = { slow = "build/fac_slice/views/fac_slice_SS.lib", typical = "build/fac_slice/views/fac_slice_TT.lib", fast = "build/fac_slice/views/fac_slice_FF.lib" }
+lib = { slow = "build/fac/views/fac_slice_SS.lib", typical = "build/fac/views/fac_slice_TT.lib", fast = "build/fac/views/fac_slice_FF.lib" }
 
 # MEMORIES
 [[macro]]
@@ -44,3 +44,52 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
+
+# PORTS
+[[timing.port]]
+name = "desc_ready"
+modes = ["func"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["desc_valid", "desc_data*"]
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "exp_ready"
+modes = ["shift"]
+input_ns = [0.0, 0.415]
+
+[[timing.port]]
+name = ["desc_ready", "exp_valid", "exp_data*"]
+modes = ["shift"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["clk", "rst_n", "scan_en", "desc_valid", "desc_data*", "exp_ready", "scan_in*"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["desc_ready", "exp_valid", "exp_data*", "scan_out*"]
+load_ff = 4

@@ -30,3 +30,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
+
+# PORTS
+# Forty percent of the period on each side, from the mean clock arrival at the registers.
+[[timing.port]]
+name = ["rst_n", "bc_*", "scan_in*"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["ex_data*", "ex_sweep_done", "scan_out*"]
+output_ns = [0.0, 0.333]
+
+# The export handshake loops through the merge leaf, so each slice keeps a quarter of the period.
+[[timing.port]]
+name = "ex_ready"
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "ex_valid"
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["clk", "rst_n", "bc_*", "ex_ready", "scan_en", "scan_in*"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ex_valid", "ex_data*", "ex_sweep_done", "scan_out*"]
+load_ff = 4

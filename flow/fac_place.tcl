@@ -1,0 +1,84 @@
+source flow/load.tcl
+source flow/fac/slice.tcl
+source flow/scan_stitch.tcl
+source flow/fac/scan.tcl
+open_stage pdn
+
+# The flops were swapped for their scan twins after the floorplan, so the regions that hold
+# them by name are made here.
+source flow/$design/regions.tcl
+
+# The top routes signals up to M7. M8 and M9 belong to the supply grid.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# GLOBAL PLACEMENT
+# The bands are long and thin, so a high target density keeps each unit compact. The flops
+# find their places in a first pass, then the top segments of the scan chains are stitched
+# by location and the placement goes on with the chains in. The first pass is not timing
+# driven, because its buffers would split the scan nets that the stitch rewires.
+set density 0.85
+global_placement -density $density
+stitch_top_segments 16
+global_placement -timing_driven -incremental -density $density
+
+# PORTS AND ELECTRICAL REPAIR
+# Scan enable is under case analysis in the functional constraints, and it still needs its tree.
+estimate_parasitics -placement
+buffer_ports -buffer_cell BUFx3_ASAP7_75t_R
+repair_design -case_ports
+
+# LEGALIZATION
+# Global placement leaves a tenth of the cell area over the slices, which have no rows, so
+# the cells go into the rows of the bands before the timing repair.
+detailed_placement
+
+# TIMING REPAIR
+# Placed timing is judged with the cells in rows, against ideal clocks. The bands hold few
+# cells, so area is cheap here and the repair may spend more of it on speed.
+set_opt_config -area_per_period 10
+repair_timing -setup -skip_gate_cloning
+detailed_placement
+
+# New buffers join the supply nets.
+global_connect
+
+save_stage place
+
+# REPORTS
+estimate_parasitics -placement
+set reports $build/place/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+report_design_area > $reports/area.txt
+
+# Utilization counts the cells against the rows of both bands, where alone they can stand.
+set block [ord::get_db_block]
+set cells 0
+set slvt 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+    if {[string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
+}
+set core [$block getCoreArea]
+set summary [open $reports/summary.txt w]
+puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $summary "cells $cells"
+puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+puts $summary [format "outline_um %.3f x %.3f" [expr {[$core dx] / 1000.0}] [expr {[$core dy] / 1000.0}]]
+puts $summary [format "band_utilization_pct %.1f" [expr {100.0 * $cell_area / $row_area}]]
+close $summary
+puts [read [open $reports/summary.txt]]
