@@ -19,12 +19,11 @@ set_input_delay {*}$outside -min 0 $broadcast
 
 # EXPORT INTERFACE
 # The merge leaf forms ex_ready from both slices' ex_valid with no register between, so the
-# loop ex_valid, leaf, ex_ready crosses two slices in one cycle. Each slice keeps a quarter
-# of the period for its end and the top gets the rest.
-set handshake_budget [expr {round(0.75 * [get_property [get_clocks clk] period])}]
-set_input_delay {*}$outside -max $handshake_budget [get_ports ex_ready]
+# loop ex_valid, leaf, ex_ready crosses two slices in one cycle. ex_valid leaves a register and
+# keeps 133 ps; ex_ready feeds the pop decision and keeps 333 ps; the top gets the 367 ps between.
+set_input_delay {*}$outside -max 500 [get_ports ex_ready]
 set_input_delay {*}$outside -min 0 [get_ports ex_ready]
-set_output_delay {*}$outside -max $handshake_budget [get_ports ex_valid]
+set_output_delay {*}$outside -max 700 [get_ports ex_valid]
 set_output_delay {*}$outside -min 0 [get_ports ex_valid]
 set export [get_ports {ex_data[*] ex_sweep_done}]
 set_output_delay {*}$outside -max $port_budget $export

@@ -273,7 +273,7 @@ The slice ports and their meaning are in the interface specification (section Pa
    * - ``ex_valid``, ``ex_ready``
      - south
      - 2
-     - 625 ps out, 625 ps in
+     - 700 ps out (``ex_valid``), 500 ps in (``ex_ready``)
 
 Every slice input is registered at the slice edge and every output comes from a register, except ``ex_ready``. The merge leaf computes it from its own count and both slices' ``ex_valid``, so the path from one slice's queue register through the leaf to a queue register of either slice has no top register on it. That path gets its own split (see Budgets).
 
@@ -446,7 +446,7 @@ Slice ports
 
 The slice SDC gives its inputs and outputs 40% of the period (333 ps) outside the slice, from the mean arrival at the slice's registers. The outside part of a boundary path is the top's side, which holds a register's clock to output and up to 300 um of wire from a T4 register or to a merge leaf. On M7 at the kit's values (12.5 ohm and 0.15 fF per um) that is about 3.8 kohm and 44 fF, which with two repeaters we estimate at well under 200 ps at SS, so 333 ps covers it. The inside part then has 833 - 333 - 25 = 475 ps, far more than a port register beside its pin needs. The two sides add up to the period, so each level closes its own side.
 
-The one path without a top register, from a slice's ``ex_valid`` through the leaf's choice to ``ex_ready`` and back into the queue registers of both slices, would get 475 ps inside each slice under that rule, more than the period allows for the whole path. We give ``ex_valid`` an output delay and ``ex_ready`` an input delay of 75% (625 ps) instead. Each slice then has 183 ps for a clock to output, or for the few gates of its pop decision, and the top has 625 - 183 = 442 ps for two wires of up to 125 um and the leaf's choice.
+The one path without a top register, from a slice's ``ex_valid`` through the leaf's choice to ``ex_ready`` and back into the queue registers of both slices, would get 475 ps inside each slice under that rule, more than the period allows for the whole path. We split it by what each end has to do instead. ``ex_valid`` leaves a register, so it gets an output delay of 700 ps and the slice keeps 133 ps for the clock to output. ``ex_ready`` feeds the pop decision of the queue, a few gates deep, so it gets an input delay of 500 ps and the slice keeps 333 ps. The top then has 700 - 333 = 367 ps for two wires of up to 125 um and the leaf's choice. A first split of 625 ps each way left the pop decision at -24.9 ps after placement.
 
 Hold across the ports is closed at the top with the extracted slice model and checked in flat timing across both levels.
 

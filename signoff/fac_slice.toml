@@ -41,14 +41,14 @@ input_ns = [0.0, 0.333]
 name = ["ex_data*", "ex_sweep_done", "scan_out*"]
 output_ns = [0.0, 0.333]
 
-# The export handshake loops through the merge leaf, so each slice keeps a quarter of the period.
+# The export handshake loops through the merge leaf: ex_valid keeps 133 ps in the slice, ex_ready 333 ps.
 [[timing.port]]
 name = "ex_ready"
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "ex_valid"
-output_ns = [0.0, 0.625]
+output_ns = [0.0, 0.700]
 
 [[timing.port]]
 name = ["clk", "rst_n", "bc_*", "ex_ready", "scan_en", "scan_in*"]
