@@ -49,16 +49,17 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=heavy",
-   "+test=bypass",
-   "+test=insert",
-   "+test=full",
-   "+test=epoch",
-   "+test=config",
-   "+test=reset",
-   "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=workload +seed=1",
+   "+test=heavy +seed=2",
+   "+test=bypass +seed=3",
+   "+test=insert +seed=4",
+   "+test=full +seed=5",
+   "+test=epoch +seed=6",
+   "+test=config +seed=7",
+   "+test=reset +seed=8",
+   "+test=reset +seed=9",
+   "+test=random +seed=10",
+   "+test=random +seed=11"
   ]
  },
  "spec": "doc/interface.rst",

@@ -13,7 +13,7 @@ module fac_tb;
   localparam logic [7:0] ADDR_RATE   = 8'h40;
   localparam logic [7:0] ADDR_PERIOD = 8'h50;
   localparam logic [7:0] ADDR_SEED   = 8'h51;
-  localparam int DEPTH = 8;                     // PENDING_DEPTH of every slice
+  localparam int DEPTH = 12;                    // PENDING_DEPTH of every slice
   localparam int RESET_EDGES = 16;              // shortest reset allowed
   localparam int WAKE_EDGES = 8;                // release to the first accept
   localparam int MAX_ERRORS = 20;
@@ -171,6 +171,10 @@ module fac_tb;
     return 4'($urandom_range(0, 14));
   endfunction
 
+  function automatic desc_t noise();
+    return desc_t'({$urandom(), $urandom(), $urandom(), $urandom(), $urandom()});
+  endfunction
+
   function automatic desc_t packet(logic [3:0] port, logic [13:0] length, logic [127:0] key);
     return {2'd0, port, length, key};
   endfunction
@@ -178,7 +182,7 @@ module fac_tb;
   // Fields that a configuration write ignores carry noise.
   function automatic desc_t config_write(logic [7:0] address, logic [63:0] data);
     desc_t descriptor;
-    descriptor = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    descriptor = noise();
     descriptor[147:146] = 2'd1;
     descriptor[71:64] = address;
     descriptor[63:0] = data;
@@ -187,7 +191,7 @@ module fac_tb;
 
   function automatic desc_t reserved();
     desc_t descriptor;
-    descriptor = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    descriptor = noise();
     descriptor[147:146] = 2'($urandom_range(2, 3));
     return descriptor;
   endfunction
@@ -525,7 +529,7 @@ module fac_tb;
   task automatic idle(int count);
     desc_valid = 1'b0;
     repeat (count) begin
-      desc_data = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+      desc_data = noise();
       cycle();
     end
   endtask
@@ -725,7 +729,7 @@ module fac_tb;
     int bucket;
     int spare;
     logic [127:0] heavy;
-    logic [127:0] flow [10];
+    logic [127:0] flow [DEPTH + 2];
     longint declined;
 
     ready_mode = READY_HIGH;
@@ -738,19 +742,19 @@ module fac_tb;
     repeat (400)
       send_packet(random_port(), random_length(), heavy);
 
-    // Flow 8 would merge into the word of flow 0, whose way 1 is free,
+    // Flow DEPTH would merge into the word of flow 0, whose way 1 is free,
     // because flow 1 leaves one entry in the bucket B that they share.
     bucket = fresh_a(s);
     spare = spare_b_for(s, bucket);
     flow[0] = key_for(s, bucket, -1);
     flow[1] = key_for(s, bucket, spare);
-    for (int i = 2; i < 8; i++)
+    for (int i = 2; i < DEPTH; i++)
       flow[i] = fresh_key(s);
-    flow[8] = key_for(s, bucket, spare);
-    flow[9] = fresh_key(s);
+    flow[DEPTH] = key_for(s, bucket, spare);
+    flow[DEPTH + 1] = fresh_key(s);
 
     // new flows beside the heavy flow
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < DEPTH; i++) begin
       send_packet(PORT_OPEN, open_length(), flow[i]);
       repeat (1 + i % 2)
         send_packet(random_port(), random_length(), heavy);
@@ -759,9 +763,9 @@ module fac_tb;
       send_packet(random_port(), random_length(), heavy);
     check_case(model.pending_keys(s) == DEPTH, "pending buffer full under a heavy flow");
     declined = model.packets_declined();
-    send_packet(PORT_OPEN, open_length(), flow[8]);
+    send_packet(PORT_OPEN, open_length(), flow[DEPTH]);
     send_packet(random_port(), random_length(), heavy);
-    send_packet(PORT_OPEN, open_length(), flow[9]);
+    send_packet(PORT_OPEN, open_length(), flow[DEPTH + 1]);
     repeat (6)
       send_packet(random_port(), random_length(), heavy);
     check_case(model.packets_declined() == declined + 2, "inserts declined with the buffer full, one of them into a pending word");
@@ -775,7 +779,7 @@ module fac_tb;
 
     // every flow again beside the heavy flow
     for (int round = 0; round < 3; round++) begin
-      for (int i = 0; i < 10; i++) begin
+      for (int i = 0; i < DEPTH + 2; i++) begin
         send_packet(PORT_OPEN, open_length(), flow[i]);
         send_packet(random_port(), random_length(), heavy);
       end
@@ -783,7 +787,7 @@ module fac_tb;
     idle(20);
     repeat (300)
       send_packet(random_port(), 14'd16383, heavy);
-    for (int i = 0; i < 10; i++)
+    for (int i = 0; i < DEPTH + 2; i++)
       send_packet(PORT_SHUT, open_length(), flow[i]);
   endtask
 
@@ -910,11 +914,11 @@ module fac_tb;
   task automatic test_insert();
     logic [127:0] flow;
     logic [127:0] heavy;
-    logic [127:0] keys [10];
+    logic [127:0] keys [DEPTH + 2];
     logic [127:0] filler [12];
     logic [127:0] evicted;
     logic [127:0] newcomer;
-    int spare [8];
+    int spare [DEPTH / 2 + 1];
     int bucket;
     int bucket_b;
     longint declined;
@@ -973,8 +977,8 @@ module fac_tb;
       idle(6);
     end
 
-    // Two new flows of one bucket pair, with hits of the slice between:
-    // the older takes subtable A, the younger subtable B.
+    // Two new flows of one bucket pair, with hits of the slice between.
+    // The older takes subtable A, the younger subtable B.
     for (int distance = 1; distance <= 3; distance++) begin
       bucket = fresh_a(1);
       bucket_b = spare_b_for(1, bucket);
@@ -986,18 +990,18 @@ module fac_tb;
     end
 
     // pending buffer filled with inserts in flight, slice 2
-    for (int i = 0; i < 10; i++)
+    for (int i = 0; i < DEPTH + 2; i++)
       keys[i] = fresh_key(2);
     declined = model.packets_declined();
-    for (int i = 0; i < 9; i++)
+    for (int i = 0; i < DEPTH + 1; i++)
       send_packet(PORT_OPEN, open_length(), keys[i]);
     idle(1);
-    send_packet(PORT_OPEN, open_length(), keys[9]);
+    send_packet(PORT_OPEN, open_length(), keys[DEPTH + 1]);
     send_packet(PORT_OPEN, open_length(), fresh_key(2));
     idle(8);
     check_case(model.packets_declined() == declined + 2, "inserts declined with the buffer full of inserts in flight");
     idle(16);
-    for (int i = 0; i < 10; i++)
+    for (int i = 0; i < DEPTH + 2; i++)
       send_packet(PORT_SHUT, open_length(), keys[i]);
 
     // two new flows into one key word under a heavy flow, slice 3
@@ -1030,8 +1034,8 @@ module fac_tb;
       end
     end
 
-    // two new flows into one key word back to back in an idle slice, slice 4:
-    // the second merges one slot before the word's key write
+    // Two new flows into one key word back to back in idle slice 4. The
+    // second merges one slot before the word's key write.
     bucket = fresh_a(4);
     spare[0] = spare_b_for(4, bucket);
     send_packet(PORT_OPEN, open_length(), key_for(4, bucket, -1));
@@ -1076,34 +1080,34 @@ module fac_tb;
     // Keys merged into fewer words still count one each, slice 7.
     heavy = fresh_key(7);
     send_packet(PORT_OPEN, open_length(), heavy);
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < DEPTH / 2 + 1; i++) begin
       bucket = fresh_a(7);
       spare[i] = spare_b_for(7, bucket);
       send_packet(PORT_OPEN, open_length(), key_for(7, bucket, -1));
       send_packet(PORT_OPEN, open_length(), key_for(7, bucket, spare[i]));
     end
     idle(16);
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < DEPTH / 2 + 1; i++) begin
       bucket = fresh_a_for(7, spare[i]);
       keys[2 * i] = key_for(7, bucket, -1);
       keys[2 * i + 1] = key_for(7, bucket, spare[i]);
     end
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < DEPTH; i++) begin
       send_packet(PORT_OPEN, open_length(), keys[i]);
       send_packet(random_port(), random_length(), heavy);
     end
     repeat (5)
       send_packet(random_port(), random_length(), heavy);
-    check_case(model.pending_keys(7) == DEPTH, "eight keys pending in four words");
+    check_case(model.pending_keys(7) == DEPTH, "PENDING_DEPTH keys pending in half as many words");
     declined = model.packets_declined();
-    send_packet(PORT_OPEN, open_length(), keys[8]);
+    send_packet(PORT_OPEN, open_length(), keys[DEPTH]);
     repeat (6)
       send_packet(random_port(), random_length(), heavy);
-    check_case(model.packets_declined() == declined + 1, "insert into a new word declined with eight keys in four words");
+    check_case(model.packets_declined() == declined + 1, "insert into a new word declined with PENDING_DEPTH keys pending");
     idle(12);
 
-    // Reserved way: the evicted flow returns while a new flow waits to
-    // write its key over the old one, under a heavy flow, slice 6.
+    // The evicted flow returns while a new flow waits to write its key
+    // over the old one, under a heavy flow in slice 6.
     force_tick();
     wait_sweeps(40000);
     force_tick();
@@ -1215,7 +1219,6 @@ module fac_tb;
   endtask
 
   task automatic test_config();
-    logic [127:0] default_a [6];
     logic [127:0] default_b [6];
     logic [127:0] moved_a [6];
     logic [127:0] moved_b [6];
@@ -1227,14 +1230,12 @@ module fac_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 80;
     for (int j = 0; j < 6; j++) begin
-      for (int i = 0; i < 128; i++) begin
-        default_a[j][i] = (i % 9 == j);
+      for (int i = 0; i < 128; i++)
         default_b[j][i] = (i % 6 == j);
-      end
     end
 
-    // Duplicate in subtable B first, then in A. Only the bucket columns of
-    // hash A change, so the slice stays.
+    // Duplicate in subtable B first, then in A. Only bucket columns are
+    // rewritten, so the slice stays.
     s = $urandom_range(0, 7);
     flow = fresh_key(s);
     keys[0] = key_for(s, model.bucket_a_of(flow), model.bucket_b_of(flow));
@@ -1255,6 +1256,7 @@ module fac_tb;
     end
     send_packet(PORT_OPEN, open_length(), flow);
     idle(8);
+    check_case(model.valid_entries(s) == 3, "flow cached in subtable B and then in A");
     for (int j = 0; j < 6; j++)
       write_column(ADDR_HASH_B, j, default_b[j]);
     repeat (4) begin
@@ -1278,6 +1280,7 @@ module fac_tb;
     send_packet(PORT_OPEN, open_length(), keys[1]);
     send_packet(PORT_OPEN, open_length(), flow);
     idle(8);
+    check_case(model.valid_entries(s) == 3, "flow cached in subtable A and then in B");
     for (int j = 0; j < 6; j++)
       write_column(ADDR_HASH_A, j, moved_a[j]);
     repeat (4) begin
@@ -1333,6 +1336,31 @@ module fac_tb;
     send_config(ADDR_SEED, 64'h8000_0000_0000_0000);
     repeat (30)
       send_packet(4'd1, 14'd128, random_key());
+
+    // Draws equal to the threshold are declined. A zero seed is loaded as 1,
+    // so the next two draws are 0.
+    send_config(ADDR_SEED, 64'd0);
+    send_config(ADDR_RATE + 8'd4, 64'd0);
+    send_packet(4'd4, 14'd1000, random_key());
+    send_config(ADDR_RATE + 8'd4, 64'd1);
+    send_packet(4'd4, 14'd1, random_key());
+    for (int found = 0; found < 6; ) begin
+      logic [23:0] draw;
+      draw = model.next_draw();
+      if (draw != 0 && draw < 24'h4_0000) begin
+        send_config(ADDR_RATE + 8'd4, 64'(draw) + 64'(found % 2));
+        found++;
+      end
+      send_packet(4'd4, 14'd1, random_key());
+    end
+
+    // products of exactly 2^24 and of the largest operands saturate
+    send_config(ADDR_RATE + 8'd3, 64'h2_0000);
+    repeat (8)
+      send_packet(4'd3, 14'd128, random_key());
+    send_config(ADDR_RATE + 8'd3, 64'h3_FFFF);
+    repeat (8)
+      send_packet(4'd3, 14'd16383, random_key());
 
     // RATE writes met at once by new flows
     send_config(ADDR_RATE + 8'd2, 64'd0);
