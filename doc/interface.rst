@@ -121,7 +121,7 @@ The key memories are written only in slots without a packet, so an inserted key 
 
 - The pending buffer holds key words. A key word is the pair of ways 0 and 1, or 2 and 3, of one bucket.
 - An insert into a word that already has a pending entry merges into that entry. Otherwise it opens a new entry, which is the youngest.
-- Every inserted key counts once against PENDING_DEPTH, whether it merged or not, from its insert until its key write. PENDING_DEPTH is 8.
+- Every inserted key counts once against PENDING_DEPTH, whether it merged or not, from its insert until its key write. PENDING_DEPTH is 12.
 - A slot without a packet is a key write slot if the buffer holds an entry that was opened in the slot two or more before it. The oldest such entry is written. If an insert in the previous slot merged into that entry, the entry stays pending and is written again in a later key write slot. Otherwise it leaves the buffer, and its keys stop counting from the next slot on.
 
 Sweep

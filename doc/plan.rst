@@ -169,7 +169,7 @@ Declines
 
 With no free way in either bucket, or with ``PENDING_DEPTH`` keys pending, the packet is declined and counted nowhere. Every inserted key counts once against ``PENDING_DEPTH`` whether it merged or not, from its insert up to its key write, and inserts in flight count too. An insert is declined when the buffer is at its depth even if it could merge.
 
-``PENDING_DEPTH`` is the burst of new flows that one slice absorbs while it has no free slot for key writes. It is planned at 8 and may be set from 4 to 12 after trial synthesis. Each entry costs about 270 flops (a 256-bit word, its word number and flags), so eight entries are the largest register bank of the slice after the valid and seen bits.
+``PENDING_DEPTH`` is the burst of new flows that one slice absorbs while it has no free slot for key writes. It was planned at 8, with 4 to 12 allowed after trial synthesis, and we set it to 12. At 8 the slice synthesized to 17,804 cells and placed at 20,435, well under the planned 26,000, and 12 entries brought synthesis to 21,592. Each entry costs about 270 flops (a 256-bit word, its word number and flags) and two 128-bit key compares, so the twelve entries are the largest register bank of the slice after the valid and seen bits.
 
 Sweep against update
 ~~~~~~~~~~~~~~~~~~~~

@@ -113,7 +113,7 @@ package fac_model_pkg;
     longint     pipe_bytes;
     longint     flight_records;
 
-    function new(int pending_depth = 8);
+    function new(int pending_depth = 12);
       if (pending_depth < 1 || pending_depth > MAX_PENDING)
         $fatal(1, "fac_model: pending depth %0d out of range", pending_depth);
       depth = pending_depth;

@@ -90,6 +90,6 @@ module fac_export (
   end
 
   // ASSERTIONS
-  push_with_room: assert property (@(posedge clk) disable iff (!reset_n) push |-> count_next <= 3'd4);
+  push_with_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) push |-> count_next <= 3'd4);
 
 endmodule

@@ -246,8 +246,8 @@ module fac_lookup (
   end
 
   // ASSERTIONS
-  waiting_ways_valid: assert property (@(posedge clk) disable iff (!reset_n) packet |-> (reserved & ~valid_ways) == '0);
-  hit_or_insert: assert property (@(posedge clk) disable iff (!reset_n) !(hit && insert));
-  packet_or_sweep: assert property (@(posedge clk) disable iff (!reset_n) !(packet && sweep));
+  waiting_ways_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) packet |-> (reserved & ~valid_ways) == '0);
+  hit_or_insert: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(hit && insert));
+  packet_or_sweep: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(packet && sweep));
 
 endmodule

@@ -1,6 +1,6 @@
 // Slice partition holding 512 flow entries with their lookup, counters, sweep and export queue.
 module fac_slice #(
-  parameter int PENDING_DEPTH = 8
+  parameter int PENDING_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -58,7 +58,7 @@ module fac_sweep (
   end
 
   // ASSERTIONS
-  tick_after_sweep: assert property (@(posedge clk) disable iff (!reset_n) tick |-> !active);
-  issue_when_ready: assert property (@(posedge clk) disable iff (!reset_n) issue |-> ready);
+  tick_after_sweep: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) tick |-> !active);
+  issue_when_ready: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) issue |-> ready);
 
 endmodule
