@@ -36,3 +36,7 @@ signoff_groups = $(SIGNOFF) run -j $(SIGNOFF_CORES) $(1) --only $(2) --out $(3)
 # EARLY SIGN-OFF
 # $(call early_signoff,CONFIG,DEF,OUT_DIR)
 early_signoff = $(SIGNOFF) run -j 4 $(1) --early $(2) --out $(3)
+
+# FOUR-STATE SIMULATION
+# $(call fourstate,FILE_LIST,TOP,LOG) runs a bench in the four-state simulator; it exits 1 on $error.
+fourstate = poppy sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1
