@@ -1,7 +1,8 @@
 include tools/tools.mk
 
-.PHONY: all ci ci-signoff slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-check \
-        slice-equiv slice-early slice-floorplan-check slice-picture ci-slice clean-slice
+.PHONY: all ci ci-signoff fourstate fourstate-bad slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-check \
+        slice-equiv slice-early slice-floorplan-check slice-picture ci-slice clean-slice \
+        slice-cts slice-route slice-final slice-views slice-signoff slice-route-picture slice-gds
 
 all: slice
 
@@ -9,10 +10,35 @@ all: slice
 # Every landing: lock, design, bench, coverage and mutants of the top; the slice through global
 # placement with its checks, equivalence and early sign-off; the top placed with its early sign-off;
 # the floorplan check on both levels and on a bad input. The top-level targets are in flow/fac.mk.
-ci: ci-signoff ci-slice check-floorplan-bad fac-early check-floorplan-fac
+ci: ci-signoff fourstate fourstate-bad ci-slice check-floorplan-bad fac-early check-floorplan-fac
 
 ci-signoff:
 	$(call signoff_groups,signoff/fac.toml,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,build/signoff/fac.ci)
+
+# FOUR-STATE CHECK
+# No control output of fac is unknown once the reset has acted, from a power-up with every
+# register unknown. The bad case leaves the merge counts without reset and must fail.
+FOURSTATE_BUILD := build/fourstate
+FOURSTATE_RTL    = $(shell python3 -c 'import json; print(*json.load(open("designs/fac.json"))["files"])')
+FOURSTATE_CELLS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+fourstate:
+	mkdir -p $(FOURSTATE_BUILD)
+	printf '%s\n' macros/*.sv $(FOURSTATE_RTL) $(FOURSTATE_CELLS) tb/fac_fourstate_tb.sv > $(FOURSTATE_BUILD)/files.f
+	$(call fourstate,$(FOURSTATE_BUILD)/files.f,fac_fourstate_tb,$(FOURSTATE_BUILD)/good.log) \
+		|| { tail -20 $(FOURSTATE_BUILD)/good.log; exit 1; }
+	grep '^FOURSTATE PASS' $(FOURSTATE_BUILD)/good.log
+
+fourstate-bad:
+	rm -rf $(FOURSTATE_BUILD)/bad && mkdir -p $(FOURSTATE_BUILD)/bad/rtl
+	cp $(FOURSTATE_RTL) $(FOURSTATE_BUILD)/bad/rtl/
+	sed -i -f tests/cases/fourstate/merge_count_unreset.sed $(FOURSTATE_BUILD)/bad/rtl/fac_merge_node.sv
+	! cmp -s rtl/fac_merge_node.sv $(FOURSTATE_BUILD)/bad/rtl/fac_merge_node.sv
+	printf '%s\n' macros/*.sv $(addprefix $(FOURSTATE_BUILD)/bad/,$(FOURSTATE_RTL)) $(FOURSTATE_CELLS) tb/fac_fourstate_tb.sv > $(FOURSTATE_BUILD)/bad/files.f
+	if $(call fourstate,$(FOURSTATE_BUILD)/bad/files.f,fac_fourstate_tb,$(FOURSTATE_BUILD)/bad.log); then \
+		echo "four-state check passed on a merge without reset"; exit 1; fi
+	grep -m1 'control output unknown' $(FOURSTATE_BUILD)/bad.log
+	@echo "four-state check failed on the merge without reset, as it must"
 
 # PARTITION fac_slice
 # Each stage reads the checkpoint of the one before, so make restarts from the stage that changed.
@@ -49,6 +75,29 @@ $(SLICE_BUILD)/pdn/fac_slice.odb: $(SLICE_BUILD)/scan/fac_slice.odb flow/pdn.tcl
 $(SLICE_BUILD)/place/fac_slice.odb: $(SLICE_BUILD)/pdn/fac_slice.odb flow/place.tcl flow/scan_stitch.tcl
 	$(call layout_stage,place,$(SLICE_BUILD)/logs/place.log,$(SLICE_VARS))
 	@cat $(SLICE_BUILD)/place/reports/summary.txt
+
+# From the clock tree on, each stage times SS and FF together.
+SLICE_LATE_FLOW = flow/corners.tcl
+
+slice-cts: $(SLICE_BUILD)/cts/fac_slice.odb
+slice-route: $(SLICE_BUILD)/route/fac_slice.odb
+slice-final: $(SLICE_BUILD)/final/fac_slice.def
+slice-gds: $(SLICE_BUILD)/final/fac_slice.gds
+
+$(SLICE_BUILD)/cts/fac_slice.odb: $(SLICE_BUILD)/place/fac_slice.odb $(SLICE_LATE_FLOW) flow/cts.tcl flow/fac_slice/clock.tcl
+	$(call layout_stage,cts,$(SLICE_BUILD)/logs/cts.log,$(SLICE_VARS))
+	@cat $(SLICE_BUILD)/cts/reports/summary.txt
+
+$(SLICE_BUILD)/route/fac_slice.odb: $(SLICE_BUILD)/cts/fac_slice.odb $(SLICE_LATE_FLOW) flow/route.tcl
+	$(call layout_stage,route,$(SLICE_BUILD)/logs/route.log,$(SLICE_VARS))
+	@cat $(SLICE_BUILD)/route/reports/summary.txt
+
+$(SLICE_BUILD)/final/fac_slice.def: $(SLICE_BUILD)/route/fac_slice.odb $(SLICE_LATE_FLOW) flow/final.tcl
+	$(call layout_stage,final,$(SLICE_BUILD)/logs/final.log,$(SLICE_VARS))
+	@cat $(SLICE_BUILD)/final/reports/summary.txt
+
+$(SLICE_BUILD)/final/fac_slice.gds: $(SLICE_BUILD)/final/fac_slice.def flow/merge_gds.py
+	$(call merge_gds,$<,$@,$(SLICE_BUILD)/logs/gds.log)
 
 # Constraints in both modes, memory placement and supply connections of the placed slice.
 slice-check: $(SLICE_BUILD)/place/fac_slice.odb flow/check.tcl
