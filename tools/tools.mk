@@ -40,3 +40,14 @@ early_signoff = $(SIGNOFF) run -j 4 $(1) --early $(2) --out $(3)
 # FOUR-STATE SIMULATION
 # $(call fourstate,FILE_LIST,TOP,LOG) runs a bench in the four-state simulator; it exits 1 on $error.
 fourstate = poppy sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1
+
+# GDS MERGE
+# $(call merge_gds,DEF,GDS,LOG) streams a routed DEF with the kit's cell layouts in KLayout.
+KLAYOUT ?= klayout
+merge_gds = mkdir -p $(dir $(3)) && $(KLAYOUT) -zz -rd def_file=$(1) -rd gds_file=$(2) -r flow/merge_gds.py > $(3) 2>&1 \
+	|| { tail -20 $(3); exit 1; }
+
+# FULL SIGN-OFF
+# $(call signoff_run,CONFIG,OUT_DIR,LOG) runs every check and prints the closing lines.
+signoff_run = $(SIGNOFF) run -j $(SIGNOFF_CORES) $(1) --out $(2) > $(3) 2>&1; \
+	status=$$?; tail -60 $(3); exit $$status
