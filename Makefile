@@ -2,7 +2,7 @@ include tools/tools.mk
 
 .PHONY: all ci ci-signoff fourstate fourstate-bad slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-check \
         slice-equiv slice-early slice-floorplan-check slice-picture ci-slice clean-slice \
-        slice-cts slice-route slice-final slice-views slice-signoff slice-route-picture slice-gds
+        slice-cts slice-route slice-final slice-views slice-signoff slice-route-picture slice-gds slice-handoff
 
 all: slice
 
@@ -99,6 +99,37 @@ $(SLICE_BUILD)/final/fac_slice.def: $(SLICE_BUILD)/route/fac_slice.odb $(SLICE_L
 $(SLICE_BUILD)/final/fac_slice.gds: $(SLICE_BUILD)/final/fac_slice.def flow/merge_gds.py
 	$(call merge_gds,$<,$@,$(SLICE_BUILD)/logs/gds.log)
 
+# VIEWS FOR THE TOP
+# The abstract and one timing model a corner, each written in a session of its own.
+SLICE_VIEWS    := $(SLICE_BUILD)/views
+SLICE_CORNER_SS = slow
+SLICE_CORNER_TT = typical
+SLICE_CORNER_FF = fast
+
+slice-views: $(SLICE_VIEWS)/fac_slice.lef $(SLICE_VIEWS)/fac_slice_SS.lib $(SLICE_VIEWS)/fac_slice_TT.lib \
+             $(SLICE_VIEWS)/fac_slice_FF.lib
+
+$(SLICE_VIEWS)/fac_slice_%.lib: $(SLICE_BUILD)/final/fac_slice.def $(SLICE_LATE_FLOW) flow/views.tcl
+	$(call layout_stage,views,$(SLICE_BUILD)/logs/views_$*.log,$(SLICE_VARS) CORNERS=$(SLICE_CORNER_$*) VIEWS=$(SLICE_VIEWS))
+
+$(SLICE_VIEWS)/fac_slice.lef: $(SLICE_VIEWS)/fac_slice_SS.lib
+	@test -f $@
+
+# Hand-off of the routed slice: GDS, abstract, timing views and the routed picture. The
+# netlist and SPEF stand beside them in final/ and route/.
+slice-handoff: slice-gds slice-views slice-route-picture
+
+# SIGN-OFF OF THE ROUTED SLICE
+slice-signoff: $(SLICE_BUILD)/final/fac_slice.def $(SLICE_BUILD)/final/fac_slice.gds
+	$(call signoff_run,$(SLICE_SIGNOFF),$(SLICE_BUILD)/signoff,$(SLICE_BUILD)/logs/signoff.log)
+
+# ROUTED PICTURE
+slice-route-picture: $(SLICE_BUILD)/fac_slice_route.png
+
+$(SLICE_BUILD)/fac_slice_route.png: $(SLICE_BUILD)/final/fac_slice.def flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ $(OPENROAD) -exit -no_init flow/route_picture.tcl \
+		> $(SLICE_BUILD)/logs/route_picture.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/route_picture.log; exit 1; }
+
 # Constraints in both modes, memory placement and supply connections of the placed slice.
 slice-check: $(SLICE_BUILD)/place/fac_slice.odb flow/check.tcl
 	$(call layout_stage,check,$(SLICE_BUILD)/logs/check_func.log,$(SLICE_VARS) STAGE=place)
@@ -127,5 +158,7 @@ ci-slice: slice-check slice-floorplan-check slice-equiv slice-early
 
 clean-slice:
 	rm -rf $(SLICE_BUILD)/synth $(SLICE_BUILD)/floorplan $(SLICE_BUILD)/scan $(SLICE_BUILD)/pdn \
-	       $(SLICE_BUILD)/place $(SLICE_BUILD)/equiv $(SLICE_BUILD)/early $(SLICE_BUILD)/logs
+	       $(SLICE_BUILD)/place $(SLICE_BUILD)/equiv $(SLICE_BUILD)/early $(SLICE_BUILD)/logs \
+	       $(SLICE_BUILD)/cts $(SLICE_BUILD)/route $(SLICE_BUILD)/final $(SLICE_BUILD)/views \
+	       $(SLICE_BUILD)/signoff $(SLICE_BUILD)/fac_slice_route.png
 include flow/fac.mk

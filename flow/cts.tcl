@@ -1,0 +1,30 @@
+source flow/corners.tcl
+open_stage place
+
+# CLOCK TREE
+source flow/$design/clock.tcl
+
+# PORT BUDGETS ON THE TREE
+# Read again with the tree built, the constraints count the port delays from the registers'
+# mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup and hold at SS and FF together. The hold margin covers the few ps that flat timing
+# across both levels reads worse than the slice alone.
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+
+# CLOCK ARRIVAL
+# The repair resizes registers and moves cells, which moves the tree's arrivals a little. The
+# design's clock script sets the mean arrival again at the root.
+trim_clock_root
+global_connect
+
+save_stage cts
+
+estimate_parasitics -placement
+report_stage cts

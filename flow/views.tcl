@@ -1,0 +1,28 @@
+# CORNERS names one corner: with several loaded, every view gets the slow clock-to-output,
+# which hides hold misses at the top.
+source flow/corners.tcl
+set kit [dict get $kit_corner $corners]
+set views $::env(VIEWS)
+set ::clock_tree_built 1
+read_db $build/final/$design.odb
+
+# CONSTRAINTS WITHOUT PORT DRIVERS
+# A driving cell on the clock port would be counted into every arc of the model (25 ps on
+# this kit), so the views are written with no driving cell on any port.
+rename set_driving_cell set_driving_cell_in_flow
+proc set_driving_cell {args} {}
+read_sdc $::env(FLOW_SDC)
+rename set_driving_cell {}
+rename set_driving_cell_in_flow set_driving_cell
+
+# PARASITICS
+# The routed design's extraction, which fill does not change.
+read_spef $build/route/$design.spef
+
+# VIEWS
+file mkdir $views
+if {$kit eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
+write_timing_model -library_name ${design}_$kit $views/${design}_$kit.lib
+report_clock_latency > $views/${design}_$kit.latency.txt
