@@ -60,7 +60,8 @@
    "+test=reset +seed=8",
    "+test=reset +seed=9",
    "+test=random +seed=10",
-   "+test=random +seed=11"
+   "+test=random +seed=11",
+   "+test=pending +seed=12"
   ]
  },
  "spec": "doc/interface.rst",

@@ -1476,6 +1476,143 @@ module fac_tb;
     check_case(ticks >= 3, "ticks in random traffic");
   endtask
 
+  // TEST: EVERY PENDING ENTRY MATCHED
+  // PENDING_DEPTH flows fill the buffer of each slice while a heavy flow holds off the key
+  // writes. Entries open in the order of the inserts, so a schedule gives every entry in turn
+  // a key in way 0 or way 1 of subtable A or B, beside older keys already in memory. Later
+  // packets hit through the pending match, older flows hit in memory, near misses are
+  // declined, and after idle slots every flow hits in memory.
+  typedef enum int {NEW_A0, NEW_A1, NEW_B0, NEW_B1} pending_kind_t;
+
+  task automatic test_pending();
+    int s;
+    int a;
+    int b;
+    pending_kind_t kind;
+    logic [127:0] heavy;
+    logic [127:0] extra;
+    logic [127:0] round_keys [$];
+    logic [127:0] cached [$];
+    int a_one [$];                      // A buckets with way 0 valid
+    int a_two [$];                      // A buckets with ways 0 and 1 valid
+    int b_one [$];                      // B buckets with way 0 valid
+    int new_a_one [$];
+    int new_a_two [$];
+    int new_b_one [$];
+    int near [$];
+    longint declined;
+
+    ready_mode = READY_HIGH;
+
+    // random matrices, so that every half column's write shows in the buckets
+    for (int j = 0; j < 9; j++)
+      write_column(ADDR_HASH_A, j, random_key());
+    for (int j = 0; j < 6; j++)
+      write_column(ADDR_HASH_B, j, random_key());
+    idle(8);
+
+    // every slice, since each has its own buffer
+    s = $urandom_range(0, 7);
+    for (int pass = 0; pass < 8; pass++) begin
+      heavy = fresh_key(s);
+      send_packet(PORT_OPEN, open_length(), heavy);
+      idle(8);
+      a_one.delete();
+      a_two.delete();
+      b_one.delete();
+      cached.delete();
+
+      // three rounds to stock the buckets, then four in which each entry takes each kind
+      for (int round = 0; round < 7; round++) begin
+        round_keys.delete();
+        new_a_one.delete();
+        new_a_two.delete();
+        new_b_one.delete();
+        near.delete();
+        for (int i = 0; i < DEPTH; i++) begin
+          if (round == 0)
+            kind = NEW_A0;
+          else if (round == 1)
+            kind = NEW_B0;
+          else if (round == 2)
+            kind = i % 2 == 0 ? NEW_A1 : NEW_A0;
+          else
+            kind = pending_kind_t'((i + round) % 4);
+          case (kind)
+            NEW_A0: begin
+              a = fresh_a(s);
+              round_keys.push_back(key_for(s, a, -1));
+              new_a_one.push_back(a);
+              near.push_back(a);
+            end
+            NEW_A1: begin
+              a = a_one.pop_front();
+              b = b_one[$urandom_range(0, b_one.size() - 1)];
+              round_keys.push_back(key_for(s, a, b));
+              new_a_two.push_back(a);
+            end
+            NEW_B0: begin
+              a = a_one.pop_front();
+              b = spare_b_for(s, a);
+              round_keys.push_back(key_for(s, a, b));
+              new_a_one.push_back(a);
+              new_b_one.push_back(b);
+            end
+            default: begin
+              a = a_two.pop_front();
+              b = b_one.pop_front();
+              round_keys.push_back(key_for(s, a, b));
+              new_a_two.push_back(a);
+            end
+          endcase
+        end
+        foreach (round_keys[i]) begin
+          send_packet(PORT_OPEN, open_length(), round_keys[i]);
+          send_packet(random_port(), random_length(), heavy);
+        end
+        declined = model.packets_declined();
+        extra = fresh_key(s);
+        send_packet(PORT_OPEN, open_length(), extra);
+        repeat (6)
+          send_packet(random_port(), random_length(), heavy);
+        check_case(model.packets_declined() == declined + 1, "insert declined with every pending entry in use");
+
+        // hits through the pending match and in memory, in a shuffled order
+        for (int repeat_round = 0; repeat_round < 2; repeat_round++) begin
+          round_keys.shuffle();
+          foreach (round_keys[i]) begin
+            send_packet(random_port(), random_length(), round_keys[i]);
+            if (cached.size() > 0)
+              send_packet(random_port(), random_length(), cached[$urandom_range(0, cached.size() - 1)]);
+            else
+              send_packet(random_port(), random_length(), heavy);
+          end
+        end
+
+        // near misses into the buckets of waiting keys
+        for (int i = 0; i < 4 && i < near.size(); i++)
+          send_packet(PORT_OPEN, open_length(), key_for(s, near[i], -1));
+        send_packet(random_port(), random_length(), heavy);
+        check_case(model.pending_keys(s) == DEPTH, "every pending entry in use");
+
+        // keys written in idle slots, then hits in memory
+        idle(DEPTH + 8);
+        round_keys.shuffle();
+        foreach (round_keys[i]) begin
+          send_packet(random_port(), random_length(), round_keys[i]);
+          cached.push_back(round_keys[i]);
+        end
+        foreach (new_a_one[i])
+          a_one.push_back(new_a_one[i]);
+        foreach (new_a_two[i])
+          a_two.push_back(new_a_two[i]);
+        foreach (new_b_one[i])
+          b_one.push_back(new_b_one[i]);
+      end
+      s = (s + 1) % 8;
+    end
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1517,6 +1654,7 @@ module fac_tb;
       "config":   test_config();
       "reset":    test_reset();
       "random":   test_random();
+      "pending":  test_pending();
       default: begin
         error($sformatf("unknown test %s", test_name));
         stop_run();
