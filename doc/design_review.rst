@@ -16,42 +16,42 @@ Before any design work the plan was reviewed by reviewers who had no part in it 
      - Flows F, G, F in consecutive slots of one slice. The second F reads its counters at the edge of the first F's write and was not forwarded, because its previous operation is G, so a count is lost or scrambled. The same holds for a sweep two slots after a packet.
      - serious
      - S4 forwards from the two previous operations, nearer first, with compare, select and add in one cycle.
-     - +test=dr01, +test=heavy
+     - +test=bypass, +test=heavy
    * - DR-02
      - New flow F in two consecutive slots. The second misses the first's reservation and is declined or inserted twice. Two new flows in one bucket in consecutive slots take the same free way.
      - serious
      - Reservations, evictions, seen marks and pending entries of the operations in S2 to S4 are forwarded to younger lookups. The pending-full test counts inserts in flight.
-     - +test=dr02
+     - +test=insert, +test=pending
    * - DR-03
      - F takes way 2 of a key word while a heavy flow holds off key writes, then G takes way 3 from the same old read. The writes {old, F} and then {G, old} erase F's key while its way stays valid.
      - serious
      - One pending entry for each key word. A second insert into the word merges into it.
-     - +test=dr03
+     - +test=insert
    * - DR-04
      - X is evicted and its key stays in memory. F reserves X's way and waits for its key write, X returns, matches the stale key with valid set, and X's packets go into F's counts.
      - moderate
      - A way whose key write is pending hits only through the pending match.
-     - +test=dr04
+     - +test=insert
    * - DR-05
      - A packet one slot behind the sweep of its idle entry sees valid still set and counts into a freed entry, so it is in no record. An older packet's seen mark lands after the sweep reads it, and an active flow is evicted.
      - moderate
      - Evictions and seen marks forward like reservations. A packet younger than an eviction misses and is a new flow.
-     - +test=dr05
+     - +test=bypass
    * - DR-06
      - After a tick with idle ingress, eight slices sweep one entry a cycle each into a merge that passes one record a cycle. Operations never stall, so records are dropped while their entries are cleared.
      - serious
      - A sweep operation issues only when the export queue has room for it and for every sweep operation in flight.
-     - +test=dr06
+     - +test=full
    * - DR-07
      - A period under 4,096 cycles with a full table, ``exp_ready`` held low, or a heavy flow starving one slice's sweep. The next tick arrives mid-sweep with no rule for it, and a line-rate flow passes 2^27 packets between stretched sweeps.
      - serious
      - The timer holds the tick until every slice reports its sweep done. The counters saturate at all ones.
-     - +test=dr07, +test=heavy
+     - +test=epoch
    * - DR-08
      - A hash matrix is written with flows cached. Flows move to new buckets, old entries stay valid, and a lookup sees two hits, which the hit step did not allow for.
      - serious
      - The matrices are meant for writing before traffic, old entries age out through the sweeps, and two hits resolve in the order A0 to A3, then B0 to B3.
-     - +test=dr08
+     - +test=config
    * - DR-09
      - Top port delays measured from the clock port. With the top flops at 530 ps of insertion, ``exp_data`` reaches its pins at about 625 ps against 433 ps, and input hold needs about 240 ps of padding.
      - serious
@@ -86,16 +86,16 @@ Before any design work the plan was reviewed by reviewers who had no part in it 
      - Y is pending in way 1 of a word. X reads that word before the word's key write and inserts into way 0, and X's insert registers at the same edge as the write. The write carries only Y, and X's key is lost when the entry leaves the buffer.
      - serious
      - The key write of slot t writes the entry as it stood before the insert of slot t-1. If that insert merged into the entry, the entry stays pending and is written again.
-     - +test=sr1
+     - +test=insert
    * - SR-2
      - The draw generator advanced one step for each packet, so successive draws were shifted copies of each other and back-to-back new flows were sampled at about half the intended rate.
      - moderate
      - A 63-bit LFSR advanced 24 steps for each packet, so successive draws share no bits. The reference model uses the same generator.
-     - +test=sr2, +test=workload
+     - +test=config (draws at the threshold), reference model
    * - SR-3
      - The pending depth counted key words, not new flows, and a merge into a full buffer was undefined.
      - moderate
      - Every inserted key counts against ``PENDING_DEPTH``, merged or not. An insert is declined when ``PENDING_DEPTH`` keys are pending.
-     - +test=sr3
+     - +test=heavy, +test=insert, +test=pending
 
 One budget check also put the counter loop at about 754 ps with the counter memory's 218 ps clock to output inside it, closing only with SLVT cells. The selected counters are now registered at S3, so the loop in S4 starts from flops. The 218 ps is an estimate from the macro's typical-only view, and sign-off timing of fac_slice covers the loop.

@@ -1377,6 +1377,26 @@ module fac_tb;
       send_config(ADDR_RATE + 8'(port), 64'($urandom_range(0, 18'h3FFFF)) >> $urandom_range(0, 12));
       send_packet(port, 14'($urandom_range(1, 16383)), random_key());
     end
+
+    // Successive draws share no bits. A generator stepped once a packet would make each draw
+    // the last one shifted by a bit, and back-to-back flows would be sampled at half the rate.
+    begin
+      logic [23:0] draw_old;
+      logic [23:0] draw_new;
+      int shifted;
+      shifted = 0;
+      send_config(ADDR_SEED, {$urandom(), $urandom()});
+      for (int i = 0; i < 400; i++) begin
+        draw_old = model.next_draw();
+        send_packet(random_port(), random_length(), random_key());
+        draw_new = model.next_draw();
+        if (draw_old != '0 && draw_old != '1 && (draw_new[23:1] == draw_old[22:0] || draw_new[22:0] == draw_old[23:1]))
+          shifted++;
+      end
+      if (shifted != 0)
+        error($sformatf("%0d of 400 successive draws are shifted copies", shifted));
+      check_case(shifted == 0, "successive draws share no bits");
+    end
   endtask
 
   // TEST: RESETS
