@@ -1631,6 +1631,45 @@ module fac_tb;
       end
       s = (s + 1) % 8;
     end
+
+    // Crowded buckets: three A and three B buckets of a slice take 24 new flows, twelve at a
+    // time under the heavy flow, so pending entries hold keys of every way of both subtables.
+    for (int pass = 0; pass < 8; pass++) begin
+      int crowd_a [3];
+      int crowd_b [3];
+      for (int set = 0; set < 2; set++) begin
+        foreach (crowd_a[i])
+          crowd_a[i] = fresh_a(s);
+        foreach (crowd_b[i])
+          crowd_b[i] = spare_b_for(s, crowd_a[0]);
+        heavy = fresh_key(s);
+        send_packet(PORT_OPEN, open_length(), heavy);
+        idle(8);
+        for (int group = 0; group < 2; group++) begin
+          round_keys.delete();
+          for (int i = 0; i < DEPTH; i++)
+            round_keys.push_back(key_for(s, crowd_a[$urandom_range(0, 2)], crowd_b[$urandom_range(0, 2)]));
+          foreach (round_keys[i]) begin
+            send_packet(PORT_OPEN, open_length(), round_keys[i]);
+            send_packet(random_port(), random_length(), heavy);
+          end
+          repeat (6)
+            send_packet(random_port(), random_length(), heavy);
+          for (int repeat_round = 0; repeat_round < 2; repeat_round++) begin
+            round_keys.shuffle();
+            foreach (round_keys[i]) begin
+              send_packet(random_port(), random_length(), round_keys[i]);
+              send_packet(random_port(), random_length(), heavy);
+            end
+          end
+          idle(DEPTH + 8);
+          round_keys.shuffle();
+          foreach (round_keys[i])
+            send_packet(random_port(), random_length(), round_keys[i]);
+        end
+      end
+      s = (s + 1) % 8;
+    end
   endtask
 
   // MAIN
