@@ -51,3 +51,8 @@ merge_gds = mkdir -p $(dir $(3)) && $(KLAYOUT) -zz -rd def_file=$(1) -rd gds_fil
 # $(call signoff_run,CONFIG,OUT_DIR,LOG) runs every check and prints the closing lines.
 signoff_run = $(SIGNOFF) run -j $(SIGNOFF_CORES) $(1) --out $(2) > $(3) 2>&1; \
 	status=$$?; tail -60 $(3); exit $$status
+
+# SCAN SHIFT SIMULATION
+# $(call scan_sim,FILE_LIST,TOP,LOG) runs a netlist bench with the kit's cell models, untimed;
+# it exits 1 on $error. The timescale covers the memory models, which set none.
+scan_sim = poppy sim -f $(1) --top $(2) --seed 1 --threads 4 --build-threads 4 -nospecify --timescale 1ns/1ps > $(3) 2>&1
