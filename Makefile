@@ -162,3 +162,50 @@ clean-slice:
 	       $(SLICE_BUILD)/cts $(SLICE_BUILD)/route $(SLICE_BUILD)/final $(SLICE_BUILD)/views \
 	       $(SLICE_BUILD)/signoff $(SLICE_BUILD)/fac_slice_route.png
 include flow/fac.mk
+
+# SCAN SHIFT SIMULATION
+# A pseudo-random pattern goes through every chain of a routed netlist with scan_en high, and
+# must leave intact. The kit's cell models cover only the RVT cells, so a copy of each netlist
+# names every LVT and SLVT cell by its RVT twin, which has the same function. The bad case ties
+# one flop's scan input low, and exactly one slice chain must then fail.
+.PHONY: slice-scan-sim slice-scan-sim-bad fac-scan-sim
+
+SCAN_SIM_BUILD := build/scan_sim
+SCAN_SIM_CELLS  = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+SCAN_SIM_RVT   := sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)(L|SL) /\1R /'
+SCAN_SIM_BAD   := tests/cases/scan_sim/tie_scan_input.sed
+
+$(SCAN_SIM_BUILD)/fac_slice.v: $(SLICE_BUILD)/final/fac_slice.v
+	mkdir -p $(@D) && $(SCAN_SIM_RVT) $< > $@
+
+$(SCAN_SIM_BUILD)/fac.v: $(FAC_BUILD)/final/fac.v
+	mkdir -p $(@D) && $(SCAN_SIM_RVT) $< > $@
+
+slice-scan-sim: $(SCAN_SIM_BUILD)/fac_slice.v tb/fac_slice_scan_tb.sv
+	test -n "$(SCAN_SIM_CELLS)"
+	printf '%s\n' macros/*.sv $(SCAN_SIM_CELLS) $< tb/fac_slice_scan_tb.sv > $(SCAN_SIM_BUILD)/fac_slice.f
+	$(call scan_sim,$(SCAN_SIM_BUILD)/fac_slice.f,fac_slice_scan_tb,$(SCAN_SIM_BUILD)/fac_slice.log) \
+		|| { tail -20 $(SCAN_SIM_BUILD)/fac_slice.log; exit 1; }
+	grep '^SCAN chain' $(SCAN_SIM_BUILD)/fac_slice.log
+	grep '^SCAN PASS' $(SCAN_SIM_BUILD)/fac_slice.log
+
+slice-scan-sim-bad: $(SCAN_SIM_BUILD)/fac_slice.v tb/fac_slice_scan_tb.sv $(SCAN_SIM_BAD)
+	test -n "$(SCAN_SIM_CELLS)"
+	rm -rf $(SCAN_SIM_BUILD)/bad && mkdir -p $(SCAN_SIM_BUILD)/bad
+	sed -f $(SCAN_SIM_BAD) $< > $(SCAN_SIM_BUILD)/bad/fac_slice.v
+	test $$(diff $< $(SCAN_SIM_BUILD)/bad/fac_slice.v | grep -c '^>') -eq 1
+	printf '%s\n' macros/*.sv $(SCAN_SIM_CELLS) $(SCAN_SIM_BUILD)/bad/fac_slice.v tb/fac_slice_scan_tb.sv \
+		> $(SCAN_SIM_BUILD)/bad/fac_slice.f
+	if $(call scan_sim,$(SCAN_SIM_BUILD)/bad/fac_slice.f,fac_slice_scan_tb,$(SCAN_SIM_BUILD)/bad/fac_slice.log); then \
+		echo "scan check passed on a tied scan input"; exit 1; fi
+	grep -m1 '^SCAN chain [0-9]*: pattern never reached' $(SCAN_SIM_BUILD)/bad/fac_slice.log
+	grep '^SCAN FAIL: 1 of 2 chains' $(SCAN_SIM_BUILD)/bad/fac_slice.log
+	@echo "scan check failed on the tied scan input, as it must"
+
+fac-scan-sim: $(SCAN_SIM_BUILD)/fac.v $(SCAN_SIM_BUILD)/fac_slice.v tb/fac_scan_tb.sv
+	test -n "$(SCAN_SIM_CELLS)"
+	printf '%s\n' macros/*.sv $(SCAN_SIM_CELLS) $(SCAN_SIM_BUILD)/fac_slice.v $< tb/fac_scan_tb.sv > $(SCAN_SIM_BUILD)/fac.f
+	$(call scan_sim,$(SCAN_SIM_BUILD)/fac.f,fac_scan_tb,$(SCAN_SIM_BUILD)/fac.log) \
+		|| { tail -20 $(SCAN_SIM_BUILD)/fac.log; exit 1; }
+	grep '^SCAN chain' $(SCAN_SIM_BUILD)/fac.log
+	grep '^SCAN PASS' $(SCAN_SIM_BUILD)/fac.log
