@@ -7,10 +7,11 @@ include tools/tools.mk
 all: slice
 
 # CI
-# Every landing: lock, design, bench, coverage and mutants of the top; the slice through global
-# placement with its checks, equivalence and early sign-off; the top placed with its early sign-off;
-# the floorplan check on both levels and on a bad input. The top-level targets are in flow/fac.mk.
-ci: ci-signoff fourstate fourstate-bad ci-slice check-floorplan-bad fac-early check-floorplan-fac
+# Every landing: lock, design, bench, coverage and mutants of the top; the four-state check; the
+# slice through global placement with its checks, equivalence and early sign-off; the scan shift
+# through the routed slice's chains; the top placed on the routed slice's views with its early
+# sign-off; the floorplan check on both levels and on a bad input. Top targets are in flow/fac.mk.
+ci: ci-signoff fourstate fourstate-bad ci-slice check-floorplan-bad slice-scan-sim slice-scan-sim-bad fac-early check-floorplan-fac
 
 ci-signoff:
 	$(call signoff_groups,signoff/fac.toml,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,build/signoff/fac.ci)
