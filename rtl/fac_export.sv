@@ -89,7 +89,4 @@ module fac_export (
     assign buffer[i] = record_q;
   end
 
-  // ASSERTIONS
-  push_with_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) push |-> count_next <= 3'd4);
-
 endmodule

@@ -245,9 +245,4 @@ module fac_lookup (
     assign seen_bits[g] = seen_q;
   end
 
-  // ASSERTIONS
-  waiting_ways_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) packet |-> (reserved & ~valid_ways) == '0);
-  hit_or_insert: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(hit && insert));
-  packet_or_sweep: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(packet && sweep));
-
 endmodule

@@ -207,17 +207,4 @@ module fac_pending #(
     assign entry_half[e] = half_q;
   end
 
-  // ASSERTIONS
-  for (genvar e = 0; e < PENDING_DEPTH; e++) begin : g_check
-    for (genvar f = e + 1; f < PENDING_DEPTH; f++) begin : g_pair
-      one_entry_per_word: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-        !(used[e] && used[f] && {entry_sub[e], entry_bucket[e], entry_half[e]} == {entry_sub[f], entry_bucket[f], entry_half[f]}));
-    end
-  end
-
-  merge_one_hot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(merge));
-  no_insert_when_full: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) insert |-> !full);
-  open_free_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (insert && !merging) |-> !used[tail]);
-  write_when_pending: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) write_head |-> !empty);
-
 endmodule

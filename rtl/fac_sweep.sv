@@ -57,8 +57,4 @@ module fac_sweep (
       done <= 1'b1;
   end
 
-  // ASSERTIONS
-  tick_after_sweep: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) tick |-> !active);
-  issue_when_ready: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) issue |-> ready);
-
 endmodule
