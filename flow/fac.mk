@@ -1,11 +1,11 @@
 include tools/top.mk
 
 .PHONY: fac fac-views fac-synth fac-floorplan fac-scan fac-pdn fac-place fac-early fac-picture \
+        fac-congestion fac-cts fac-route fac-final fac-gds fac-signoff fac-route-picture flat-timing \
         check-floorplan-slice check-floorplan-fac check-floorplan-bad clean-fac
 
 # TOP LEVEL fac
-# The slices are hardened blocks here. Until the slice has its own routed layout, their
-# abstract and timing views come from the slice's latest placed database.
+# The slices are hardened blocks here, read as the abstract and timing views of the routed slice.
 FAC_BUILD   ?= build/fac
 FAC_RTL     ?= $(sort $(wildcard rtl/*.sv))
 FAC_FUNC    := constraints/fac_func.sdc
@@ -13,9 +13,8 @@ FAC_SHIFT   := constraints/fac_shift.sdc
 FAC_SDC     := $(FAC_FUNC) $(FAC_SHIFT) constraints/fac_ports.sdc
 FAC_SIGNOFF ?= signoff/fac.toml
 FAC_VIEWS   := $(FAC_BUILD)/views
-SLICE_DB    ?= $(SLICE_BUILD)/place/fac_slice.odb
 FAC_VARS     = DESIGN=fac BUILD=$(FAC_BUILD) FLOW_SDC=$(FAC_FUNC) SLICE_VIEWS=$(FAC_VIEWS)
-FAC_FLOW     = flow/load.tcl flow/fac/slice.tcl flow/fac.mk tools/tools.mk
+FAC_FLOW     = flow/load.tcl flow/fac/slice.tcl tools/tools.mk
 
 fac: fac-place fac-picture
 
@@ -27,12 +26,13 @@ fac-pdn: $(FAC_BUILD)/pdn/fac.odb
 fac-place: $(FAC_BUILD)/place/fac.odb
 
 # SLICE VIEWS
-# One corner a session. The abstract is written with the slow view.
-$(FAC_VIEWS)/fac_slice_%.lib: $(SLICE_DB) $(SLICE_SDC) flow/fac_views.tcl
-	$(call layout_stage,fac_views,$(FAC_BUILD)/logs/views_$*.log,CORNER=$* VIEWS=$(FAC_VIEWS) SLICE_DB=$(SLICE_DB) SLICE_SDC=$(SLICE_FUNC))
+# Copies of the routed slice's views, so that the top's flow and sign-off read one set. The
+# abstract's obstructions are clipped to the slice outline.
+$(FAC_VIEWS)/fac_slice_%.lib: $(SLICE_VIEWS)/fac_slice_%.lib
+	mkdir -p $(FAC_VIEWS) && cp $< $@
 
-$(FAC_VIEWS)/fac_slice.lef: $(FAC_VIEWS)/fac_slice_SS.lib
-	@test -f $@
+$(FAC_VIEWS)/fac_slice.lef: $(SLICE_VIEWS)/fac_slice.lef flow/fac_abstract.py
+	mkdir -p $(FAC_VIEWS) && python3 flow/fac_abstract.py $< $@
 
 # STAGES
 $(FAC_BUILD)/synth/fac.v: $(FAC_RTL) $(FAC_SDC) $(FAC_VIEWS)/fac_slice_SS.lib tools/synth_fac.tcl tools/top.mk
@@ -40,7 +40,7 @@ $(FAC_BUILD)/synth/fac.v: $(FAC_RTL) $(FAC_SDC) $(FAC_VIEWS)/fac_slice_SS.lib to
 	@grep -E '^(cells|registers|area)' $(FAC_BUILD)/synth/reports/results.txt
 
 $(FAC_BUILD)/floorplan/fac.odb: $(FAC_BUILD)/synth/fac.v $(FAC_VIEWS)/fac_slice.lef $(FAC_SDC) $(FAC_FLOW) \
-		flow/fac_floorplan.tcl flow/fac/floorplan.tcl flow/fac/pins.tcl
+		flow/fac_floorplan.tcl flow/fac/floorplan.tcl flow/fac/pins.tcl flow/fac/straps.tcl
 	$(call layout_stage,fac_floorplan,$(FAC_BUILD)/logs/floorplan.log,$(FAC_VARS) NETLIST=$<)
 
 $(FAC_BUILD)/scan/fac.odb: $(FAC_BUILD)/floorplan/fac.odb flow/scan_swap.tcl
@@ -53,6 +53,78 @@ $(FAC_BUILD)/place/fac.odb: $(FAC_BUILD)/pdn/fac.odb flow/fac_place.tcl flow/fac
 		flow/scan_stitch.tcl
 	$(call layout_stage,fac_place,$(FAC_BUILD)/logs/place.log,$(FAC_VARS))
 	@cat $(FAC_BUILD)/place/reports/summary.txt
+
+# TRIAL GLOBAL ROUTE OF THE PLACED TOP
+fac-congestion: $(FAC_BUILD)/congestion/summary.txt
+
+$(FAC_BUILD)/congestion/summary.txt: $(FAC_BUILD)/place/fac.odb flow/fac_congestion.tcl
+	$(call layout_stage,fac_congestion,$(FAC_BUILD)/logs/congestion.log,$(FAC_VARS))
+	@grep -A12 'Final congestion report' $(FAC_BUILD)/logs/congestion.log
+
+# From the clock tree on, each stage times SS and FF together.
+FAC_LATE_FLOW = flow/corners.tcl flow/fac/slice.tcl $(FAC_VIEWS)/fac_slice_SS.lib $(FAC_VIEWS)/fac_slice_FF.lib
+
+fac-cts: $(FAC_BUILD)/cts/fac.odb
+fac-route: $(FAC_BUILD)/route/fac.odb
+fac-final: $(FAC_BUILD)/final/fac.def
+fac-gds: $(FAC_BUILD)/final/fac.gds
+
+$(FAC_BUILD)/cts/fac.odb: $(FAC_BUILD)/place/fac.odb $(FAC_LATE_FLOW) flow/fac_cts.tcl flow/fac/clock.tcl \
+		flow/fac/clock_tree.tcl flow/fac/clock_report.tcl
+	$(call layout_stage,fac_cts,$(FAC_BUILD)/logs/cts.log,$(FAC_VARS))
+	@cat $(FAC_BUILD)/cts/reports/summary.txt $(FAC_BUILD)/cts/reports/clock_latency.txt
+
+$(FAC_BUILD)/route/fac.odb: $(FAC_BUILD)/cts/fac.odb $(FAC_LATE_FLOW) flow/fac_route.tcl flow/fac/clock.tcl
+	$(call layout_stage,fac_route,$(FAC_BUILD)/logs/route.log,$(FAC_VARS))
+	@cat $(FAC_BUILD)/route/reports/summary.txt $(FAC_BUILD)/route/reports/clock_latency.txt
+
+$(FAC_BUILD)/final/fac.def: $(FAC_BUILD)/route/fac.odb $(FAC_LATE_FLOW) flow/fac_final.tcl
+	$(call layout_stage,fac_final,$(FAC_BUILD)/logs/final.log,$(FAC_VARS))
+	@cat $(FAC_BUILD)/final/reports/summary.txt
+
+# The slices' own layouts go into the top's GDS in place of their abstracts.
+$(FAC_BUILD)/final/fac.gds: $(FAC_BUILD)/final/fac.def $(SLICE_BUILD)/final/fac_slice.gds flow/fac_merge_gds.py
+	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd slice_lef=$(FAC_VIEWS)/fac_slice.lef \
+		-rd slice_gds=$(SLICE_BUILD)/final/fac_slice.gds -r flow/fac_merge_gds.py > $(FAC_BUILD)/logs/gds.log 2>&1 \
+		|| { tail -20 $(FAC_BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(FAC_BUILD)/logs/gds.log
+
+# FLAT TIMING
+# Both levels' routed netlists and parasitics in one timer, each mode at each corner in a
+# session of its own. Any missing input, summary line or negative slack fails.
+STA ?= sta
+FLAT_BUILD  := $(FAC_BUILD)/flat
+FLAT_RUNS   := func_slow func_fast shift_slow shift_fast
+FLAT_INPUTS := $(FAC_BUILD)/final/fac.v $(FAC_BUILD)/route/fac.spef $(SLICE_BUILD)/final/fac_slice.v \
+               $(SLICE_BUILD)/route/fac_slice.spef
+
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run)/summary.txt)
+	@cat $^
+	@test $$(grep -cE '^FLAT \S+ \S+ setup_wns_ps -?[0-9.]+ setup_tns_ps -?[0-9.]+ hold_wns_ps -?[0-9.]+ hold_tns_ps -?[0-9.]+ unannotated [0-9]+$$' $^ /dev/null | \
+		awk -F: '{total += $$2} END {print total}') -eq $(words $(FLAT_RUNS)) || { echo "flat timing: a summary is not understood"; exit 1; }
+	@! grep -E 'wns_ps -|unannotated [1-9]' $^ || { echo "flat timing fails"; exit 1; }
+
+$(FLAT_BUILD)/%/summary.txt: $(FLAT_INPUTS) $(FAC_FUNC) $(FAC_SHIFT) constraints/fac_ports.sdc scripts/flat_timing.tcl
+	mkdir -p $(FLAT_BUILD)/$*
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(FLAT_BUILD)/$* \
+		SDC=constraints/fac_$(word 1,$(subst _, ,$*)).sdc \
+		TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(FAC_BUILD)/route/fac.spef \
+		SLICE_NETLIST=$(SLICE_BUILD)/final/fac_slice.v SLICE_SPEF=$(SLICE_BUILD)/route/fac_slice.spef \
+		$(STA) -no_init -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; \
+		test -s $@ || { tail -20 $(FLAT_BUILD)/$*.log; exit 1; }
+
+# SIGN-OFF OF THE ROUTED TOP
+# The slice's own run must have passed on the same GDS, or the levels check stays open.
+fac-signoff: $(FAC_BUILD)/final/fac.def $(FAC_BUILD)/final/fac.gds fac-views
+	$(SIGNOFF) run $(FAC_SIGNOFF) --out $(FAC_BUILD)/signoff -j $(SIGNOFF_CORES) > $(FAC_BUILD)/logs/signoff.log 2>&1; \
+		status=$$?; tail -60 $(FAC_BUILD)/logs/signoff.log; exit $$status
+
+fac-route-picture: $(FAC_BUILD)/fac_route.png
+
+$(FAC_BUILD)/fac_route.png: $(FAC_BUILD)/final/fac.def flow/fac_route_picture.tcl
+	QT_QPA_PLATFORM=offscreen SLICE_VIEWS=$(FAC_VIEWS) PICTURE_DEF=$< PICTURE=$@ \
+		$(OPENROAD) -exit -no_init flow/fac_route_picture.tcl > $(FAC_BUILD)/logs/route_picture.log 2>&1 \
+		|| { tail -20 $(FAC_BUILD)/logs/route_picture.log; exit 1; }
 
 fac-picture: $(FAC_BUILD)/fac_place.png
 

@@ -20,4 +20,15 @@ set north_band_bottom [expr {$die_height - $north_band + $keep_out}]
 set_io_pin_constraint -pin_names [port_names {rst_n scan_en scan_in[*] scan_out[*]}] \
     -region left:$north_band_bottom-[expr {$die_height - 1}]
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1
+# The M5 straps of the grid run to the north and south edges, so the pins there keep 0.1 um
+# clear of each strap pair. Pins placed over them shorted to the supply at the first route.
+source flow/fac/straps.tcl
+set clearance 0.1
+set excludes {}
+for {set x $m5_strap_offset} {$x < $die_width} {set x [expr {$x + $m5_strap_pitch}]} {
+    set low [expr {$x - $m5_strap_width / 2 - $clearance}]
+    set high [expr {$x + $m5_strap_spacing + 1.5 * $m5_strap_width + $clearance}]
+    foreach edge {top bottom} { lappend excludes -exclude $edge:[format %.3f-%.3f $low $high] }
+}
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 {*}$excludes

@@ -44,9 +44,9 @@ proc make_region {name insts boxes} {
     puts [format "REGION %-16s %5d cells %8.1f um2 in %s" $name [llength $insts] [cell_area $insts] $boxes]
 }
 
-# A box centred on x in one band, wide enough for its members at half density (12 um at least).
-# Flops are counted at the size of their scan twin.
-proc band_box {x band insts} {
+# A box centred on x in one band, wide enough for its members at the given density (12 um at
+# least). Flops are counted at the size of their scan twin.
+proc band_box {x band insts {density 0.5}} {
     global band_bottom band_top
     set area 0.0
     foreach inst $insts {
@@ -56,7 +56,7 @@ proc band_box {x band insts} {
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
     set height [expr {[dict get $band_top $band] - [dict get $band_bottom $band]}]
-    set width [expr {max(12.0, 2 * $area / $height)}]
+    set width [expr {max(12.0, $area / $height / $density)}]
     list [expr {$x - $width / 2}] [dict get $band_bottom $band] [expr {$x + $width / 2}] [dict get $band_top $band]
 }
 
@@ -110,15 +110,17 @@ make_region bcast_east $t4_east [list [band_box [dict get $boundary 5] north $t4
 # MERGE TREE
 # Leaves at the boundaries 0|1, 2|3, 4|5 and 6|7, the second level at 1|2 and 5|6. The root
 # at 3|4 takes the upper half of the south band and the output stage the lower half, under
-# the export pins.
+# the export pins. Each node is spread at a quarter density, so that the wires into its
+# records come down over about 21 um of the band rather than 16.
+set node_density 0.25
 foreach {node index} {u_node_0_1 0 u_node_2_3 2 u_node_4_5 4 u_node_6_7 6 u_node_0_3 1 u_node_4_7 5} {
     set insts [members [list u_merge.$node.*]]
-    make_region merge_$node $insts [list [band_box [dict get $boundary $index] south $insts]]
+    make_region merge_$node $insts [list [band_box [dict get $boundary $index] south $insts $node_density]]
 }
 set middle [expr {([dict get $band_bottom south] + [dict get $band_top south]) / 2}]
 set root [members {u_merge.u_node_0_7.*}]
-lassign [band_box $centre south $root] x0 y0 x1 y1
+lassign [band_box $centre south $root $node_density] x0 y0 x1 y1
 make_region merge_root $root [list [list [expr {$centre - ($x1 - $x0)}] $middle [expr {$centre + ($x1 - $x0)}] $y1]]
 set output [members {u_merge.*} {u_merge.u_node_*}]
-lassign [band_box $centre south $output] x0 y0 x1 y1
+lassign [band_box $centre south $output $node_density] x0 y0 x1 y1
 make_region merge_output $output [list [list [expr {$centre - ($x1 - $x0)}] $y0 [expr {$centre + ($x1 - $x0)}] $middle]]

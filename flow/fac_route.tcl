@@ -1,0 +1,98 @@
+source flow/corners.tcl
+source flow/fac/slice.tcl
+source flow/fac/clock_report.tcl
+set ::clock_tree_built 1
+open_stage cts
+source flow/fac/clock.tcl
+set reports $build/route/reports
+file mkdir $reports
+
+# LAYERS
+# Signals up to M7, which alone crosses the slices. M8 and M9 belong to the supply grid.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage route
+file rename -force $reports/summary.txt $reports/global_before_repair.txt
+
+# CLOCK ARRIVAL ON GLOBAL ROUTES
+# The gap between the placement estimate and the global routes is measured at both roots, and
+# the trim is run again with the targets moved by it.
+set slice_routed [mean_arrival [slice_clock_pins] slow]
+set flops_routed [mean_arrival [flop_sample] slow]
+estimate_parasitics -placement
+set slice_placed [mean_arrival [slice_clock_pins] slow]
+set flops_placed [mean_arrival [flop_sample] slow]
+puts [format "CLOCK global routes against placement: slice pins %+.1f ps, top flops %+.1f ps" \
+    [expr {$slice_routed - $slice_placed}] [expr {$flops_routed - $flops_placed}]]
+global_route -start_incremental
+trim_clock [expr {$slice_pin_latency - $slice_routed + $slice_placed}] [expr {$flop_latency - $flops_routed + $flops_placed}]
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+
+# TIMING REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+
+write_db $build/route/${design}_global.odb
+report_stage route
+file rename -force $reports/summary.txt $reports/global.txt
+
+# Detailed routing starts only with setup within 3% of the period, since a larger miss is not
+# won back in the routed design. The global router itself stops on overflow.
+set worst [sta::worst_slack -max]
+if {$worst < -0.03 * [get_property [get_clocks clk] period]} {
+    error "global route misses setup by [format %.1f [expr {-$worst}]] ps, so detailed routing is not started"
+}
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt
+
+# CLOCK ARRIVAL ON THE ROUTED TREE
+# Global routes price the clock nets loosely: they put the slice pins 68 ps and the top flops
+# 18 ps over the placement estimate, where extraction found 32 ps over and 1 ps under. So both
+# roots are trimmed once more from the extracted arrivals.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set slice_extracted [mean_arrival [slice_clock_pins] slow]
+set flops_extracted [mean_arrival [flop_sample] slow]
+estimate_parasitics -placement
+set slice_placed [mean_arrival [slice_clock_pins] slow]
+set flops_placed [mean_arrival [flop_sample] slow]
+puts [format "CLOCK extracted against placement: slice pins %+.1f ps, top flops %+.1f ps" \
+    [expr {$slice_extracted - $slice_placed}] [expr {$flops_extracted - $flops_placed}]]
+global_route -start_incremental
+trim_clock [expr {$slice_pin_latency - $slice_extracted + $slice_placed}] [expr {$flop_latency - $flops_extracted + $flops_placed}]
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt
+
+# TIMING REPAIR ON THE EXTRACTED WIRES
+# The trim moves the slices and the top flops apart by some tens of ps, so setup and hold are
+# repaired again, from the extraction, and the changed nets are routed once more.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt
+check_antennas -report_file $reports/antenna.txt
+
+# Checkpoint before extraction, which drops the router's patches.
+save_stage route
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route/$design.spef
+read_spef $build/route/$design.spef
+report_stage route
+report_clock_table $reports/clock_latency.txt
