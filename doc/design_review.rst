@@ -65,8 +65,8 @@ Before any design work the plan was reviewed by reviewers who had no part in it 
    * - DR-11
      - South band of 14 um. Between slice 2 and the node at 1|2 it carries three export buses, about 630 wires, against about 615 usable tracks on M2, M4 and M6.
      - moderate
-     - South band of 20 um, strip 1,042 x 218 um (4.8:1).
-     - top global route congestion map
+     - South band of 20 um, strip 1,042 x 218 um (4.8:1). The first global route of the placed top still overflowed at 20 um (3,387 gcell edges around the leaves at 2|3 and 4|5), so the band became 30 um and the outline 1,047.7 x 230.3 um (4.55:1).
+     - top global route with no overflow at 30 um (runs, top level record)
    * - DR-12
      - Four counter memories with their pin edges facing the middle need a 112 um column under 93.6 um of key memories, more than the 180 um slice height.
      - moderate

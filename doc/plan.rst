@@ -325,7 +325,7 @@ The block is a strip of eight slices in a row, ``u_slice0`` at the west end and 
    | slice | | slice | |  ...  | |   3   | |   4   | |  ...  | | slice |
    |   0   | |   1   | |       | |       | |       | |       | |   7   |
    +-------+-+-------+-+-------+-+-------+-+-------+-+-------+-+-------+
-   | south band 20 um: merge nodes at the channels, output stage        |
+   | south band 30 um: merge nodes at the channels, output stage        |
    +--------------------------------------------------------------------+
 
 Slice outline
@@ -376,11 +376,11 @@ Strip and bands
 
 The strip width is 8 x 125 + 7 x 6 = 1,042 um, with channels of 6 um against the specification's 10 um. The channels hold rows for the top's repeaters and keep the slices' edges apart. The 4 um left in each channel under the limit lets the channels widen, up to a strip of 1,070 um, without a change to the slice.
 
-The south band is 20 um high. Its worst point is above slice 2, just east of the second-level node at channel 1|2. There it carries slice 2's record to the leaf at 2|3, that leaf's record back to the node at 1|2, and the node's record on to the root at 3|4, three buses of about 210 wires each. The horizontal layers M2, M4 and M6 have 64 tracks per um, of which about two thirds are usable after rails, cell pins and vias. 20 um then gives about 880 usable tracks for about 630 wires, where 14 um gave 615.
+We first sized the south band at 20 um. Its worst point is above slice 2, just east of the second-level node at channel 1|2. There it carries slice 2's record to the leaf at 2|3, that leaf's record back to the node at 1|2, and the node's record on to the root at 3|4, three buses of about 210 wires each. The horizontal layers M2, M4 and M6 have 64 tracks per um, of which about two thirds are usable after rails, cell pins and vias. 20 um then gives about 880 usable tracks for about 630 wires, where 14 um gave 615. That count leaves out the two records that each node holds and the wires from the slices' export pins down into the nodes. The first global route of the placed top at 20 um overflowed on 3,387 gcell edges, all horizontal, around the leaves at 2|3 and 4|5. At 28 um 172 edges remained, and at 30 um none, so the band is 30 um high.
 
 The north band is 18 um high. Its middle third (347 x 18 = 6,250 um2) holds the ingress, configuration, hash and admission logic. The configuration registers have 9 x 128 + 6 x 128 + 16 x 18 + 32 + 63 = 2,303 bits, and with the input register and the T1 and T2 registers this makes about 2,900 flops, about 1,050 um2 as scan flops. With about 500 um2 of hash and multiplier gates the middle third is about a quarter full, which leaves room for the broadcast repeaters and the clock trunk. The band carries at most about 210 wires lengthwise (one broadcast bus, the reset and the scan wires), well under its tracks.
 
-The strip height is 18 + 180 + 20 = 218 um, so the outline is 1,042 x 218 um (0.227 mm2) and the aspect ratio is 4.8:1. An exact 5:1 would need a slice height of about 175 um, which leaves too little below the memory columns.
+The strip height is 18 + 180 + 30, about 230 um. With the routed slice of 125.7 x 182.3 um and the step from slice to slice rounded to the M5 pitch, the outline is 1,047.7 x 230.3 um (0.241 mm2) and the aspect ratio is 4.55:1. An exact 5:1 would need a slice height of about 175 um, which leaves too little below the memory columns.
 
 The merge nodes sit in the south band at the channels 0|1, 2|3, 4|5 and 6|7 (leaves), 1|2 and 5|6 (second level) and 3|4 (root), with the output stage under the export pins. The longest hop is 262 um, from a second-level node to the root.
 
