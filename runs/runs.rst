@@ -1,0 +1,26 @@
+Runs
+====
+
+Every run that decided something, failed ones too. Slack is the worst at SS (setup) and at the stage's hold corner, in ps. Area is standard-cell area without the memories or the slices. A dash means the stage did not measure it. Each row names its record.
+
+=============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
+run                             level      stage        WNS      TNS       hold     ovfl   DRC   area    record
+=============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
+depth 8, first place            fac_slice  placement    +32.4    0         +18.8    -      -     -       sizing
+handshake 625/625               fac_slice  placement    -24.9    -90.9     +18.7    -      -     -       export_handshake
+depth 12, handshake 700/500     fac_slice  placement    -9.0     -9.0      +17.9    -      -     -       sizing
+depth 12                        fac_slice  clock tree   +11.7    0         +9.8     -      -     4,291   slice_signoff
+depth 12                        fac_slice  global route +19.0    0         +5.4     0      -     4,390   slice_signoff
+depth 12                        fac_slice  detail route +20.1    0         +6.2     -      0     4,389   slice_signoff
+first whole sign-off            fac_slice  sign-off     error    -         -        -      -     -       slice_signoff
+second whole sign-off           fac_slice  sign-off     +36.7    0         +9.0     -      0     4,389   slice_signoff
+third whole sign-off, PASS      fac_slice  sign-off     +36.7    0         +9.0     -      0     4,389   slice_signoff
+first top placement             fac        placement    -39.7    -337.4    +18.1    -      -     -       top_signoff
+south band 20 um                fac        global route -        -         -        3,387  -     -       top_signoff
+south band 30 um                fac        placement    +7.4     0         +17.9    0      -     -       top_signoff
+top routed                      fac        detail route +6.2     0         +10.3    -      -     5,089   top_signoff
+first whole sign-off            fac        sign-off     +6.9     0         +10.0    -      8,263 5,089   top_signoff
+flat timing, both levels        fac        routed       +14.2    0         +9.1     -      -     -       top_signoff
+=============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
+
+The bench and mutant runs are in the mutants record. Sign-off's own figures for the routed slice are in ``signoff.csv`` beside this file, written by ``signoff run --record``.
