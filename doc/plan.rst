@@ -402,17 +402,17 @@ The processor's grid feeds the block at supply points on M9, which we place here
    * - array
      - 40 columns x 4 rows, 160 points
    * - pitch
-     - 26.05 um along the strip, 54.5 um across it
+     - 26.193 um along the strip, 57.578 um across it (the outline divided by 40 and by 4)
    * - first point
-     - x = 13.025 um, y = 27.25 um from the south-west corner
+     - x = 13.096 um, y = 28.789 um from the south-west corner
    * - rows
-     - y = 27.25, 81.75, 136.25 and 190.75 um
+     - y = 28.789, 86.367, 143.945 and 201.523 um
    * - nets
      - VDD where row + column is even, VSS where it is odd (80 points each)
    * - size
      - 16 x 16 um pad on M9, across the straps under it
 
-Each rail's points are then 52.1 um apart along a row, with a point of the same rail in the next row 26 um off. M9 is thin, so a point the width of one strap would concentrate the current, and we take a pad for each.
+Each rail's points are then 52.4 um apart along a row, with a point of the same rail in the next row 26.2 um off. M9 is thin, so a point the width of one strap would concentrate the current, and we take a pad for each. The M9 straps run in a VDD and VSS pair of 3.2 um under each column of points, because a plain 21.6 um strap pitch left 32 of the 160 pads on no strap of their own net.
 
 Budgets
 -------

@@ -287,7 +287,7 @@ proc loads {net} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|HB)} $master]} {
+        if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[loads [$out getNet]] }
             }
@@ -332,7 +332,8 @@ if {![dict size $flops]} {
             set next "NULL"
             foreach load [loads $net] {
                 if {[string match *BTerm* $load]} {
-                    set reached [$load getName]
+                    # A flop's output may also drive a functional port; only a scan output ends a chain.
+                    if {[string match scan_out* [$load getName]]} { set reached [$load getName] }
                 } elseif {[[$load getMTerm] getName] eq "SI"} {
                     set flop [[$load getInst] getName]
                     if {$next ne "NULL"} { lappend faults "chain $chain branches at $flop" }

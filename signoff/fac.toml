@@ -1,4 +1,4 @@
-include = "signoff/fac.limits.toml"
+include = ["signoff/fac.limits.toml", "signoff/fac_bumps.toml"]
 design = "designs/fac.json"
 
 [files]
