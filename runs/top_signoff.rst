@@ -62,9 +62,9 @@ Causes and what follows:
 
 - gatesim: the slice RTL carried assertions disabled only while its registered reset was low. In the gate-level runs from all ones and random states that reset reads high at time 0, so they fired before any reset. They are now out of the RTL, and the bench checks the same at the ports.
 - equiv and rtl: the RTL joins each top scan input straight to its slice, and layout puts a top segment between them, so in functional mode the slice's scan input differs. The fix is a gate in the RTL that holds each slice's scan input at 0 while scan_en is low, with the segment stitched ahead of it.
-- placement: the placement check of the sign-off run stopped inside the timer's placement checker with a range error on the top with eight blocks, and gave no verdict. Whether the fault is the checker's or the layout's is not settled yet.
-- drc: 8,263 markers of M4.W.3 in the top cell, which stock blocks do not break, not yet diagnosed.
+- placement: the placement check stopped with a range error and gave no verdict, because the top had no rows over the slices. The final stage now adds them, and a partial rerun of placement passed 4 of 4.
+- drc: 8,263 markers of M4.W.3 in 504 of 2,520 windows, all inside the slice's own grid vias (``VIA_via4_5_216_96_2_1_250_58``, whose M4 pad is 96 nm wide). The slice's own run checked 50 of its 247 windows and drew none of them, so the slice passed with this fault. It is the slice grid's to fix.
 - electrical: 11 pins over the 320 ps slew limit on repair buffers of long top wires.
 - levels and record: the slice's own passing run was made on a later GDS than the one merged here, and the top has no recorded row yet.
 
-IR drop was 1.05% against the top's 2.0%, fed at every M9 supply pin. The figure with the bump points that the plan places is not measured yet. All timing into and out of the memories rests on their typical-only views and is an estimate.
+IR drop was 1.05% against the top's 2.0%, fed at every M9 supply pin, which the plan does not intend. Two partial runs fed it at the plan's 160 bump pads instead, after M9 was re-pitched into a 3.2 um VDD and VSS pair under each column of pads (a plain 21.6 um pitch left 32 pads on no strap of their own net). With the slices' power left out it read 1.28%, and with 35 mW a slice (11 mW of logic from the slice's own run and 24 mW of memory by the specification's figures) 2.27% on VDD and 2.46% on VSS, worst over ``u_slice5``. The sign-off configuration now feeds the top at those pads, so the next whole run will fail ir until the top grid over the slices is denser. All timing into and out of the memories rests on their typical-only views and is an estimate.
