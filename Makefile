@@ -176,11 +176,12 @@ SCAN_SIM_CELLS  = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SIM_RVT   := sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)(L|SL) /\1R /'
 SCAN_SIM_BAD   := tests/cases/scan_sim/tie_scan_input.sed
 
-$(SCAN_SIM_BUILD)/fac_slice.v: $(SLICE_BUILD)/final/fac_slice.v
-	mkdir -p $(@D) && $(SCAN_SIM_RVT) $< > $@
+# The final stage writes the netlist beside the DEF.
+$(SCAN_SIM_BUILD)/fac_slice.v: $(SLICE_BUILD)/final/fac_slice.def
+	mkdir -p $(@D) && $(SCAN_SIM_RVT) $(SLICE_BUILD)/final/fac_slice.v > $@
 
-$(SCAN_SIM_BUILD)/fac.v: $(FAC_BUILD)/final/fac.v
-	mkdir -p $(@D) && $(SCAN_SIM_RVT) $< > $@
+$(SCAN_SIM_BUILD)/fac.v: $(FAC_BUILD)/final/fac.def
+	mkdir -p $(@D) && $(SCAN_SIM_RVT) $(FAC_BUILD)/final/fac.v > $@
 
 slice-scan-sim: $(SCAN_SIM_BUILD)/fac_slice.v tb/fac_slice_scan_tb.sv
 	test -n "$(SCAN_SIM_CELLS)"
