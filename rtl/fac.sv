@@ -258,6 +258,14 @@ module fac (
     .out_data(exp_data)
   );
 
+  // SLICE SCAN INPUTS
+  // Layout puts a segment of top flops between each scan input pin and its slice. Holding the
+  // slice's scan input low outside shift keeps the slice's functional inputs the same before
+  // and after that insertion.
+  logic [15:0] slice_scan_in;
+
+  assign slice_scan_in = scan_in & {16{scan_en}};
+
   // SLICES
   // Scan chain i enters slice i/2 as its chain i%2, and layout adds the top segment ahead of it.
   fac_slice u_slice0 (
@@ -276,7 +284,7 @@ module fac (
     .ex_data(export_data[0]),
     .ex_sweep_done(sweep_done[0]),
     .scan_en,
-    .scan_in(scan_in[1:0]),
+    .scan_in(slice_scan_in[1:0]),
     .scan_out(scan_out[1:0])
   );
 
@@ -296,7 +304,7 @@ module fac (
     .ex_data(export_data[1]),
     .ex_sweep_done(sweep_done[1]),
     .scan_en,
-    .scan_in(scan_in[3:2]),
+    .scan_in(slice_scan_in[3:2]),
     .scan_out(scan_out[3:2])
   );
 
@@ -316,7 +324,7 @@ module fac (
     .ex_data(export_data[2]),
     .ex_sweep_done(sweep_done[2]),
     .scan_en,
-    .scan_in(scan_in[5:4]),
+    .scan_in(slice_scan_in[5:4]),
     .scan_out(scan_out[5:4])
   );
 
@@ -336,7 +344,7 @@ module fac (
     .ex_data(export_data[3]),
     .ex_sweep_done(sweep_done[3]),
     .scan_en,
-    .scan_in(scan_in[7:6]),
+    .scan_in(slice_scan_in[7:6]),
     .scan_out(scan_out[7:6])
   );
 
@@ -356,7 +364,7 @@ module fac (
     .ex_data(export_data[4]),
     .ex_sweep_done(sweep_done[4]),
     .scan_en,
-    .scan_in(scan_in[9:8]),
+    .scan_in(slice_scan_in[9:8]),
     .scan_out(scan_out[9:8])
   );
 
@@ -376,7 +384,7 @@ module fac (
     .ex_data(export_data[5]),
     .ex_sweep_done(sweep_done[5]),
     .scan_en,
-    .scan_in(scan_in[11:10]),
+    .scan_in(slice_scan_in[11:10]),
     .scan_out(scan_out[11:10])
   );
 
@@ -396,7 +404,7 @@ module fac (
     .ex_data(export_data[6]),
     .ex_sweep_done(sweep_done[6]),
     .scan_en,
-    .scan_in(scan_in[13:12]),
+    .scan_in(slice_scan_in[13:12]),
     .scan_out(scan_out[13:12])
   );
 
@@ -416,7 +424,7 @@ module fac (
     .ex_data(export_data[7]),
     .ex_sweep_done(sweep_done[7]),
     .scan_en,
-    .scan_in(scan_in[15:14]),
+    .scan_in(slice_scan_in[15:14]),
     .scan_out(scan_out[15:14])
   );
 

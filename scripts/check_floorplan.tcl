@@ -280,14 +280,25 @@ verdict routing_layers $faults "signals to M$limit in [dict get $setting place],
 # SCAN CHAINS
 # Each chain is traced from its scan input through repeaters and flops to where it must end:
 # the scan output in a slice, the slice's scan input at the top. Every scan flop must be on
-# exactly one chain.
+# exactly one chain. At the top, the AND gates with scan_en ahead of the slices pass a chain on.
+proc slice_scan_gate {inst} {
+    if {![string match AND2* [[$inst getMaster] getName]]} { return 0 }
+    foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        foreach load [[$out getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock] && [string match scan_in* [[$load getMTerm] getName]]} { return 1 }
+        }
+    }
+    return 0
+}
+
 proc loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
+        if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master] || [slice_scan_gate $inst]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[loads [$out getNet]] }
             }

@@ -21,12 +21,22 @@ proc stitch_top_segments {chain_count} {
         set strip [lrange $flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
         set order [serpentine $strip $band_height north]
 
-        # The RTL joins the scan input straight to the slice, and the segment goes in between.
+        # The RTL passes the scan input to the slice through a gate with scan_en, and the
+        # segment goes in between the pin and that gate.
         set slice [$block findInst u_slice[expr {$chain / 2}]]
-        set slice_input [$slice findITerm scan_in\[[expr {$chain % 2}]\]]
+        set slice_net [[$slice findITerm scan_in\[[expr {$chain % 2}]\]] getNet]
         set port_net [[$block findBTerm scan_in\[$chain\]] getNet]
-        if {[$slice_input getNet] ne $port_net} { error "scan_in\[$chain\] does not reach [$slice getName]" }
-        $slice_input disconnect
+        set gate_input ""
+        foreach iterm [$port_net getITerms] {
+            set gate [$iterm getInst]
+            foreach output [$gate getITerms] {
+                if {$output ne $iterm && [$output getNet] eq $slice_net} {
+                    set gate_input $iterm
+                }
+            }
+        }
+        if {$gate_input eq ""} { error "scan_in\[$chain\] reaches [$slice getName] through no gate" }
+        $gate_input disconnect
 
         set previous $port_net
         foreach flop $order {
@@ -36,7 +46,7 @@ proc stitch_top_segments {chain_count} {
             $scan_input connect $previous
             set previous [[$inst findITerm QN] getNet]
         }
-        $slice_input connect $previous
-        puts "SCAN chain $chain: [llength $order] top flops into [$slice getName]/scan_in\[[expr {$chain % 2}]\]"
+        $gate_input connect $previous
+        puts "SCAN chain $chain: [llength $order] top flops into [[$gate_input getInst] getName] ahead of [$slice getName]/scan_in\[[expr {$chain % 2}]\]"
     }
 }
