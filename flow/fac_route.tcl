@@ -77,9 +77,12 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 # TIMING REPAIR ON THE EXTRACTED WIRES
 # The trim moves the slices and the top flops apart by some tens of ps, so setup and hold are
 # repaired again, from the extraction, and the changed nets are routed once more.
+# The first routed run left 11 pins of rebuffered long wires over the slew limit, so the
+# electrical repair follows the setup repair here.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
+repair_design
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect

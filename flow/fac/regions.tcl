@@ -121,6 +121,19 @@ set middle [expr {([dict get $band_bottom south] + [dict get $band_top south]) /
 set root [members {u_merge.u_node_0_7.*}]
 lassign [band_box $centre south $root $node_density] x0 y0 x1 y1
 make_region merge_root $root [list [list [expr {$centre - ($x1 - $x0)}] $middle [expr {$centre + ($x1 - $x0)}] $y1]]
+
+# The output stage spans the export pins as well. Held under the root alone, its wires ran
+# along the bottom rows to the outer pins, and global routing overflowed there.
+set export_x {}
+foreach bterm [$block getBTerms] {
+    if {![string match exp_* [$bterm getName]]} continue
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        lappend export_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+}
 set output [members {u_merge.*} {u_merge.u_node_*}]
 lassign [band_box $centre south $output $node_density] x0 y0 x1 y1
-make_region merge_output $output [list [list [expr {$centre - ($x1 - $x0)}] $y0 [expr {$centre + ($x1 - $x0)}] $middle]]
+set output_west [expr {min($centre - ($x1 - $x0), [tcl::mathfunc::min {*}$export_x])}]
+set output_east [expr {max($centre + ($x1 - $x0), [tcl::mathfunc::max {*}$export_x])}]
+make_region merge_output $output [list [list $output_west $y0 $output_east $middle]]
