@@ -2,6 +2,7 @@ include tools/top.mk
 
 .PHONY: fac fac-views fac-synth fac-floorplan fac-scan fac-pdn fac-place fac-early fac-picture \
         fac-congestion fac-cts fac-route fac-final fac-gds fac-signoff fac-route-picture flat-timing \
+        clock-table clock-table-bad cell-targets cell-targets-bad fac-bumps \
         check-floorplan-slice check-floorplan-fac check-floorplan-bad clean-fac
 
 # TOP LEVEL fac
@@ -112,6 +113,54 @@ $(FLAT_BUILD)/%/summary.txt: $(FLAT_INPUTS) $(FAC_FUNC) $(FAC_SHIFT) constraints
 		SLICE_NETLIST=$(SLICE_BUILD)/final/fac_slice.v SLICE_SPEF=$(SLICE_BUILD)/route/fac_slice.spef \
 		$(STA) -no_init -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; \
 		test -s $@ || { tail -20 $(FLAT_BUILD)/$*.log; exit 1; }
+
+# CLOCK LATENCY BY INSTANCE
+# Every sink of the flat design at SS against the budget, with the same table at FF for
+# reference. The bad case reads the slice's parasitics with every resistance four times over,
+# and must fail.
+CLOCK_TABLE_VARS = MODE=func SDC=$(FAC_FUNC) TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(FAC_BUILD)/route/fac.spef \
+	SLICE_NETLIST=$(SLICE_BUILD)/final/fac_slice.v
+
+clock-table: $(FLAT_INPUTS) $(FAC_FUNC) scripts/flat_load.tcl scripts/clock_table.tcl
+	mkdir -p $(FLAT_BUILD)
+	$(CLOCK_TABLE_VARS) CORNER=fast OUT=$(FLAT_BUILD)/clock_fast SLICE_SPEF=$(SLICE_BUILD)/route/fac_slice.spef \
+		$(STA) -no_init -exit scripts/clock_table.tcl > $(FLAT_BUILD)/clock_fast.log 2>&1 \
+		|| { tail -20 $(FLAT_BUILD)/clock_fast.log; exit 1; }
+	$(CLOCK_TABLE_VARS) CORNER=slow OUT=$(FLAT_BUILD)/clock_slow SLICE_SPEF=$(SLICE_BUILD)/route/fac_slice.spef \
+		$(STA) -no_init -exit scripts/clock_table.tcl > $(FLAT_BUILD)/clock_slow.log 2>&1; \
+		status=$$?; cat $(FLAT_BUILD)/clock_slow/clock_table.txt; exit $$status
+
+clock-table-bad: $(FLAT_INPUTS) $(FAC_FUNC) scripts/flat_load.tcl scripts/clock_table.tcl tests/cases/clock_table/slow_wires.awk
+	mkdir -p $(FLAT_BUILD)/clock_bad
+	awk -f tests/cases/clock_table/slow_wires.awk $(SLICE_BUILD)/route/fac_slice.spef > $(FLAT_BUILD)/clock_bad/fac_slice.spef
+	if $(CLOCK_TABLE_VARS) CORNER=slow OUT=$(FLAT_BUILD)/clock_bad SLICE_SPEF=$(FLAT_BUILD)/clock_bad/fac_slice.spef \
+		$(STA) -no_init -exit scripts/clock_table.tcl > $(FLAT_BUILD)/clock_bad.log 2>&1; then \
+		echo "clock table passed on slow slice wires"; exit 1; fi
+	grep -E '^FAIL' $(FLAT_BUILD)/clock_bad/clock_table.txt
+	@echo "clock table failed on slow slice wires, as it must"
+
+# CELL COUNTS, SLVT AND HOLD BUFFERS
+# Both routed netlists against the planned sizes and the shares. The bad case turns every top
+# cell into SLVT and names it a hold buffer, and must fail on both.
+CELL_LEFS = $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+
+cell-targets: $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v scripts/cell_targets.py
+	python3 scripts/cell_targets.py $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v $(CELL_LEFS)
+
+cell-targets-bad: $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v scripts/cell_targets.py \
+		tests/cases/cell_targets/slvt_hold.sed
+	mkdir -p $(FAC_BUILD)/cell_bad
+	sed -E -f tests/cases/cell_targets/slvt_hold.sed $(FAC_BUILD)/final/fac.v > $(FAC_BUILD)/cell_bad/fac.v
+	! python3 scripts/cell_targets.py $(FAC_BUILD)/cell_bad/fac.v $(SLICE_BUILD)/final/fac_slice.v $(CELL_LEFS) \
+		> $(FAC_BUILD)/cell_bad/report.txt
+	grep -E '^FAIL (slvt|hold_buffers)/fac:' $(FAC_BUILD)/cell_bad/report.txt
+	@test $$(grep -cE '^FAIL (slvt|hold_buffers)/fac:' $(FAC_BUILD)/cell_bad/report.txt) -eq 2
+	@echo "cell targets failed on the SLVT netlist with hold buffer names, as they must"
+
+# SUPPLY POINTS
+# The sign-off configuration's feed points at the bump pads, from the routed top's M9 straps.
+fac-bumps: $(FAC_BUILD)/final/fac.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< > signoff/fac_bumps.toml
 
 # SIGN-OFF OF THE ROUTED TOP
 # The slice's own run must have passed on the same GDS, or the levels check stays open.

@@ -4,10 +4,11 @@ import sys
 # SUPPLY POINTS
 # The bumps stand in 40 columns and 4 rows over the die, each at the centre of its cell of
 # the array, VDD where row and column add up to an even number and VSS where odd. Each bump
-# is a 16 um pad on M9, and it feeds its net at three points along the net's M9 strap under it.
+# is a 16 um pad on M9, and it feeds its net at three points along the net's M9 strap under it,
+# which together cover the pad's length.
 # Prints the [power] sources of the sign-off configuration from the routed DEF.
 columns, rows, pad = 40, 4, 16.0
-along = (-5.0, 0.0, 5.0)
+along = (-4.4, 0.0, 4.4)
 
 text = open(sys.argv[1]).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -39,7 +40,10 @@ for row in range(rows):
         for strap in under:
             sources[net].extend((strap, y + offset) for offset in along)
 
+print(f"# Supply points of the top, written by scripts/power_sources.py from {sys.argv[1]}: bump pads on M9 as the plan places them.")
 print("[power]")
+print("# Each slice draws 11 mW of logic (its own run) and 24 mW of memory (the specification's figures).")
+print("macro_mw.fac_slice = 35.0")
 for net in ("VDD", "VSS"):
     print(f"sources.{net} = [")
     for x, y in sources[net]:

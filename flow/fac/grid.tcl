@@ -16,14 +16,16 @@ add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -spacing $m5_strap_spa
     -offset $m5_strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+# M8 spreads each bump's current along the strip. At a 21.6 um pitch it left 2.3% of drop over
+# the slices with the bumps as sources, so it repeats every 10.8 um.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 
 # The supply bumps stand in 40 columns across the strip, VDD and VSS alternating down each
 # column, and each 16 um pad must land on a strap of its own net. So M9 repeats at the bump
-# pitch, with one pair of 3.2 um straps centred under every column.
+# pitch, with one pair of 7.2 um straps that together fill the pad's width under every column.
 set die_width [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set bump_pitch [expr {round($die_width / 40 * 1000) / 1000.0}]
-add_pdn_stripe -grid top -layer M9 -width 3.2 -spacing 1.6 -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - 2.4}]
+add_pdn_stripe -grid top -layer M9 -width 7.2 -spacing 1.6 -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - 4.4}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
