@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all ci ci-signoff fourstate fourstate-bad slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-check \
+.PHONY: all ci ci-signoff signoff fourstate fourstate-bad slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-check \
         slice-equiv slice-early slice-floorplan-check slice-picture ci-slice clean-slice \
         slice-cts slice-route slice-final slice-views slice-signoff slice-route-picture slice-gds slice-handoff
 
@@ -15,6 +15,17 @@ ci: ci-signoff fourstate fourstate-bad ci-slice check-floorplan-bad slice-scan-s
 
 ci-signoff:
 	$(call signoff_groups,signoff/fac.toml,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,build/signoff/fac.ci)
+
+# WHOLE SIGN-OFF
+# Both levels from synthesis to GDS and the sign-off command on each, then the project's own
+# checks: flat timing, the clock table and the cell targets with their bad cases, the scan
+# shift through both levels and the four-state check. Every target runs, and any failure
+# fails the whole.
+SIGNOFF_TARGETS := slice-signoff fac-signoff flat-timing clock-table clock-table-bad cell-targets cell-targets-bad \
+                   check-floorplan-fac slice-scan-sim fac-scan-sim fourstate
+
+signoff:
+	$(MAKE) -k $(SIGNOFF_TARGETS)
 
 # FOUR-STATE CHECK
 # No control output of fac is unknown once the reset has acted, from a power-up with every

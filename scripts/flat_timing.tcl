@@ -3,50 +3,13 @@
 # the top's parasitics and the slice's for each of the eight instances, and the top's
 # constraints of the mode. Writes the worst setup and hold slack to $OUT/summary.txt, last,
 # so that a run that stops early leaves no summary.
-set platform $::env(FLOW_HOME)/platforms/asap7
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set out $::env(OUT)
-set kit [dict get {slow SS fast FF} $corner]
 file mkdir $out
 file delete -force $out/summary.txt
 
-foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC} {
-    if {![file exists $::env($name)]} { error "$name: $::env($name) is missing" }
-}
-
-# LIBRARIES
-set dates {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}
-foreach vt {RVT LVT SLVT} {
-    dict for {group date} $dates {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit}_nldm_${date}.lib.gz
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit}_nldm_220123.lib
-}
-# The memories have a typical view only, which stands for every corner.
-foreach memory {fakeram7_64x256 fakeregfile_64x64} {
-    read_liberty $platform/lib/NLDM/$memory.lib
-}
-
-# NETLISTS
-read_verilog $::env(SLICE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design fac
-
-# PARASITICS
-read_spef $::env(TOP_SPEF)
-foreach index {0 1 2 3 4 5 6 7} {
-    read_spef -path u_slice$index $::env(SLICE_SPEF)
-}
-
-# CONSTRAINTS
-# The top's constraints of the mode, on the built tree. The memories take 10% derates, since
-# their view is typical only, as in the slice's own constraints.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
+source scripts/flat_load.tcl
 
 # REPORTS
 report_parasitic_annotation -report_unannotated > $out/annotation.txt
