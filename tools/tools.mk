@@ -15,7 +15,8 @@ synthesize = mkdir -p $(2) && $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $
 
 # LAYOUT STAGE
 # $(call layout_stage,SCRIPT,LOG,VARIABLES) runs one flow/ script in the router.
-layout_stage = mkdir -p $(dir $(2)) && $(3) $(LAYPNR) -exit flow/$(1).tcl > $(2) 2>&1 \
+# The router's own options stand in tools/flow_hooks.tcl, which the flow loads first.
+layout_stage = mkdir -p $(dir $(2)) && $(3) FLOW_HOOKS=tools/flow_hooks.tcl $(LAYPNR) -exit flow/$(1).tcl > $(2) 2>&1 \
 	|| { tail -20 $(2); exit 1; }
 
 # LAYOUT PICTURE
