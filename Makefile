@@ -61,7 +61,7 @@ SLICE_SHIFT   := constraints/fac_slice_shift.sdc
 SLICE_SDC     := $(SLICE_FUNC) $(SLICE_SHIFT) constraints/fac_slice_ports.sdc
 SLICE_SIGNOFF ?= signoff/fac_slice.toml
 SLICE_VARS     = DESIGN=fac_slice BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_FUNC)
-SLICE_FLOW     = flow/load.tcl
+SLICE_FLOW     = flow/load.tcl tools/flow_hooks.tcl
 
 slice: slice-place slice-picture
 
@@ -89,7 +89,7 @@ $(SLICE_BUILD)/place/fac_slice.odb: $(SLICE_BUILD)/pdn/fac_slice.odb flow/place.
 	@cat $(SLICE_BUILD)/place/reports/summary.txt
 
 # From the clock tree on, each stage times SS and FF together.
-SLICE_LATE_FLOW = flow/corners.tcl
+SLICE_LATE_FLOW = flow/corners.tcl tools/flow_hooks.tcl
 
 slice-cts: $(SLICE_BUILD)/cts/fac_slice.odb
 slice-route: $(SLICE_BUILD)/route/fac_slice.odb

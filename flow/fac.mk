@@ -15,7 +15,7 @@ FAC_SDC     := $(FAC_FUNC) $(FAC_SHIFT) constraints/fac_ports.sdc
 FAC_SIGNOFF ?= signoff/fac.toml
 FAC_VIEWS   := $(FAC_BUILD)/views
 FAC_VARS     = DESIGN=fac BUILD=$(FAC_BUILD) FLOW_SDC=$(FAC_FUNC) SLICE_VIEWS=$(FAC_VIEWS)
-FAC_FLOW     = flow/load.tcl flow/fac/slice.tcl tools/tools.mk
+FAC_FLOW     = flow/load.tcl flow/fac/slice.tcl tools/tools.mk tools/flow_hooks.tcl
 
 fac: fac-place fac-picture
 
@@ -63,7 +63,7 @@ $(FAC_BUILD)/congestion/summary.txt: $(FAC_BUILD)/place/fac.odb flow/fac_congest
 	@grep -A12 'Final congestion report' $(FAC_BUILD)/logs/congestion.log
 
 # From the clock tree on, each stage times SS and FF together.
-FAC_LATE_FLOW = flow/corners.tcl flow/fac/slice.tcl $(FAC_VIEWS)/fac_slice_SS.lib $(FAC_VIEWS)/fac_slice_FF.lib
+FAC_LATE_FLOW = flow/corners.tcl flow/fac/slice.tcl tools/flow_hooks.tcl $(FAC_VIEWS)/fac_slice_SS.lib $(FAC_VIEWS)/fac_slice_FF.lib
 
 fac-cts: $(FAC_BUILD)/cts/fac.odb
 fac-route: $(FAC_BUILD)/route/fac.odb

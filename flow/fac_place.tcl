@@ -25,7 +25,7 @@ global_placement -timing_driven -incremental -density $density
 # Scan enable is under case analysis in the functional constraints, and it still needs its tree.
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx3_ASAP7_75t_R
-repair_design -case_ports
+repair_design_with_constants
 
 # LEGALIZATION
 # Global placement leaves a tenth of the cell area over the slices, which have no rows, so
@@ -35,7 +35,7 @@ detailed_placement
 # TIMING REPAIR
 # Placed timing is judged with the cells in rows, against ideal clocks. The bands hold few
 # cells, so area is cheap here and the repair may spend more of it on speed.
-set_opt_config -area_per_period 10
+set_repair_area_weight 10
 repair_timing -setup -skip_gate_cloning
 detailed_placement
 

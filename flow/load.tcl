@@ -2,6 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set design $::env(DESIGN)
 set build $::env(BUILD)
 set_thread_count 4
+source $::env(FLOW_HOOKS)
 
 # TECHNOLOGY AND CELL VIEWS
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -15,7 +15,7 @@ global_placement -timing_driven -incremental -density 0.6
 # Scan enable is under case analysis in the functional constraints, and it still needs its tree.
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx3_ASAP7_75t_R
-repair_design -case_ports
+repair_design_with_constants
 
 # New buffers join the supply nets.
 global_connect

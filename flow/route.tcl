@@ -45,7 +45,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $repor
 # Estimates of the clock wires are off by 10 to 25 ps either way, so the design's clock script
 # sets the flops' mean arrival again at the root from the extracted wires. The root's nets are
 # then routed again.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 set clock_step trim
 global_route -start_incremental
 source flow/$design/clock.tcl

@@ -16,7 +16,7 @@ set slice_pins [lsort -real -index 1 $slice_pins]
 # SLVT buffers of drive 4 to 12. The skew bound keeps the builder from spending skew on
 # timing, because the top's flops must stay within 10 ps of their target.
 unset_dont_use [concat $tree_cells $trunk_cells $pad_cells]
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $tree_cells -max_skew 15 -max_slew 55
+build_clock_tree BUFx12f_ASAP7_75t_SL $tree_cells 15 55
 estimate_parasitics -placement
 set flops [flop_clock_pins]
 puts [format "CLOCK top flops at %.1f ps mean from the tree builder" [mean_arrival $flops slow]]

@@ -298,7 +298,7 @@ puts "CLOCK [llength $memory_pins] memory clock pins taken off the tree"
 # window is part of the slice budget.
 set tree_cells {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 unset_dont_use $trim_cells
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $tree_cells -max_skew 15 -max_slew 55
+build_clock_tree BUFx12f_ASAP7_75t_SL $tree_cells 15 55
 estimate_parasitics -placement
 
 # ROOT TRIM
