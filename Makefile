@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all ci ci-signoff signoff fourstate fourstate-bad slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-check \
+.PHONY: all ci ci-signoff signoff fourstate fourstate-bad saturation saturation-bad slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-check \
         slice-equiv slice-early slice-floorplan-check slice-picture ci-slice clean-slice \
         slice-cts slice-route slice-final slice-views slice-signoff slice-route-picture slice-gds slice-handoff
 
@@ -11,7 +11,7 @@ all: slice
 # slice through global placement with its checks, equivalence and early sign-off; the scan shift
 # through the routed slice's chains; the top placed on the routed slice's views with its early
 # sign-off; the floorplan check on both levels and on a bad input. Top targets are in flow/fac.mk.
-ci: ci-signoff fourstate fourstate-bad ci-slice check-floorplan-bad slice-scan-sim slice-scan-sim-bad fac-early check-floorplan-fac
+ci: ci-signoff fourstate fourstate-bad saturation saturation-bad ci-slice check-floorplan-bad slice-scan-sim slice-scan-sim-bad fac-early check-floorplan-fac
 
 ci-signoff:
 	$(call signoff_groups,signoff/fac.toml,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,build/signoff/fac.ci)
@@ -22,7 +22,7 @@ ci-signoff:
 # shift through both levels and the four-state check. Every target runs, and any failure
 # fails the whole.
 SIGNOFF_TARGETS := slice-signoff fac-signoff flat-timing clock-table clock-table-bad cell-targets cell-targets-bad \
-                   check-floorplan-fac slice-scan-sim fac-scan-sim fourstate
+                   check-floorplan-fac slice-scan-sim fac-scan-sim fourstate saturation saturation-bad
 
 signoff:
 	$(MAKE) -k $(SIGNOFF_TARGETS)
@@ -51,6 +51,31 @@ fourstate-bad:
 		echo "four-state check passed on a merge without reset"; exit 1; fi
 	grep -m1 'control output unknown' $(FOURSTATE_BUILD)/bad.log
 	@echo "four-state check failed on the merge without reset, as it must"
+
+# COUNTER SATURATION
+# The update unit alone, driven at the all-ones boundary of both counts, on its own and
+# through the bypass. The bad case removes both clamps, so the sums wrap and must fail.
+SATURATION_BUILD := build/saturation
+SATURATION_RTL   := rtl/fac_update.sv
+SATURATION_BAD   := tests/cases/saturation/no_clamp.sed
+
+saturation: $(SATURATION_RTL) tb/fac_saturation_tb.sv
+	mkdir -p $(SATURATION_BUILD)
+	printf '%s\n' $(SATURATION_RTL) tb/fac_saturation_tb.sv > $(SATURATION_BUILD)/files.f
+	$(call fourstate,$(SATURATION_BUILD)/files.f,fac_saturation_tb,$(SATURATION_BUILD)/good.log) \
+		|| { tail -20 $(SATURATION_BUILD)/good.log; exit 1; }
+	grep '^SATURATION PASS' $(SATURATION_BUILD)/good.log
+
+saturation-bad: $(SATURATION_RTL) tb/fac_saturation_tb.sv $(SATURATION_BAD)
+	rm -rf $(SATURATION_BUILD)/bad && mkdir -p $(SATURATION_BUILD)/bad
+	cp $(SATURATION_RTL) $(SATURATION_BUILD)/bad/
+	sed -i -f $(SATURATION_BAD) $(SATURATION_BUILD)/bad/fac_update.sv
+	test $$(diff $(SATURATION_RTL) $(SATURATION_BUILD)/bad/fac_update.sv | grep -c '^>') -eq 2
+	printf '%s\n' $(SATURATION_BUILD)/bad/fac_update.sv tb/fac_saturation_tb.sv > $(SATURATION_BUILD)/bad/files.f
+	if $(call fourstate,$(SATURATION_BUILD)/bad/files.f,fac_saturation_tb,$(SATURATION_BUILD)/bad.log); then \
+		echo "saturation check passed on counters that wrap"; exit 1; fi
+	grep -m1 'mismatch in case' $(SATURATION_BUILD)/bad.log
+	@echo "saturation check failed on counters that wrap, as it must"
 
 # PARTITION fac_slice
 # Each stage reads the checkpoint of the one before, so make restarts from the stage that changed.

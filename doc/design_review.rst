@@ -16,7 +16,7 @@ Before any design work the plan was reviewed by reviewers who had no part in it 
      - Flows F, G, F in consecutive slots of one slice. The second F reads its counters at the edge of the first F's write and was not forwarded, because its previous operation is G, so a count is lost or scrambled. The same holds for a sweep two slots after a packet.
      - serious
      - S4 forwards from the two previous operations, nearer first, with compare, select and add in one cycle.
-     - +test=bypass, +test=heavy
+     - +test=bypass, +test=heavy, ``make saturation`` (bypass at distances 1 and 2)
    * - DR-02
      - New flow F in two consecutive slots. The second misses the first's reservation and is declined or inserted twice. Two new flows in one bucket in consecutive slots take the same free way.
      - serious
@@ -46,7 +46,7 @@ Before any design work the plan was reviewed by reviewers who had no part in it 
      - A period under 4,096 cycles with a full table, ``exp_ready`` held low, or a heavy flow starving one slice's sweep. The next tick arrives mid-sweep with no rule for it, and a line-rate flow passes 2^27 packets between stretched sweeps.
      - serious
      - The timer holds the tick until every slice reports its sweep done. The counters saturate at all ones.
-     - +test=epoch
+     - +test=epoch, ``make saturation`` (the update unit at both counters' all-ones boundary, also through the bypass)
    * - DR-08
      - A hash matrix is written with flows cached. Flows move to new buckets, old entries stay valid, and a lookup sees two hits, which the hit step did not allow for.
      - serious
