@@ -4,11 +4,11 @@ import sys
 # SUPPLY POINTS
 # The bumps stand in 40 columns and 4 rows over the die, each at the centre of its cell of
 # the array, VDD where row and column add up to an even number and VSS where odd. Each bump
-# is a 16 um pad on M9, and it feeds its net at three points along the net's M9 strap under it,
-# which together cover the pad's length.
+# is a 16 um pad on M9, and it feeds its net at five points along each of the net's M9 straps
+# under it, which together cover the pad's length.
 # Prints the [power] sources of the sign-off configuration from the routed DEF.
 columns, rows, pad = 40, 4, 16.0
-along = (-4.4, 0.0, 4.4)
+along = (-6.4, -3.2, 0.0, 3.2, 6.4)
 
 text = open(sys.argv[1]).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))

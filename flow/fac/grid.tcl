@@ -21,11 +21,12 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 
 # The supply bumps stand in 40 columns across the strip, VDD and VSS alternating down each
-# column, and each 16 um pad must land on a strap of its own net. So M9 repeats at the bump
-# pitch, with one pair of 7.2 um straps that together fill the pad's width under every column.
+# column, and each 16 um pad must land on straps of its own net. So M9 repeats at the bump
+# pitch, with three VSS and then three VDD straps under each column's pads. M9 is at most
+# 2 um wide, so the straps are 1.7 um wide and 1.05 um apart, and the six span 15.45 um.
 set die_width [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set bump_pitch [expr {round($die_width / 40 * 1000) / 1000.0}]
-add_pdn_stripe -grid top -layer M9 -width 7.2 -spacing 1.6 -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - 4.4}]
+add_pdn_stripe -grid top -layer M9 -nets {VSS VSS VSS VDD VDD VDD} -width 1.7 -spacing 1.05 -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - 7.15}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
