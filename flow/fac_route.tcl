@@ -60,16 +60,24 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 # Global routes price the clock nets loosely: they put the slice pins 68 ps and the top flops
 # 18 ps over the placement estimate, where extraction found 32 ps over and 1 ps under. So both
 # roots are trimmed once more from the extracted arrivals.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 set slice_extracted [mean_arrival [slice_clock_pins] slow]
 set flops_extracted [mean_arrival [flop_sample] slow]
+set pin_extracted [dict create]
+foreach pin [slice_clock_pins] { dict set pin_extracted $pin [clock_arrival $pin slow] }
 estimate_parasitics -placement
 set slice_placed [mean_arrival [slice_clock_pins] slow]
 set flops_placed [mean_arrival [flop_sample] slow]
+set pin_offsets [dict create]
+foreach pin [slice_clock_pins] { dict set pin_offsets $pin [expr {[dict get $pin_extracted $pin] - [clock_arrival $pin slow]}] }
 puts [format "CLOCK extracted against placement: slice pins %+.1f ps, top flops %+.1f ps" \
     [expr {$slice_extracted - $slice_placed}] [expr {$flops_extracted - $flops_placed}]]
 global_route -start_incremental
 trim_clock [expr {$slice_pin_latency - $slice_extracted + $slice_placed}] [expr {$flop_latency - $flops_extracted + $flops_placed}]
+
+# The first routed top had its west slice pins 20 ps behind the east ones, so the two halves
+# of the trunk are balanced on the extracted offsets as well.
+balance_arms $slice_pin_latency $pin_offsets
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt
@@ -77,12 +85,16 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 # TIMING REPAIR ON THE EXTRACTED WIRES
 # The trim moves the slices and the top flops apart by some tens of ps, so setup and hold are
 # repaired again, from the extraction, and the changed nets are routed once more.
-# The first routed run left 11 pins of rebuffered long wires over the slew limit, so the
-# electrical repair follows the setup repair here.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# The first routed runs left 11 pins over the slew limit on the scan_en tree and on
+# rebuffered long wires, 20 to 46 ps over, where the router's own report saw none. Sign-off
+# checks slew with scan_en free, where the functional constraints hold it at 0, so the
+# electrical repair runs with it free as well, and with a margin of 20% below the limit.
+extract_for_timing $platform/rcx_patterns.rules
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect
@@ -99,3 +111,8 @@ write_spef $build/route/$design.spef
 read_spef $build/route/$design.spef
 report_stage route
 report_clock_table $reports/clock_latency.txt
+
+# Slew, capacitance and fanout with scan_en free, as sign-off checks them.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_scan_free.txt
+set_case_analysis 0 [get_ports scan_en]

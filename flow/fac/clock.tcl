@@ -222,6 +222,61 @@ proc trim_clock {slice_target flop_target} {
     hold_clock_cells
 }
 
+# ARM BALANCE
+# Routing can leave one half of the trunk slower than the other. The first repeater of each
+# half then takes the cell that brings the worst of its slice pins closest to the target, with
+# each pin estimated at placement and corrected by its measured offset, and the pad at the
+# trunk's root is trimmed again for the mean.
+proc balance_arms {target offsets} {
+    global trunk_cells
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[string match clock_* [$inst getName]]} { unset_dont_touch [get_cells [$inst getName]] }
+    }
+    foreach side {west east} {
+        set first [$block findInst clock_trunk_${side}_1]
+        if {$first eq "NULL"} { error "no first repeater on the $side half of the trunk" }
+        set pins [slice_pins_below [[$first findITerm Y] getNet]]
+        set best {}
+        foreach cell $trunk_cells {
+            $first swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set worst 0.0
+            foreach pin $pins {
+                set miss [expr {abs([clock_arrival $pin slow] + [dict get $offsets $pin] - $target)}]
+                set worst [expr {max($worst, $miss)}]
+            }
+            if {![llength $best] || $worst < [lindex $best 1]} { set best [list $cell $worst] }
+        }
+        $first swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        puts [format "CLOCK %s half: first repeater %s, worst pin %.1f ps from the target" $side {*}$best]
+    }
+    lassign [clock_roots] trunk_root
+    remove_pads clock_trunk_pad $trunk_root
+    estimate_parasitics -placement
+    set pins [slice_clock_pins]
+    set mean_offset [expr {[tcl::mathop::+ {*}[lmap pin $pins { dict get $offsets $pin }]] / [llength $pins]}]
+    pad_ahead clock_trunk_pad $trunk_root $pins [expr {$target - $mean_offset}]
+    detailed_placement
+    estimate_parasitics -placement
+    hold_clock_cells
+}
+
+# Slice clock pins that a trunk net reaches through the repeaters below it.
+proc slice_pins_below {net} {
+    set found {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lappend found [$inst getName]/[[$pin getMTerm] getName]
+        } elseif {[string match clock_trunk* [$inst getName]]} {
+            lappend found {*}[slice_pins_below [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+
 # The repairs keep off the trunk and the pads.
 proc hold_clock_cells {} {
     foreach inst [[ord::get_db_block] getInsts] {
