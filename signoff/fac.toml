@@ -20,6 +20,7 @@ sdc = ["constraints/fac_shift.sdc"]
 name = "fac_slice"
 lef = "build/fac/views/fac_slice.lef"
 gds = "build/fac_slice/final/fac_slice.gds"
+report = "build/fac_slice/signoff/report.json"
 lib = { slow = "build/fac/views/fac_slice_SS.lib", typical = "build/fac/views/fac_slice_TT.lib", fast = "build/fac/views/fac_slice_FF.lib" }
 
 # MEMORIES
