@@ -122,7 +122,7 @@ Memories
      - fakeregfile_64x64 (1R1W), 8.36 x 28.0 um
      - 8
      - 64 x 64
-     - 37-bit byte count and 27-bit packet count of one way of each bucket
+     - packet count in bits 63:37 and byte count in bits 36:0, for one way of each bucket
 
 Subtable A uses key memories ``u_key_a0`` (ways 0 and 1) and ``u_key_a1`` (ways 2 and 3) and counter memories ``u_count_a0`` to ``u_count_a3``, all indexed by bucket A. Subtable B is the same at bucket B. Eight slices give 32 key memories and 64 counter memories.
 
@@ -235,7 +235,7 @@ Reset
 Scan
 ----
 
-The block has 16 scan chains at the top ports, with scan in and out on the west edge. Top chain *i* runs from ``scan_in[i]`` through top segment *i* into chain *i* mod 2 of slice *i*/2, and from that slice's scan output to ``scan_out[i]``. Each slice has two chains of equal length, so each takes half of the slice's flops. The top segments share the top's flops in sixteen equal parts by position from west to east, so that segment *i* lies nearest to slice *i*/2 and all 16 chains have the same length. The chains are stitched by location after the first global placement. The RTL ties the slice scan outputs low and wires the top scan ports straight to the slices. The chain lengths are recorded with the layout runs in ``runs/``.
+The block has 16 scan chains at the top ports, with scan in and out on the west edge. Top chain *i* runs from ``scan_in[i]`` through top segment *i* into chain *i* mod 2 of slice *i*/2, and from that slice's scan output to ``scan_out[i]``. Each slice has two chains of equal length, so each takes half of the slice's flops. The top segments share the top's flops in sixteen equal parts by position from west to east, so that segment *i* lies nearest to slice *i*/2 and all 16 chains have the same length. The chains are stitched by location after the first global placement. The RTL ties the slice scan outputs low and passes each top scan input to its slice through an AND gate with ``scan_en``. Layout stitches the top segment between the pin and that gate, so the slice's scan input is 0 in functional mode both before and after stitching, and equivalence holds with ``scan_en`` at 0. The chain lengths are recorded with the layout runs in ``runs/``.
 
 Partition interfaces
 --------------------
@@ -489,3 +489,27 @@ Sizes
 -----
 
 The planned figures are about 15,000 cells for the top and about 26,000 for each slice, about 223,000 placed cells in all. The measured figures of each synthesis and layout run are in ``runs/``.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 64bb883 on. The last change before the freeze gated the slice scan inputs with ``scan_en`` (see Scan), because the first whole sign-off of the top found those 16 inputs unequal between the RTL and the layout. From here on an RTL change needs a reason from a report, a review or a failing test, and it is recorded in ``runs/``.
+
+The outline is fixed with the RTL. The slice outline follows from the partition utilization of 54% (see Slice outline), and the strip from eight slices, seven channels and the two bands (see Strip and bands):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - slice outline
+     - 125.7 x 182.3 um, 56.4% utilized after routing
+   * - channel between slices
+     - 6.0 um
+   * - north band, south band
+     - 18 um, 30 um
+   * - die of ``fac``
+     - 1,047.7 x 230.3 um (0.241 mm2), aspect ratio 4.55:1
+
+The ratio stays under 5:1 because the slice's height is set by its memory columns, and a south band lower than 30 um overflowed global routing.
