@@ -2,7 +2,7 @@ include tools/top.mk
 
 .PHONY: fac fac-views fac-synth fac-floorplan fac-scan fac-pdn fac-place fac-early fac-picture \
         fac-congestion fac-cts fac-route fac-final fac-gds fac-signoff fac-route-picture flat-timing \
-        clock-table clock-table-bad cell-targets cell-targets-bad fac-bumps \
+        clock-table clock-table-bad cell-targets cell-targets-bad fac-bumps run-pictures \
         check-floorplan-slice check-floorplan-fac check-floorplan-bad clean-fac
 
 # TOP LEVEL fac
@@ -161,6 +161,12 @@ cell-targets-bad: $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v scri
 # The sign-off configuration's feed points at the bump pads, from the routed top's M9 straps.
 fac-bumps: $(FAC_BUILD)/final/fac.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< > signoff/fac_bumps.toml
+
+# PICTURES FOR THE RECORDS
+# The routed pictures of both levels, reduced for runs/.
+run-pictures: $(FAC_BUILD)/fac_route.png $(SLICE_BUILD)/fac_slice_route.png
+	convert $(FAC_BUILD)/fac_route.png -resize 1200x -colors 64 runs/fac_route.png
+	convert $(SLICE_BUILD)/fac_slice_route.png -resize 500x -colors 64 runs/fac_slice_route.png
 
 # SIGN-OFF OF THE ROUTED TOP
 # The slice's own run must have passed on the same GDS, or the levels check stays open.

@@ -21,6 +21,15 @@ south band 30 um                fac        placement    +7.4     0         +17.9
 top routed                      fac        detail route +6.2     0         +10.3    -      -     5,089   top_signoff
 first whole sign-off            fac        sign-off     +6.9     0         +10.0    -      8,263 5,089   top_signoff
 flat timing, both levels        fac        routed       +14.2    0         +9.1     -      -     -       top_signoff
+M4 pads trimmed, 4th whole      fac_slice  sign-off     +36.7    0         +9.0     -      0     4,389   top_closure
+scan gate, first route          fac        global route -        -         -        243    -     -       top_closure
+output stage over export pins   fac        placement    +35.5    0         +16.3    0      -     -       top_closure
+M9 7.2 um, partial ir           fac        sign-off     -        -         -        -      -     -       top_closure
+second whole sign-off           fac        sign-off     +23.0    0         +9.3     -      79    4,942   top_closure
+trunk halves balanced           fac        detail route +12.6    0         +10.2    -      -     4,931   top_closure
+fifth whole sign-off, PASS      fac_slice  sign-off     +36.7    0         +9.0     -      0     4,389   top_closure
+third whole sign-off, PASS      fac        sign-off     +24.0    0         +9.3     -      0     4,931   top_closure
+flat timing, both levels        fac        routed       +12.8    0         +9.1     -      -     -       own_checks
 =============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
 
-The bench and mutant runs are in the mutants record. Sign-off's own figures for the routed slice are in ``signoff.csv`` beside this file, written by ``signoff run --record``.
+The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed pictures are made by ``make fac-route-picture`` and ``make slice-route-picture`` and reduced to 64 colours for this folder by ``make run-pictures``.

@@ -78,7 +78,7 @@ foreach group [lsort -dictionary [dict keys $groups]] {
     lappend lines [format "%-20s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %+8.1f" \
         $group [llength $means] $target $mean $least $most [expr {$most - $least}] $offset]
     if {$corner eq "slow" && abs($offset) > $tolerance} {
-        lappend verdicts "FAIL budget/$group: mean $mean ps, [format %+.1f $offset] ps from the budget of $target ps (within $tolerance)"
+        lappend verdicts [format "FAIL budget/%s: mean %.1f ps, %+.1f ps from the budget of %.1f ps (within %.1f)" $group $mean $offset $target $tolerance]
         set failed 1
     }
     if {$kind ne "slice_pin"} {
