@@ -149,8 +149,10 @@ slice-views: $(SLICE_VIEWS)/fac_slice.lef $(SLICE_VIEWS)/fac_slice_SS.lib $(SLIC
 $(SLICE_VIEWS)/fac_slice_%.lib: $(SLICE_BUILD)/final/fac_slice.def $(SLICE_LATE_FLOW) flow/views.tcl
 	$(call layout_stage,views,$(SLICE_BUILD)/logs/views_$*.log,$(SLICE_VARS) CORNERS=$(SLICE_CORNER_$*) VIEWS=$(SLICE_VIEWS))
 
+# The SS session writes the abstract just before the timing model, so the abstract takes the
+# model's date, or every later make would rebuild the top from it.
 $(SLICE_VIEWS)/fac_slice.lef: $(SLICE_VIEWS)/fac_slice_SS.lib
-	@test -f $@
+	@test -f $@ && touch -r $< $@
 
 # Hand-off of the routed slice: GDS, abstract, timing views and the routed picture. The
 # netlist and SPEF stand beside them in final/ and route/.

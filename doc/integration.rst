@@ -32,7 +32,7 @@ Clock
 
 The block has one clock, ``clk``, whose pin is at the middle of the north edge. Every register, clock gate and memory clock pin inside is on it. The period is 833 ps in functional mode and 10 ns in scan shift.
 
-Port delays count from the mean clock arrival at the block's own registers, not from the clock pin. The neighbours' clock trees must therefore reach the registers that talk to the block at the same insertion delay as the block's own registers. That is planned at about 530 ps from the ``clk`` pin, and the latency table in ``runs/`` gives the figure measured from extracted parasitics. Any difference between the neighbours' arrival and that figure comes off the setup or hold margin of every port.
+Port delays count from the mean clock arrival at the block's own registers, not from the clock pin. The neighbours' clock trees must therefore reach the registers that talk to the block at the same insertion delay as the block's own registers. That is planned at 530 ps from the ``clk`` pin at SS. From extracted parasitics of both levels the top's flops arrive at 533.1 ps on average and each slice's flops at 519.9 to 531.0 ps (the per-instance table is in ``runs/own_checks.rst``). Any difference between the neighbours' arrival and that figure comes off the setup or hold margin of every port.
 
 Reset
 -----
@@ -90,11 +90,11 @@ The delays are maxima measured from the mean clock arrival at the block's regist
 Outline and supply
 ------------------
 
-The outline is planned at 1,042 x 218 um, and the LEF gives the built figure. The block uses M1 to M7 for signals and M8 and M9 for its supply grid over its whole outline, so no processor wiring can cross it on M1 to M9.
+The outline is 1,047.7 x 230.3 um, fixed at RTL freeze. The block uses M1 to M7 for signals and M8 and M9 for its supply grid over its whole outline, so no processor wiring can cross it on M1 to M9.
 
-The supply nets are ``VDD`` and ``VSS``. The processor's grid connects to the block's M9 at the supply points that the plan places (section Layers and supply), one 16 um pad at each point. The block's static IR drop is budgeted at 3% of each rail from those points, 2.0% in the top level and 1.0% inside the slices. The processor's own drop down to the points is outside that budget. The 96 memories are budgeted at 192 mW in all, and the power of the whole block comes from the sign-off runs in ``runs/``.
+The supply nets are ``VDD`` and ``VSS``. The processor's grid connects to the block's M9 at the supply points that the plan places (section Layers and supply), one 16 um pad at each point. Under each column of pads the block has three VSS and three VDD straps of 1.7 um on M9. The block's static IR drop is budgeted at 3% of each rail from those points, 2.0% in the top level and 1.0% inside the slices, and the sign-off runs measured 1.61% and 0.85%. The processor's own drop down to the points is outside that budget. The 96 memories are budgeted at 192 mW in all, and the top's sign-off run estimates 303 mW for the whole block.
 
 Status
 ------
 
-The views are produced by make targets that the README lists. Whether the block is signed off, and any target that is still missed with its figure, is stated in the README. Figures in these notes that are not yet measured come from ``runs/`` once the runs exist.
+The views are produced by ``make fac-handoff`` (GDS, LEF and a Liberty model for each corner of ``fac``, each corner written in a session of its own) and ``make slice-handoff`` (the same for ``fac_slice``). The netlists and SPEF are beside them in each level's ``final/`` and ``route/`` folders. Whether the block is signed off, and any target that is still missed with its figure, is stated in the README. Figures in these notes that are not yet measured come from ``runs/`` once the runs exist.

@@ -2,7 +2,7 @@ include tools/top.mk
 
 .PHONY: fac fac-views fac-synth fac-floorplan fac-scan fac-pdn fac-place fac-early fac-picture \
         fac-congestion fac-cts fac-route fac-final fac-gds fac-signoff fac-route-picture flat-timing \
-        clock-table clock-table-bad cell-targets cell-targets-bad fac-bumps run-pictures \
+        clock-table clock-table-bad cell-targets cell-targets-bad fac-bumps run-pictures fac-handoff \
         check-floorplan-slice check-floorplan-fac check-floorplan-bad clean-fac
 
 # TOP LEVEL fac
@@ -161,6 +161,24 @@ cell-targets-bad: $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v scri
 # The sign-off configuration's feed points at the bump pads, from the routed top's M9 straps.
 fac-bumps: $(FAC_BUILD)/final/fac.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< > signoff/fac_bumps.toml
+
+# HAND-OFF
+# The merged GDS, the abstract and a timing model a corner of the routed top, each corner
+# written in a session of its own. The netlist and SPEF stand in final/ and route/, and the
+# constraints in constraints/.
+FAC_HANDOFF   := $(FAC_BUILD)/handoff
+FAC_CORNER_SS  = slow
+FAC_CORNER_TT  = typical
+FAC_CORNER_FF  = fast
+
+fac-handoff: $(FAC_BUILD)/final/fac.gds $(FAC_HANDOFF)/fac.lef $(FAC_HANDOFF)/fac_SS.lib $(FAC_HANDOFF)/fac_TT.lib \
+             $(FAC_HANDOFF)/fac_FF.lib fac-route-picture
+
+$(FAC_HANDOFF)/fac_%.lib: $(FAC_BUILD)/final/fac.def $(FAC_LATE_FLOW) $(FAC_VIEWS)/fac_slice_TT.lib flow/views.tcl
+	$(call layout_stage,views,$(FAC_BUILD)/logs/handoff_$*.log,$(FAC_VARS) CORNERS=$(FAC_CORNER_$*) VIEWS=$(FAC_HANDOFF))
+
+$(FAC_HANDOFF)/fac.lef: $(FAC_HANDOFF)/fac_SS.lib
+	@test -f $@ && touch -r $< $@
 
 # PICTURES FOR THE RECORDS
 # The routed pictures of both levels, reduced for runs/.

@@ -1,6 +1,9 @@
 # CORNERS names one corner: with several loaded, every view gets the slow clock-to-output,
 # which hides hold misses at the top.
 source flow/corners.tcl
+if {$design eq "fac"} {
+    source flow/fac/slice.tcl
+}
 set kit [dict get $kit_corner $corners]
 set views $::env(VIEWS)
 set ::clock_tree_built 1
