@@ -33,7 +33,7 @@ gatesyn ref --top "$top" $(for lib in $libraries; do echo --lib $lib; done) \
     > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
 # NETLIST
-DESIGN=$top BUILD=$(dirname "$stage") STAGE_DB="$stage/$top.odb" NETLIST_OUT="$work/in/net.v" \
+DESIGN=$top BUILD=$(dirname "$stage") STAGE_DB="$stage/$top.odb" NETLIST_OUT="$work/in/net.v" FLOW_HOOKS=tools/flow_hooks.tcl \
     laypnr -exit tools/equivalence_netlist.tcl > "$work/netlist.log" 2>&1 \
     || { tail -20 "$work/netlist.log"; exit 1; }
 cp -r "$synth/stages" "$work/in/stages"
