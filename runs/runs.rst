@@ -30,6 +30,8 @@ trunk halves balanced           fac        detail route +12.6    0         +10.2
 fifth whole sign-off, PASS      fac_slice  sign-off     +36.7    0         +9.0     -      0     4,389   top_closure
 third whole sign-off, PASS      fac        sign-off     +24.0    0         +9.3     -      0     4,931   top_closure
 flat timing, both levels        fac        routed       +12.8    0         +9.1     -      -     -       own_checks
+drc only, --seed 2              fac_slice  sign-off     -        -         -        -      0     -       top_closure
+drc only, --seed 2              fac        sign-off     -        -         -        -      0     -       top_closure
 =============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
 
 The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed pictures are made by ``make fac-route-picture`` and ``make slice-route-picture`` and reduced to 64 colours for this folder by ``make run-pictures``.
