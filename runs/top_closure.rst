@@ -108,4 +108,4 @@ slew misses                     11                 0
 placed cells                    30,026             30,602
 =============================== ================== ==================
 
-Not checked: drc judged a fifth of the die's windows in each run, and a run of the slice's drc had missed a fault before. A drc run of each level with another draw (``--seed 2``) found no marker beyond the stock rules either, so 100 of the slice's 247 windows and about 1,000 of the top's 2,520 have been judged. Timing into and out of the memories, power and IR drop rest on the memories' typical-only views and are estimates. The top's slack is timed on the slice's Liberty views, and flat timing across both levels is in the record of the project's own checks.
+Not checked: drc judged a fifth of the die's windows in each run, and a run of the slice's drc had missed a fault before. A drc run of each level with another draw (``--seed 2``) found no marker beyond the stock rules either, so up to 100 of the slice's 247 windows and up to 1,008 of the top's 2,520 have been judged (the draws may overlap). Timing into and out of the memories, power and IR drop rest on the memories' typical-only views and are estimates. The top's slack is timed on the slice's Liberty views, and flat timing across both levels is in the record of the project's own checks.
