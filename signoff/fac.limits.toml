@@ -44,3 +44,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_ingress_mpps"
 min = 1190
+
+# OUTLINE
+# The strip of eight slices at the partition utilization of 54%, from the routed slice area.
+[[goal]]
+figure = "die_area_um2"
+max = 255000

@@ -27,3 +27,9 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram7_64x256 = 3.0
 macro_mw.fakeregfile_64x64 = 1.5
+
+# OUTLINE
+# The slice core at the partition utilization of 54% of its routed cells and memories.
+[[goal]]
+figure = "die_area_um2"
+max = 24300
