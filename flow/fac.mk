@@ -3,7 +3,7 @@ include tools/top.mk
 .PHONY: fac fac-views fac-synth fac-floorplan fac-scan fac-pdn fac-place fac-early fac-picture \
         fac-congestion fac-cts fac-route fac-final fac-gds fac-signoff fac-route-picture flat-timing \
         clock-table clock-table-bad cell-targets cell-targets-bad fac-bumps run-pictures fac-handoff \
-        check-floorplan-slice check-floorplan-fac check-floorplan-bad clean-fac
+        check-floorplan-slice check-floorplan-slice-routed check-floorplan-fac check-floorplan-bad clean-fac
 
 # TOP LEVEL fac
 # The slices are hardened blocks here, read as the abstract and timing views of the routed slice.
@@ -219,6 +219,12 @@ check-floorplan-slice: $(SLICE_BUILD)/place/fac_slice.odb scripts/check_floorpla
 	mkdir -p build/floorplan_check
 	LEVEL=fac_slice DEF=$(SLICE_BUILD)/place/fac_slice.def $(FLOORPLAN_CHECK) > build/floorplan_check/fac_slice.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|SKIP)|passed' build/floorplan_check/fac_slice.log; exit $$status
+
+# The routed slice, on which its utilization is judged.
+check-floorplan-slice-routed: $(SLICE_BUILD)/final/fac_slice.def scripts/check_floorplan.tcl
+	mkdir -p build/floorplan_check
+	LEVEL=fac_slice DEF=$< $(FLOORPLAN_CHECK) > build/floorplan_check/fac_slice_routed.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|SKIP)|passed' build/floorplan_check/fac_slice_routed.log; exit $$status
 
 check-floorplan-fac: $(FAC_BUILD)/place/fac.odb scripts/check_floorplan.tcl
 	mkdir -p build/floorplan_check

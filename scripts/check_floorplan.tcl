@@ -2,9 +2,9 @@ set level $::env(LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # LEVEL SETTINGS
-# The slice is held to the specification's 54% utilization. The flow sizes its core at 54%
-# from the synthesized cells with their scan twins, and placement then adds port and slew
-# buffers, so the placed figure may lie 3 points either side before the floorplan is redone.
+# The slice is held to the specification's 54% utilization once routed, when the tree, repair
+# and hold buffers are in. The plan fixes the core width from the routed figure, which must
+# then lie between 53.5% and 54%. A placed slice lacks those buffers and is not judged on it.
 set settings {
     fac_slice {place flow/place.tcl limits signoff/fac_slice.limits.toml chains 2 memories {fakeram7_64x256 fakeregfile_64x64}}
     fac {place flow/fac_place.tcl limits signoff/fac.limits.toml chains 16 memories {}}
@@ -13,8 +13,8 @@ set setting [dict get $settings $level]
 foreach {key variable} {PLACE_SCRIPT place LIMITS limits} {
     if {[info exists ::env($key)]} { dict set setting $variable $::env($key) }
 }
-set utilization_target 54.0
-set utilization_tolerance 3.0
+set utilization_least 53.5
+set utilization_most 54.0
 set channel_limit 10.0
 set keep_out_least 1.0
 
@@ -61,18 +61,26 @@ foreach inst [$block getInsts] {
 
 # UTILIZATION
 # Cells, taps and macros over the core, as the sign-off placement figure counts them.
-if {$level eq "fac_slice"} {
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$level eq "fac_slice" && $routed} {
     set area 0.0
     foreach inst [$block getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} continue
         set box [$inst getBBox]
         set area [expr {$area + [$box getDX] * double([$box getDY])}]
     }
     set percent [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
     set faults {}
-    if {abs($percent - $utilization_target) > $utilization_tolerance} {
-        lappend faults [format "%.1f%% against %.0f%% +/- %.0f" $percent $utilization_target $utilization_tolerance]
+    if {$percent < $utilization_least || $percent > $utilization_most} {
+        lappend faults [format "%.2f%% outside %.1f%% to %.1f%%" $percent $utilization_least $utilization_most]
     }
-    verdict utilization $faults [format "%.1f%% (target %.0f%% +/- %.0f)" $percent $utilization_target $utilization_tolerance]
+    verdict utilization $faults [format "%.2f%% of a %.2f x %.2f um core (%.1f%% to %.1f%%)" \
+        $percent [um [$core dx]] [um [$core dy]] $utilization_least $utilization_most]
+} elseif {$level eq "fac_slice"} {
+    skip utilization "the slice is judged routed, by check-floorplan-slice-routed"
 } else {
     skip utilization "the top's bands are sized by the strip, and each slice is checked at its own level"
 }
@@ -266,12 +274,19 @@ foreach bterm [$block getBTerms] {
     }
 }
 set wired 0
+set wire_steps [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr wired
-    foreach layer [lsort -unique [lmap shape [$wire getShapes] { [$shape getTechLayer] getName }]] {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layers {}
+    while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$step in $wire_steps} { lappend layers [[$decoder getLayer] getName] }
+    }
+    foreach layer [lsort -unique $layers] {
         if {[regexp {^M(\d)$} $layer -> number] && $number > $limit} { lappend faults "net [$net getName] on $layer" }
     }
 }
