@@ -9,9 +9,11 @@ all: slice
 # CI
 # Every landing: lock, design, bench, coverage and mutants of the top; the four-state check; the
 # slice through global placement with its checks, equivalence and early sign-off; the scan shift
-# through the routed slice's chains; the top placed on the routed slice's views with its early
-# sign-off; the floorplan check on both levels and on a bad input. Top targets are in flow/fac.mk.
-ci: ci-signoff fourstate fourstate-bad saturation saturation-bad ci-slice check-floorplan-bad slice-scan-sim slice-scan-sim-bad fac-early check-floorplan-fac
+# through the routed slice's chains and its routed utilization; the top placed on the routed
+# slice's views with its early sign-off; the floorplan check on both levels and on a bad input.
+# Top targets are in flow/fac.mk.
+ci: ci-signoff fourstate fourstate-bad saturation saturation-bad ci-slice check-floorplan-bad slice-scan-sim slice-scan-sim-bad \
+    check-floorplan-slice-routed fac-early check-floorplan-fac
 
 ci-signoff:
 	$(call signoff_groups,signoff/fac.toml,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,build/signoff/fac.ci)
@@ -22,7 +24,7 @@ ci-signoff:
 # shift through both levels and the four-state check. Every target runs, and any failure
 # fails the whole.
 SIGNOFF_TARGETS := slice-signoff fac-signoff flat-timing clock-table clock-table-bad cell-targets cell-targets-bad \
-                   check-floorplan-fac slice-scan-sim fac-scan-sim fourstate saturation saturation-bad
+                   check-floorplan-slice-routed check-floorplan-fac slice-scan-sim fac-scan-sim fourstate saturation saturation-bad
 
 signoff:
 	$(MAKE) -k $(SIGNOFF_TARGETS)
@@ -85,7 +87,8 @@ SLICE_FUNC    := constraints/fac_slice_func.sdc
 SLICE_SHIFT   := constraints/fac_slice_shift.sdc
 SLICE_SDC     := $(SLICE_FUNC) $(SLICE_SHIFT) constraints/fac_slice_ports.sdc
 SLICE_SIGNOFF ?= signoff/fac_slice.toml
-SLICE_VARS     = DESIGN=fac_slice BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_FUNC)
+SLICE_OUTLINE := $(SLICE_BUILD)/outline.txt
+SLICE_VARS     = DESIGN=fac_slice BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_FUNC) SLICE_OUTLINE=$(SLICE_OUTLINE)
 SLICE_FLOW     = flow/load.tcl tools/flow_hooks.tcl
 
 slice: slice-place slice-picture
@@ -99,7 +102,16 @@ slice-place: $(SLICE_BUILD)/place/fac_slice.odb
 $(SLICE_BUILD)/synth/fac_slice.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 	$(call synthesize,fac_slice,$(SLICE_BUILD)/synth,$(SLICE_FUNC),$(SLICE_RTL))
 
-$(SLICE_BUILD)/floorplan/fac_slice.odb: $(SLICE_BUILD)/synth/fac_slice.v $(SLICE_SDC) $(SLICE_FLOW) \
+# OUTLINE
+# The plan fixes the slice core width (Slice outline). The figure is copied out only when it
+# changes, so that other edits of the plan rebuild nothing.
+$(SLICE_OUTLINE): doc/plan.rst
+	mkdir -p $(@D)
+	sed -n 's/^:Slice core width: \([0-9.]*\) um$$/\1/p' $< > $@.new
+	test $$(wc -l < $@.new) -eq 1 || { rm -f $@.new; echo "the plan fixes no single slice core width"; exit 1; }
+	cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(SLICE_BUILD)/floorplan/fac_slice.odb: $(SLICE_BUILD)/synth/fac_slice.v $(SLICE_OUTLINE) $(SLICE_SDC) $(SLICE_FLOW) \
 		flow/floorplan.tcl flow/fac_slice/floorplan.tcl flow/fac_slice/pins.tcl
 	$(call layout_stage,floorplan,$(SLICE_BUILD)/logs/floorplan.log,$(SLICE_VARS) NETLIST=$<)
 

@@ -337,9 +337,34 @@ The macro area of one slice follows from the kit's sizes:
 - counter memories: 8 x 8.36 x 28.0 = 8 x 234.1 = 1,872.6 um2
 - together 8,097.0 um2
 
-We estimate the standard cells at 26,000 cells and about 4,000 um2 after the tree and repair, with a scan flop (SDFHx1) at 1.35 x 0.27 = 0.36 um2. At the specification's utilization of 54% the outline is (8,097 + 4,000) / 0.54 = 22,400 um2. We fix the height at 180 um and get a width of 124.5 um, which we round to 125 um (22,500 um2, 53.8%). The flow derives the width from the synthesized cell area at the same 54%, so it follows trial synthesis until the outline is frozen.
+We first estimated the standard cells at 26,000 cells and about 4,000 um2 after the tree and repair, with a scan flop (SDFHx1) at 1.35 x 0.27 = 0.36 um2, which gave (8,097 + 4,000) / 0.54 = 22,400 um2 at the specification's utilization of 54%. The first full pass then sized the core from the synthesized cells with their scan twins (3,915.9 um2) at 54%, 123.55 um wide. Routed, that slice was 56.4% full, because the clock tree, timing repair and hold buffers add about 9% to the cell area after the core is sized.
 
-The height comes from the memory columns. Down each side we stack two key memories (2 x 46.8 um), a keep-out of 2.16 um between them and below them, and a group of four counter memories in two rows (2 x 28 um with one keep-out). That column is 46.8 + 2.16 + 46.8 + 2.16 + 28 + 2.16 + 28 = 156.1 um, and 180 um leaves about 24 um below it for the update logic's outer part and the export queue. In width, the key memories leave 125 - 2 x 33.25 = 58.5 um between them for the lookup and the pending buffer, and the counter groups (8.36 + 5 + 8.36 = 21.7 um each) leave 81.6 um for the update logic.
+The width is therefore fixed from the routed slice, and the flow reads it from the line below. Two routed trials on the wider core held these areas (cells, taps and memories, fill left out):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - core width
+     - routed area
+     - utilization
+     - standard cells
+   * - 129.06 um
+     - 12,560 um2
+     - 54.04%
+     - 26,399
+   * - 129.60 um
+     - 12,487 um2
+     - 53.50%
+     - 25,620
+
+The routed area moves by about 75 um2 (0.3 points) between runs, as the repair takes other paths. We take the mean, 12,524 um2, at the middle of the floorplan check's window of 53.5% to 54.0%: 12,524 / 0.5375 / 180.09 = 129.38 um, which is 2,396 sites of 0.054 um.
+
+:Slice core width: 129.384 um
+
+With the 1.08 um margin the slice is 131.54 x 182.25 um (23,974 um2).
+
+The height comes from the memory columns. Down each side we stack two key memories (2 x 46.8 um), a keep-out of 2.16 um between them and below them, and a group of four counter memories in two rows (2 x 28 um with one keep-out). That column is 46.8 + 2.16 + 46.8 + 2.16 + 28 + 2.16 + 28 = 156.1 um, and 180 um leaves about 24 um below it for the update logic's outer part and the export queue. In width, the key memories leave 129.4 - 2 x 33.25 = 62.9 um between them for the lookup and the pending buffer, and the counter groups (8.36 + 5 + 8.36 = 21.7 um each) leave 86.0 um for the update logic.
 
 Slice arrangement
 ~~~~~~~~~~~~~~~~~

@@ -19,20 +19,23 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The height is fixed by the strip and the width follows from the target utilization.
-set utilization 0.54
+# The height is fixed by the memory columns. The plan fixes the width from the routed slice at
+# the specification's utilization, and the flow takes it as it stands there.
 set row_height 0.27
 set site_width 0.054
 set rows [expr {round(180.0 / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {ceil(($cell_area + $macro_area) / $utilization / $core_height / $site_width) * $site_width}]
+set core_width [string trim [read [open $::env(SLICE_OUTLINE)]]]
+if {![string is double -strict $core_width] || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    error "the slice core width '$core_width' is not a whole number of sites"
+}
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
 source $platform/openRoad/make_tracks.tcl
-puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, %.1f%% before the tree and repair" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
