@@ -18,15 +18,17 @@ set slice_height [microns [$slice_master getHeight]]
 # The strip runs west to east: slice 0 to slice 7 in a row, the north band for the front end
 # and the broadcast, the south band for the merge tree. Slices stand 6 um apart, and the step
 # from one to the next is rounded up to the M5 pitch so that every slice pin stays on a track.
-# The south band is 30 um high. Beside the leaves at 2|3 and 4|5 it carries three export buses
+# The south band is 32 um high. Beside the leaves at 2|3 and 4|5 it carries three export buses
 # and the drop into each node's two records, and at 20 um a trial global route overflowed
-# there on 3,387 gcell edges (172 at 28 um, none at 30 um).
+# there on 3,387 gcell edges (172 at 28 um, none at 30 um). On the strip of the wider slice,
+# 30 um overflowed on 39 edges west of the leaf at 2|3, so the band is 32 um. A north band
+# of 16 um to make up for it crowded the clock trunk at the middle of the strip.
 set row_height 0.27
 set site_width 0.054
 set m5_pitch 0.048
 set channel 6.0
 set north_rows [expr {round(18.0 / $row_height)}]
-set south_rows [expr {round(30.0 / $row_height)}]
+set south_rows [expr {round(32.0 / $row_height)}]
 set north_band [expr {$north_rows * $row_height}]
 set south_band [expr {$south_rows * $row_height}]
 set slice_step [expr {ceil(($slice_width + $channel) / $m5_pitch - 1e-6) * $m5_pitch}]
