@@ -13,12 +13,6 @@ proc set_repair_area_weight {area_per_ps} {
     set_opt_config -area_per_period $area_per_ps
 }
 
-# EXTRACTION
-# Parasitics into the timer only, for repairs between routing passes.
-proc extract_for_timing {rules} {
-    extract_parasitics -for_timing -ext_model_file $rules
-}
-
 # CLOCK TREE
 # The tree builder bounds skew and slew at the leaves, so that it does not spend skew on timing.
 proc build_clock_tree {root_cell cells max_skew max_slew} {
