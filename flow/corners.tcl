@@ -60,6 +60,21 @@ proc open_stage {stage} {
     source $platform/setRC.tcl
 }
 
+# EXTRACTION
+# The router's own extraction put the top's slice clock pins 30 to 39 ps earlier than the
+# sign-off extraction, on which the clock budgets are judged. A routed design is therefore
+# extracted by OpenROAD from a DEF, with the kit's rules, and its parasitics read back.
+proc extract_routed {def spef} {
+    global build
+    set views [expr {[info exists ::env(SLICE_VIEWS)] ? "$::env(SLICE_VIEWS)/fac_slice.lef" : ""}]
+    set log [file rootname $spef]_extract.log
+    if {[catch {exec env EXTRACT_LEFS=$views EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+            openroad -exit -no_init -threads 4 flow/extract.tcl >& $log}]} {
+        error "extraction of $def failed, see $log"
+    }
+    read_spef $spef
+}
+
 # Write the checkpoint of a stage: database, DEF for the checker and pictures, netlist.
 proc save_stage {stage} {
     global build design

@@ -34,9 +34,11 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 
 # TIMING REPAIR ON GLOBAL ROUTES
+# Setup only. Before the extracted trim the top's flops read 87 ps of skew at FF here, against
+# 25 to 35 ps once trimmed, and a hold repair at this point added 900 to 1,600 buffers that the
+# extracted design does not need. Hold is repaired after the trim.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
@@ -60,7 +62,8 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 # Global routes price the clock nets loosely: they put the slice pins 68 ps and the top flops
 # 18 ps over the placement estimate, where extraction found 32 ps over and 1 ps under. So both
 # roots are trimmed once more from the extracted arrivals.
-extract_for_timing $platform/rcx_patterns.rules
+write_def $build/route/${design}_trim.def
+extract_routed $build/route/${design}_trim.def $build/route/${design}_trim.spef
 set slice_extracted [mean_arrival [slice_clock_pins] slow]
 set flops_extracted [mean_arrival [flop_sample] slow]
 set pin_extracted [dict create]
@@ -89,7 +92,8 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 # rebuffered long wires, 20 to 46 ps over, where the router's own report saw none. Sign-off
 # checks slew with scan_en free, where the functional constraints hold it at 0, so the
 # electrical repair runs with it free as well, and with a margin of 20% below the limit.
-extract_for_timing $platform/rcx_patterns.rules
+write_def $build/route/${design}_repair.def
+extract_routed $build/route/${design}_repair.def $build/route/${design}_repair.spef
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
@@ -100,15 +104,14 @@ detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt
+
 check_antennas -report_file $reports/antenna.txt
 
-# Checkpoint before extraction, which drops the router's patches.
+# Checkpoint, whose DEF the extraction reads.
 save_stage route
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route/$design.spef
-read_spef $build/route/$design.spef
+extract_routed $build/route/$design.def $build/route/$design.spef
 report_stage route
 report_clock_table $reports/clock_latency.txt
 

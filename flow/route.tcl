@@ -45,7 +45,8 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $repor
 # Estimates of the clock wires are off by 10 to 25 ps either way, so the design's clock script
 # sets the flops' mean arrival again at the root from the extracted wires. The root's nets are
 # then routed again.
-extract_for_timing $platform/rcx_patterns.rules
+write_def $build/route/${design}_trim.def
+extract_routed $build/route/${design}_trim.def $build/route/${design}_trim.spef
 set clock_step trim
 global_route -start_incremental
 source flow/$design/clock.tcl
@@ -53,11 +54,9 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $reports/drc.rpt
 check_antennas -report_file $reports/antenna.txt
 
-# Checkpoint before extraction, which drops the router's patches.
+# Checkpoint, whose DEF the extraction reads.
 save_stage route
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route/$design.spef
-read_spef $build/route/$design.spef
+extract_routed $build/route/$design.def $build/route/$design.spef
 report_stage route
