@@ -126,14 +126,14 @@ $(SLICE_BUILD)/place/fac_slice.odb: $(SLICE_BUILD)/pdn/fac_slice.odb flow/place.
 	@cat $(SLICE_BUILD)/place/reports/summary.txt
 
 # From the clock tree on, each stage times SS and FF together.
-SLICE_LATE_FLOW = flow/corners.tcl tools/flow_hooks.tcl
+SLICE_LATE_FLOW = flow/corners.tcl flow/extract.tcl tools/flow_hooks.tcl
 
 slice-cts: $(SLICE_BUILD)/cts/fac_slice.odb
 slice-route: $(SLICE_BUILD)/route/fac_slice.odb
 slice-final: $(SLICE_BUILD)/final/fac_slice.def
 slice-gds: $(SLICE_BUILD)/final/fac_slice.gds
 
-$(SLICE_BUILD)/cts/fac_slice.odb: $(SLICE_BUILD)/place/fac_slice.odb $(SLICE_LATE_FLOW) flow/cts.tcl flow/fac_slice/clock.tcl
+$(SLICE_BUILD)/cts/fac_slice.odb: $(SLICE_BUILD)/place/fac_slice.odb $(SLICE_LATE_FLOW) flow/cts.tcl flow/fac_slice/clock.tcl flow/scan_order.tcl
 	$(call layout_stage,cts,$(SLICE_BUILD)/logs/cts.log,$(SLICE_VARS))
 	@cat $(SLICE_BUILD)/cts/reports/summary.txt
 
@@ -213,6 +213,7 @@ clean-slice:
 	       $(SLICE_BUILD)/cts $(SLICE_BUILD)/route $(SLICE_BUILD)/final $(SLICE_BUILD)/views \
 	       $(SLICE_BUILD)/signoff $(SLICE_BUILD)/fac_slice_route.png
 include flow/fac.mk
+include flow/handoff.mk
 
 # SCAN SHIFT SIMULATION
 # A pseudo-random pattern goes through every chain of a routed netlist with scan_en high, and

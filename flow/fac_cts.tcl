@@ -14,6 +14,17 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# SCAN ORDER
+# Each chain is ordered again by leaf of the tree, from its scan pin to the gate ahead of its
+# slice chain.
+source flow/scan_order.tcl
+set chains {}
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+    lappend chains [list scan_in\[$chain\] u_slice[expr {$chain / 2}]/scan_in\[[expr {$chain % 2}]\]]
+}
+order_scan_chains $chains fast
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Setup and hold at SS and FF together. The hold margin covers the few ps that flat timing
 # across both levels reads worse than the top alone.
