@@ -25,6 +25,16 @@ global_placement -timing_driven -incremental -density $density
 # Scan enable is under case analysis in the functional constraints, and it still needs its tree.
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx3_ASAP7_75t_R
+
+# The scan inputs enter on the west edge, far from their first flops. Timing repair replaced
+# the port buffer of scan_in[7] with one 99 um inside, which left the port on 2.8 kohm of
+# wire that the block's timing model cannot carry (11 ps apart from flat timing at SS). Their
+# port buffers stay where buffer_ports put them.
+foreach port [get_ports scan_in*] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+        set_dont_touch [get_cells -of_objects $pin]
+    }
+}
 repair_design_with_constants
 
 # LEGALIZATION

@@ -18,6 +18,12 @@ read_sdc $::env(FLOW_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_in_flow set_driving_cell
 
+# SCAN PATHS
+# The top's functional constraints leave the scan ports untimed, but its model must keep their
+# checks and arcs, because the processor times scan shift with the same model.
+unset_path_exceptions -from [get_ports -quiet {scan_in[*]}]
+unset_path_exceptions -to [get_ports -quiet {scan_out[*]}]
+
 # PARASITICS
 # The routed design's extraction, which fill does not change.
 read_spef $build/route/$design.spef

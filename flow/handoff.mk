@@ -1,0 +1,175 @@
+.PHONY: handoff handoff-check handoff-check-bad model-check model-check-bad
+
+# HAND-OFF FOLDER
+# Every view of both levels for the integration team, from the routed layouts. The SDC of each
+# mode is written for SS and FF, since its port delays hold the clock arrival of the corner.
+HANDOFF        := build/handoff
+HANDOFF_TOP    := $(HANDOFF)/fac
+HANDOFF_SLICE  := $(HANDOFF)/fac_slice
+HANDOFF_CHECKS := $(HANDOFF)/checks
+HANDOFF_KITS   := SS FF
+HANDOFF_MODES  := func shift
+HANDOFF_RUNS   := $(foreach mode,$(HANDOFF_MODES),$(foreach kit,$(HANDOFF_KITS),$(mode)_$(kit)))
+
+HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,fac.gds fac.lef fac_SS.lib fac_TT.lib fac_FF.lib fac.v \
+                     fac_SS.spef fac_FF.spef $(foreach run,$(HANDOFF_RUNS),fac_$(run).sdc))
+HANDOFF_SLICE_FILES := $(addprefix $(HANDOFF_SLICE)/,fac_slice.gds fac_slice.lef fac_slice_SS.lib fac_slice_TT.lib \
+                       fac_slice_FF.lib fac_slice.v fac_slice.spef $(foreach run,$(HANDOFF_RUNS),fac_slice_$(run).sdc))
+
+handoff: $(HANDOFF_TOP_FILES) $(HANDOFF_SLICE_FILES)
+	@ls -l $(HANDOFF_TOP) $(HANDOFF_SLICE)
+
+# LAYOUT, ABSTRACTS AND TIMING MODELS
+# The partition's abstract is the copy that the top was built with, clipped to the outline.
+$(HANDOFF_TOP)/fac.gds: $(FAC_BUILD)/final/fac.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_TOP)/fac.lef: $(FAC_HANDOFF)/fac.lef
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_TOP)/fac_SS.lib $(HANDOFF_TOP)/fac_TT.lib $(HANDOFF_TOP)/fac_FF.lib: $(HANDOFF_TOP)/%.lib: $(FAC_HANDOFF)/%.lib
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_SLICE)/fac_slice.gds: $(SLICE_BUILD)/final/fac_slice.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_SLICE)/fac_slice.lef: $(FAC_VIEWS)/fac_slice.lef
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_SLICE)/fac_slice_SS.lib $(HANDOFF_SLICE)/fac_slice_TT.lib $(HANDOFF_SLICE)/fac_slice_FF.lib: \
+		$(HANDOFF_SLICE)/%.lib: $(SLICE_VIEWS)/%.lib
+	mkdir -p $(@D) && cp $< $@
+
+# NETLISTS AND PARASITICS
+# The top's file holds the slice's module ahead of its own, so that it reads alone. The kit's
+# extraction rules have one corner, so the top's parasitics at SS and FF are the same extraction.
+$(HANDOFF_TOP)/fac.v: $(FAC_BUILD)/final/fac.def $(SLICE_BUILD)/final/fac_slice.def
+	mkdir -p $(@D) && cat $(SLICE_BUILD)/final/fac_slice.v $(FAC_BUILD)/final/fac.v > $@
+
+$(HANDOFF_SLICE)/fac_slice.v: $(SLICE_BUILD)/final/fac_slice.def
+	mkdir -p $(@D) && cp $(SLICE_BUILD)/final/fac_slice.v $@
+
+$(HANDOFF_TOP)/fac_SS.spef $(HANDOFF_TOP)/fac_FF.spef: $(FAC_BUILD)/route/fac.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_SLICE)/fac_slice.spef: $(SLICE_BUILD)/route/fac_slice.spef
+	mkdir -p $(@D) && cp $< $@
+
+# STANDALONE CONSTRAINTS
+# The flow's SDC of each mode with the mean clock arrival resolved to numbers on the routed
+# layout, which also keeps every port's slack under the flow's SDC for the checks.
+HANDOFF_SDC = STEP=write CORNER=$(FAC_CORNER_$(word 2,$(subst _, ,$*))) SHIPPED_SDC=$@ \
+	SLACKS=$(HANDOFF_CHECKS)/$(notdir $(@:.sdc=.slacks)) $(OPENROAD) -exit -no_init -threads 4 scripts/handoff_sdc.tcl \
+	> $(HANDOFF_CHECKS)/$(notdir $(@:.sdc=_write.log)) 2>&1 || { tail -20 $(HANDOFF_CHECKS)/$(notdir $(@:.sdc=_write.log)); exit 1; }
+
+$(HANDOFF_TOP)/fac_%.sdc: $(FAC_BUILD)/final/fac.def $(FAC_BUILD)/route/fac.spef $(FAC_VIEWS)/fac_slice.lef \
+		$(FAC_VIEWS)/fac_slice_SS.lib $(FAC_VIEWS)/fac_slice_FF.lib $(FAC_SDC) scripts/handoff_sdc.tcl
+	mkdir -p $(@D) $(HANDOFF_CHECKS)
+	SDC=constraints/fac_$(word 1,$(subst _, ,$*)).sdc DEF=$(FAC_BUILD)/final/fac.def SPEF=$(FAC_BUILD)/route/fac.spef \
+		SLICE_LEF=$(FAC_VIEWS)/fac_slice.lef SLICE_LIB=$(FAC_VIEWS)/fac_slice_$(word 2,$(subst _, ,$*)).lib $(HANDOFF_SDC)
+
+$(HANDOFF_SLICE)/fac_slice_%.sdc: $(SLICE_BUILD)/final/fac_slice.def $(SLICE_BUILD)/route/fac_slice.spef $(SLICE_SDC) \
+		scripts/handoff_sdc.tcl
+	mkdir -p $(@D) $(HANDOFF_CHECKS)
+	SDC=constraints/fac_slice_$(word 1,$(subst _, ,$*)).sdc DEF=$(SLICE_BUILD)/final/fac_slice.def \
+		SPEF=$(SLICE_BUILD)/route/fac_slice.spef $(HANDOFF_SDC)
+
+# CHECK OF THE STANDALONE CONSTRAINTS
+# Each written SDC is read alone. The top's must give every port the slack of the flow's SDC on
+# the same layout, and the slice's the same on its hand-off netlist and parasitics. Then the
+# top's flat timing across both levels runs with the written SDC and with the flow's, side by
+# side. Any warning or error that names a written file fails.
+HANDOFF_FLAT := $(HANDOFF_CHECKS)/flat
+
+handoff-check: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECKS)/fac_$(run).check $(HANDOFF_CHECKS)/fac_slice_$(run).check \
+		$(HANDOFF_FLAT)/flow_$(run)/summary.txt $(HANDOFF_FLAT)/written_$(run)/summary.txt)
+	@cat $(filter %.check,$^)
+	@for run in $(HANDOFF_RUNS); do \
+		echo "flow SDC    $$(cat $(HANDOFF_FLAT)/flow_$$run/summary.txt)"; \
+		echo "written SDC $$(cat $(HANDOFF_FLAT)/written_$$run/summary.txt)"; done
+	@! grep -iE '(warning|error).*fac(_slice)?_(func|shift)_(SS|FF)\.sdc' $(HANDOFF_CHECKS)/*_check.log $(HANDOFF_FLAT)/written_*.log
+
+$(HANDOFF_CHECKS)/fac_%.check: $(HANDOFF_TOP)/fac_%.sdc
+	STEP=check CORNER=$(FAC_CORNER_$(word 2,$(subst _, ,$*))) DEF=$(FAC_BUILD)/final/fac.def SPEF=$(FAC_BUILD)/route/fac.spef \
+		SLICE_LEF=$(FAC_VIEWS)/fac_slice.lef SLICE_LIB=$(FAC_VIEWS)/fac_slice_$(word 2,$(subst _, ,$*)).lib \
+		SHIPPED_SDC=$< SLACKS=$(HANDOFF_CHECKS)/fac_$*.slacks $(OPENROAD) -exit -no_init -threads 4 scripts/handoff_sdc.tcl \
+		> $(HANDOFF_CHECKS)/fac_$*_check.log 2>&1 || { tail -5 $(HANDOFF_CHECKS)/fac_$*_check.log; exit 1; }
+	grep '^SDC CHECK' $(HANDOFF_CHECKS)/fac_$*_check.log > $@
+
+$(HANDOFF_CHECKS)/fac_slice_%.check: $(HANDOFF_SLICE)/fac_slice_%.sdc $(HANDOFF_SLICE)/fac_slice.v $(HANDOFF_SLICE)/fac_slice.spef
+	STEP=check CORNER=$(FAC_CORNER_$(word 2,$(subst _, ,$*))) DESIGN=fac_slice NETLIST=$(HANDOFF_SLICE)/fac_slice.v \
+		SPEF=$(HANDOFF_SLICE)/fac_slice.spef SHIPPED_SDC=$< SLACKS=$(HANDOFF_CHECKS)/fac_slice_$*.slacks \
+		$(STA) -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_CHECKS)/fac_slice_$*_check.log 2>&1 \
+		|| { tail -5 $(HANDOFF_CHECKS)/fac_slice_$*_check.log; exit 1; }
+	grep '^SDC CHECK' $(HANDOFF_CHECKS)/fac_slice_$*_check.log > $@
+
+# The bad case moves the slice's ex_ready budget in a copy of its written SDC, and the check
+# must fail on it.
+HANDOFF_SDC_BAD := tests/cases/handoff_sdc/late_ex_ready.sed
+
+handoff-check-bad: $(HANDOFF_SLICE)/fac_slice_func_SS.sdc $(HANDOFF_CHECKS)/fac_slice_func_SS.check $(HANDOFF_SLICE)/fac_slice.v $(HANDOFF_SLICE)/fac_slice.spef \
+		$(HANDOFF_SDC_BAD) scripts/handoff_sdc.tcl
+	rm -rf $(HANDOFF_CHECKS)/bad && mkdir -p $(HANDOFF_CHECKS)/bad
+	sed -f $(HANDOFF_SDC_BAD) $< > $(HANDOFF_CHECKS)/bad/fac_slice_func_SS.sdc
+	test $$(diff $< $(HANDOFF_CHECKS)/bad/fac_slice_func_SS.sdc | grep -c '^>') -eq 1
+	cp $(HANDOFF_CHECKS)/fac_slice_func_SS.slacks $(HANDOFF_CHECKS)/bad/
+	if STEP=check CORNER=slow DESIGN=fac_slice NETLIST=$(HANDOFF_SLICE)/fac_slice.v SPEF=$(HANDOFF_SLICE)/fac_slice.spef \
+		SHIPPED_SDC=$(HANDOFF_CHECKS)/bad/fac_slice_func_SS.sdc SLACKS=$(HANDOFF_CHECKS)/bad/fac_slice_func_SS.slacks \
+		$(STA) -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_CHECKS)/bad/check.log 2>&1; then \
+		echo "SDC check passed on a moved ex_ready budget"; exit 1; fi
+	grep -m1 'moves a port slack' $(HANDOFF_CHECKS)/bad/check.log
+	@echo "SDC check failed on the moved ex_ready budget, as it must"
+
+# FLAT TIMING WITH EITHER SDC
+# $(call handoff_flat,SDC,MODE_KIT) runs the project's flat timing on the hand-off files.
+handoff_flat = mkdir -p $(@D) && MODE=$(word 1,$(subst _, ,$(2))) CORNER=$(FAC_CORNER_$(word 2,$(subst _, ,$(2)))) \
+	OUT=$(@D) SDC=$(1) TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(HANDOFF_TOP)/fac_$(word 2,$(subst _, ,$(2))).spef \
+	SLICE_NETLIST=$(HANDOFF_SLICE)/fac_slice.v SLICE_SPEF=$(HANDOFF_SLICE)/fac_slice.spef \
+	$(STA) -no_init -exit scripts/flat_timing.tcl > $(@D).log 2>&1; test -s $@ || { tail -20 $(@D).log; exit 1; }
+
+HANDOFF_FLAT_INPUTS = $(FAC_BUILD)/final/fac.v $(HANDOFF_TOP)/fac_SS.spef $(HANDOFF_TOP)/fac_FF.spef \
+	$(HANDOFF_SLICE)/fac_slice.v $(HANDOFF_SLICE)/fac_slice.spef scripts/flat_timing.tcl scripts/flat_load.tcl
+
+$(HANDOFF_FLAT)/written_%/summary.txt: $(HANDOFF_TOP)/fac_%.sdc $(HANDOFF_FLAT_INPUTS)
+	$(call handoff_flat,$<,$*)
+
+$(HANDOFF_FLAT)/flow_%/summary.txt: $(FAC_SDC) $(HANDOFF_FLAT_INPUTS)
+	$(call handoff_flat,constraints/fac_$(word 1,$(subst _, ,$*)).sdc,$*)
+
+# TIMING MODEL AGAINST THE FLAT DESIGN
+# The top's model at SS and FF against both levels' netlists and parasitics: setup and hold at
+# the inputs, clock to output at the outputs and the clock insertion, by port group. A port
+# more than 10 ps apart fails. The bad case makes exp_valid 20 ps late in the SS model, and
+# the export group must fail.
+MODEL_CHECK     := $(HANDOFF)/model_check
+MODEL_CHECK_BAD := tests/cases/model_check/late_export_valid.awk
+
+model-check: $(foreach kit,$(HANDOFF_KITS),$(MODEL_CHECK)/$(kit)/model.txt $(MODEL_CHECK)/$(kit)/flat.txt)
+	@status=0; for kit in $(HANDOFF_KITS); do \
+		rm -f $(MODEL_CHECK)/$$kit/table.txt; echo "$$kit"; \
+		VIEW=compare OUT=$(MODEL_CHECK)/$$kit $(STA) -no_init -exit scripts/model_check.tcl \
+			> $(MODEL_CHECK)/$$kit/compare.log 2>&1 || status=1; \
+		cat $(MODEL_CHECK)/$$kit/table.txt || status=1; done; exit $$status
+
+$(MODEL_CHECK)/%/model.txt: $(HANDOFF_TOP)/fac_%.lib scripts/model_check.tcl
+	mkdir -p $(@D)
+	VIEW=model CORNER=$(FAC_CORNER_$*) MODEL=$< OUT=$(@D) $(STA) -no_init -exit scripts/model_check.tcl \
+		> $(@D)/model.log 2>&1 || { tail -20 $(@D)/model.log; exit 1; }
+
+$(MODEL_CHECK)/%/flat.txt: $(FLAT_INPUTS) scripts/model_check.tcl scripts/flat_load.tcl
+	mkdir -p $(@D)
+	VIEW=flat CORNER=$(FAC_CORNER_$*) OUT=$(@D) TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(FAC_BUILD)/route/fac.spef \
+		SLICE_NETLIST=$(SLICE_BUILD)/final/fac_slice.v SLICE_SPEF=$(SLICE_BUILD)/route/fac_slice.spef \
+		$(STA) -no_init -exit scripts/model_check.tcl > $(@D)/flat.log 2>&1 || { tail -20 $(@D)/flat.log; exit 1; }
+
+model-check-bad: $(MODEL_CHECK)/SS/flat.txt $(HANDOFF_TOP)/fac_SS.lib scripts/model_check.tcl $(MODEL_CHECK_BAD)
+	rm -rf $(MODEL_CHECK)/bad && mkdir -p $(MODEL_CHECK)/bad
+	awk -f $(MODEL_CHECK_BAD) $(HANDOFF_TOP)/fac_SS.lib > $(MODEL_CHECK)/bad/fac_SS.lib
+	test $$(diff $(HANDOFF_TOP)/fac_SS.lib $(MODEL_CHECK)/bad/fac_SS.lib | grep -c '^>') -gt 0
+	cp $(MODEL_CHECK)/SS/flat.txt $(MODEL_CHECK)/bad/
+	VIEW=model CORNER=slow MODEL=$(MODEL_CHECK)/bad/fac_SS.lib OUT=$(MODEL_CHECK)/bad $(STA) -no_init -exit \
+		scripts/model_check.tcl > $(MODEL_CHECK)/bad/model.log 2>&1 || { tail -20 $(MODEL_CHECK)/bad/model.log; exit 1; }
+	if VIEW=compare OUT=$(MODEL_CHECK)/bad $(STA) -no_init -exit scripts/model_check.tcl > $(MODEL_CHECK)/bad/compare.log 2>&1; then \
+		echo "model check passed on a late exp_valid"; exit 1; fi
+	grep -E '^export +clock_to_output_max .* FAIL' $(MODEL_CHECK)/bad/table.txt
+	@echo "model check failed on the late exp_valid, as it must"

@@ -1,0 +1,17 @@
+# Every clock-to-output value of exp_valid 20 ps late.
+/^    pin\("/ { inside = ($0 ~ /^    pin\("exp_valid"\)/) }
+inside && /timing\(\)/ { edge = 0 }
+inside && /timing_type : rising_edge/ { edge = 1 }
+inside && edge && /^ *cell_(rise|fall)\(/ { table = 1; print; next }
+table && /^ *}/ { table = 0 }
+table {
+    line = $0
+    result = ""
+    while (match(line, /-?[0-9]+(\.[0-9]+)?/)) {
+        result = result substr(line, 1, RSTART - 1) sprintf("%.2f", substr(line, RSTART, RLENGTH) + 20)
+        line = substr(line, RSTART + RLENGTH)
+    }
+    print result line
+    next
+}
+{ print }
