@@ -18,7 +18,7 @@ set budget [dict create \
     slice_pin $slice_pin_budget \
     slice_flops [expr {$slice_pin_budget + 230.0}] \
     slice_memories [expr {$slice_pin_budget + 210.0}] \
-    top_flops 530.0]
+    top_flops 522.0]
 set tolerance 25.0
 set insertion_limit 600.0
 set skew_limit 100.0

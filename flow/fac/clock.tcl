@@ -3,9 +3,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # TARGETS
 # Insertion at SS from the clock pin: 300 ps to every slice clock pin, and the top's own
-# flops at the mean arrival of the slice flops, 300 ps plus the slice's own 230 ps.
+# flops 8 ps ahead of the slice flops' 530 ps. The register tree spreads the top's flops over
+# about 46 ps, and on the strip of the wider slice a mean of 530 ps put the latest sink of
+# the flat design at 601 ps, against the specification's 600.
 set slice_pin_latency 300.0
-set flop_latency 530.0
+set flop_latency 522.0
 
 # Global routes price the trunk about 75 ps and the register tree about 25 ps above the
 # placement estimate, because their wires land on M4 as well as M6. The tree stage builds to
@@ -19,8 +21,9 @@ set trunk_cells {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R}
 set tree_cells {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set pad_cells {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL}
 
-# Trunk repeaters stand one slice step apart (132 um), which every branch length of the
-# trunk divides. A repeater every half step put 25 cells on the trunk and 355 ps on the
+# Trunk repeaters stand about one slice step apart, spread evenly along each branch. The
+# value was the first strip's step, and on the wider strip it still gives each branch the same
+# number of repeaters. A repeater every half step put 25 cells on the trunk and 355 ps on the
 # global routes with the LVT cell, against 300 ps.
 set repeater_step 132.0
 

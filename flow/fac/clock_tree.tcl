@@ -12,6 +12,17 @@ foreach name [slice_clock_pins] {
 }
 set slice_pins [lsort -real -index 1 $slice_pins]
 
+# CLOCK GATES
+# The first routed top of the wider strip had its 440 latest sinks behind RVT gates of the
+# merge tree, whose gated edge left at 82 ps of slew and 48 ps after its clock. That put the
+# latest sink at 609 ps. The gates take their SLVT twins, as in the slice.
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_[RL]$} $name -> size]} {
+        $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+    }
+}
+
 # REGISTER TREE
 # SLVT buffers of drive 4 to 12. The skew bound keeps the builder from spending skew on
 # timing, because the top's flops must stay within 10 ps of their target.
