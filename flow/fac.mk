@@ -2,7 +2,7 @@ include tools/top.mk
 
 .PHONY: fac fac-views fac-synth fac-floorplan fac-scan fac-pdn fac-place fac-early fac-picture \
         fac-congestion fac-cts fac-route fac-final fac-gds fac-signoff fac-route-picture flat-timing \
-        clock-table clock-table-bad cell-targets cell-targets-bad fac-bumps run-pictures fac-handoff \
+        clock-table clock-table-bad cell-targets cell-targets-bad top-size hold-classes fac-bumps run-pictures fac-handoff \
         check-floorplan-slice check-floorplan-slice-routed check-floorplan-fac check-floorplan-bad clean-fac
 
 # TOP LEVEL fac
@@ -63,7 +63,7 @@ $(FAC_BUILD)/congestion/summary.txt: $(FAC_BUILD)/place/fac.odb flow/fac_congest
 	@grep -A12 'Final congestion report' $(FAC_BUILD)/logs/congestion.log
 
 # From the clock tree on, each stage times SS and FF together.
-FAC_LATE_FLOW = flow/corners.tcl flow/fac/slice.tcl tools/flow_hooks.tcl $(FAC_VIEWS)/fac_slice_SS.lib $(FAC_VIEWS)/fac_slice_FF.lib
+FAC_LATE_FLOW = flow/corners.tcl flow/extract.tcl flow/fac/slice.tcl tools/flow_hooks.tcl $(FAC_VIEWS)/fac_slice_SS.lib $(FAC_VIEWS)/fac_slice_FF.lib
 
 fac-cts: $(FAC_BUILD)/cts/fac.odb
 fac-route: $(FAC_BUILD)/route/fac.odb
@@ -71,7 +71,7 @@ fac-final: $(FAC_BUILD)/final/fac.def
 fac-gds: $(FAC_BUILD)/final/fac.gds
 
 $(FAC_BUILD)/cts/fac.odb: $(FAC_BUILD)/place/fac.odb $(FAC_LATE_FLOW) flow/fac_cts.tcl flow/fac/clock.tcl \
-		flow/fac/clock_tree.tcl flow/fac/clock_report.tcl
+		flow/fac/clock_tree.tcl flow/fac/clock_report.tcl flow/scan_order.tcl
 	$(call layout_stage,fac_cts,$(FAC_BUILD)/logs/cts.log,$(FAC_VARS))
 	@cat $(FAC_BUILD)/cts/reports/summary.txt $(FAC_BUILD)/cts/reports/clock_latency.txt
 
@@ -89,6 +89,24 @@ $(FAC_BUILD)/final/fac.gds: $(FAC_BUILD)/final/fac.def $(SLICE_BUILD)/final/fac_
 		-rd slice_gds=$(SLICE_BUILD)/final/fac_slice.gds -r flow/fac_merge_gds.py > $(FAC_BUILD)/logs/gds.log 2>&1 \
 		|| { tail -20 $(FAC_BUILD)/logs/gds.log; exit 1; }
 	@tail -1 $(FAC_BUILD)/logs/gds.log
+
+# HOLD BUFFERS BY ENDPOINT
+# The hold buffers of each routed level, counted by where their paths end: a scan flop's SI
+# pin, a flop's D pin (from a slice output at the merge, or other), a memory or slice input,
+# or other. Any layout that cannot be read fails the target.
+HOLD_CLASSES = $(OPENROAD) -exit -no_init scripts/hold_classes.tcl
+
+hold-classes: $(SLICE_BUILD)/hold_classes.txt $(FAC_BUILD)/hold_classes.txt
+
+$(SLICE_BUILD)/hold_classes.txt: $(SLICE_BUILD)/final/fac_slice.def scripts/hold_classes.tcl
+	LEVEL=fac_slice DEF=$< OUT=$@ $(HOLD_CLASSES) > $(SLICE_BUILD)/logs/hold_classes.log 2>&1 \
+		|| { tail -20 $(SLICE_BUILD)/logs/hold_classes.log; exit 1; }
+	@cat $@
+
+$(FAC_BUILD)/hold_classes.txt: $(FAC_BUILD)/final/fac.def $(FAC_VIEWS)/fac_slice.lef scripts/hold_classes.tcl
+	LEVEL=fac DEF=$< SLICE_LEF=$(FAC_VIEWS)/fac_slice.lef OUT=$@ $(HOLD_CLASSES) > $(FAC_BUILD)/logs/hold_classes.log 2>&1 \
+		|| { tail -20 $(FAC_BUILD)/logs/hold_classes.log; exit 1; }
+	@cat $@
 
 # FLAT TIMING
 # Both levels' routed netlists and parasitics in one timer, each mode at each corner in a
@@ -140,22 +158,40 @@ clock-table-bad: $(FLAT_INPUTS) $(FAC_FUNC) scripts/flat_load.tcl scripts/clock_
 	@echo "clock table failed on slow slice wires, as it must"
 
 # CELL COUNTS, SLVT AND HOLD BUFFERS
-# Both routed netlists against the planned sizes and the shares. The bad case turns every top
-# cell into SLVT and names it a hold buffer, and must fail on both.
+# Both routed netlists against the planned sizes and the shares. The top is held to the size
+# that the plan derives from its parts, the slice and the whole block to the specification's.
+# The bad cases turn every top cell into SLVT and name it a hold buffer, which must fail on both
+# shares, and give the plan a top size that cannot be read, which must fail the top's size.
 CELL_LEFS = $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_PLAN ?= doc/plan.rst
 
-cell-targets: $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v scripts/cell_targets.py
-	python3 scripts/cell_targets.py $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v $(CELL_LEFS)
+cell-targets: $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v scripts/cell_targets.py $(CELL_PLAN)
+	python3 scripts/cell_targets.py $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v $(CELL_LEFS) --plan $(CELL_PLAN)
 
-cell-targets-bad: $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v scripts/cell_targets.py \
-		tests/cases/cell_targets/slvt_hold.sed
+cell-targets-bad: $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v scripts/cell_targets.py $(CELL_PLAN) \
+		tests/cases/cell_targets/slvt_hold.sed tests/cases/cell_targets/plan_figure.sed
 	mkdir -p $(FAC_BUILD)/cell_bad
 	sed -E -f tests/cases/cell_targets/slvt_hold.sed $(FAC_BUILD)/final/fac.v > $(FAC_BUILD)/cell_bad/fac.v
 	! python3 scripts/cell_targets.py $(FAC_BUILD)/cell_bad/fac.v $(SLICE_BUILD)/final/fac_slice.v $(CELL_LEFS) \
-		> $(FAC_BUILD)/cell_bad/report.txt
+		--plan $(CELL_PLAN) > $(FAC_BUILD)/cell_bad/report.txt
 	grep -E '^FAIL (slvt|hold_buffers)/fac:' $(FAC_BUILD)/cell_bad/report.txt
 	@test $$(grep -cE '^FAIL (slvt|hold_buffers)/fac:' $(FAC_BUILD)/cell_bad/report.txt) -eq 2
 	@echo "cell targets failed on the SLVT netlist with hold buffer names, as they must"
+	sed -E -f tests/cases/cell_targets/plan_figure.sed $(CELL_PLAN) > $(FAC_BUILD)/cell_bad/plan.rst
+	! python3 scripts/cell_targets.py $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v $(CELL_LEFS) \
+		--plan $(FAC_BUILD)/cell_bad/plan.rst > $(FAC_BUILD)/cell_bad/plan_report.txt
+	grep -E '^FAIL cells/fac: .*no planned size' $(FAC_BUILD)/cell_bad/plan_report.txt
+	@echo "cell targets failed on a plan without a readable top size, as they must"
+
+# TOP SIZE BY NET CLASS
+# The flow's repeaters on the routed top by the class of the net that they serve, beside the
+# repeaters that each class needs at the planned spacing.
+SIZE_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+top-size: $(FAC_BUILD)/route/fac.def $(FAC_BUILD)/synth/fac.v scripts/top_size.py
+	python3 scripts/top_size.py --def $< --synth $(FAC_BUILD)/synth/fac.v --lef $(CELL_LEFS) $(FAC_VIEWS)/fac_slice.lef \
+		--liberty $(SIZE_LIBS) $(FAC_VIEWS)/fac_slice_SS.lib > $(FAC_BUILD)/top_size.txt
+	@cat $(FAC_BUILD)/top_size.txt
 
 # SUPPLY POINTS
 # The sign-off configuration's feed points at the bump pads, from the routed top's M9 straps.

@@ -1,0 +1,1 @@
+s/^(:Top planned cells:).*/\1 about twenty-three thousand/
