@@ -220,10 +220,10 @@ The top tree runs east and west along the north band from the clock pin and is b
      - 220 ps
      - every slice sink within 20 ps
    * - clock pin to top flops
-     - 530 ps
+     - 522 ps
      - +/- 10 ps
 
-The slice is budgeted with one latency of 220 ps. Its flops (220 to 240 ps) and its memory pins (200 to 220 ps) then lie within 20 ps of it, inside the specification's 25 ps. The largest insertion is 310 + 240 = 550 ps, at a slice flop, and the smallest is 290 + 200 = 490 ps, at a slice memory pin. The spread is 60 ps, against the specification's 600 ps and 100 ps. The top's own flops at 520 to 540 ps lie inside that range and match the mean arrival at the slice flops (530 ps), so a boundary path sees at most 40 ps of skew.
+The slice is budgeted with one latency of 220 ps. Its flops (220 to 240 ps) and its memory pins (200 to 220 ps) then lie within 20 ps of it, inside the specification's 25 ps. The largest insertion is 310 + 240 = 550 ps, at a slice flop, and the smallest is 290 + 200 = 490 ps, at a slice memory pin. The spread is 60 ps, against the specification's 600 ps and 100 ps. The top's own flops at 512 to 532 ps lie inside that range, 8 ps ahead of the mean arrival at the slice flops (530 ps), so that the latest of them stays within 600 ps (see Clock latency budget), and a boundary path sees at most 48 ps of skew.
 
 Clock gates sit on banks that load rarely: the valid and seen flops (one gate for each group of 32), the pending entries, the export queue entries, the merge node records and the configuration registers. Each gate's test enable is ``scan_en``, so every gated flop shifts.
 
@@ -456,6 +456,69 @@ Each rail's points are then 52.4 um apart along a row, with a point of the same 
 Budgets
 -------
 
+Clock latency budget
+~~~~~~~~~~~~~~~~~~~~
+
+The budget is set at SS and counted from the ``clk`` pin of ``fac``. A sink's arrival is taken midway between its early and late arrival, and a group is judged by its mean. The trees themselves are described under Clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - group
+     - budget
+     - tolerance
+     - measured (routed design)
+   * - each slice clock pin, from the top's trunk
+     - 300 ps
+     - 25 ps
+     - 293.4 to 306.6 ps
+   * - slice flops, from the slice clock pin
+     - 230 ps
+     - 10 ps
+     - 230.0 ps in every instance
+   * - slice memory clock pins, from the slice clock pin
+     - 210 ps
+     - 10 ps
+     - 210.0 ps in every instance
+   * - slice flops of each instance, from ``clk``
+     - 530 ps
+     - 25 ps
+     - 515.2 to 528.4 ps
+   * - slice memory clock pins of each instance, from ``clk``
+     - 510 ps
+     - 25 ps
+     - 496.6 to 509.7 ps
+   * - top flops
+     - 522 ps
+     - 25 ps
+     - 529.0 ps
+
+Over all sinks the latest late arrival must stay within 600 ps and the spread of the arrivals within 100 ps, the specification's limits. The routed design measured 592.5 ps and 64.3 ps. Inside each slice the figures are the flat design's less the arrival at the first cell on the slice's clock net, which stands for its clock pin. The table at the end of this section is generated from the same run.
+
+The figures follow from what the two trees can reach and from the specification's limits:
+
+- Slice flops, 230 ps. With SLVT buffers of drive 4 to 12, the tree builder puts the 5,957 flops of a slice at about 220 ps. The same tree came to 240 to 250 ps in LVT and to about 300 ps in RVT. Delay can only be added at the root, so we aim about 10 ps above the SLVT tree, and a pad at the root makes up the rest.
+- Slice memory clock pins, 210 ps. The memories are clocked 20 ps before the flops. Every memory input then gains 20 ps of hold margin against the macros' 50 ps hold time, and read data leaves 20 ps sooner for the compares. The specification's single partition budget is 220 ps, midway between the two groups, and each group mean lies within 20 ps of it.
+- Slice clock pins, 300 ps. The trunk is a balanced tree of BUFx12f repeaters about one slice step apart along the north band, five repeaters and about 480 um from the clock pin to each slice pin. With SLVT repeaters and no pad it reaches the pins at about 237 ps at the placement estimate and about 290 ps once extracted, so 300 ps is the lowest target that it meets at every pin. The first repeater of each half of the trunk takes the cell that brings that half's pins closest to the target.
+- Top flops, 522 ps. A path between a top register and a slice register has no skew by plan when the top's flops sit at the slice flops' 530 ps. The top's register tree, however, spreads its 6,769 flops over about 60 ps, and with the mean at 530 ps the latest of them, behind the merge root's clock gates, came to 600.9 ps late. The top's flops are therefore trimmed 8 ps earlier. The repairs after the trim see that skew and close setup and hold across the slice ports on it.
+- Insertion, 600 ps, and spread, 100 ps. The latest sink by plan is a top flop at the mean plus half the tree's spread, 522 + 31 = 553 ps, and the late derate adds about 7% on the clock path, which gives about 592 ps. The earliest sink is a top flop at about 490 ps, so the spread is about 65 ps.
+- Tolerance, 25 ps at every instance. The specification allows 25 ps between the budget and the extracted partition latency at every instance. The slice's own run holds its two groups to 10 ps, and the trunk's pins take the rest.
+
+One slice flop is set apart on purpose. The ``ex_valid`` register is clocked 25 ps early, because the part of its port budget left inside the slice missed by 32 ps otherwise. It is the earliest slice flop in the table and lies within the port skew limit.
+
+At the ports
+''''''''''''
+
+The port budgets of ``fac`` count from the mean clock arrival at the top's own registers, and the processor's trees must match that arrival at the registers that drive and take the ports. By plan it is 522 ps at SS. The hand-off constraints (see the integration notes) carry the measured arrival of each corner as numbers, and any difference between a neighbour's arrival and them comes off the setup or hold margin of its ports. The budget is judged at SS only. At FF the two levels' trees do not scale alike, and flat timing at FF covers hold across the slice ports.
+
+Measured latency by instance
+''''''''''''''''''''''''''''
+
+The tables below are generated: ``make clock-table`` times the flat routed design at SS and at FF with the extracted parasitics of both levels, and ``make clock-table-record`` writes its tables to ``runs/clock_table.rst``. A group's offset is its mean less its budget.
+
+.. include:: ../runs/clock_table.rst
+
 Port delays
 ~~~~~~~~~~~
 
@@ -534,7 +597,7 @@ Top size
 
 The specification puts the top at about 15,000 cells, which is its logic alone. We plan the routed top as the sum of its parts: the synthesized logic, the repeaters that the long wires of the strip need, the buffers at the ports, the clock tree and the hold buffers. ``make cell-targets`` holds the routed top to the total below, and the whole block (the top and eight slices) to the specification's 223,000 cells.
 
-:Top planned cells: 23,317
+:Top planned cells: 20,722
 
 Repeater spacing
 ''''''''''''''''
@@ -589,7 +652,7 @@ repeaters, where *L* is the rectilinear spanning tree over its driver and its en
 Repeaters by net class
 ''''''''''''''''''''''
 
-We sum *n* over the nets of each class in the placed top. A net is traced from its driver in the synthesized netlist, through any buffer that the flow added, to its end pins, and belongs to the class of its driver. A flop's inverter on QN counts as the flop.
+We sum *n* over the nets of each class in the routed top. A net is traced from its driver in the synthesized netlist, through any buffer that the flow added, to its end pins, and belongs to the class of its driver. A flop's inverter on QN counts as the flop. The figures are from the routed top of the outline in RTL freeze (``make top-size``).
 
 .. list-table::
    :header-rows: 1
@@ -601,50 +664,50 @@ We sum *n* over the nets of each class in the placed top. A net is traced from i
      - wire (um)
      - repeaters
    * - broadcast
-     - T2 to T3, T3 to both T4 registers (about 530 um, 2 each), T4 to four slice pins (about 400 um, 1 each)
+     - T2 to T3, T3 to both T4 registers (about 550 um, 2 each), T4 to four slice pins (about 430 um, 2 each)
      - 1,170
-     - 221,475
-     - 938
+     - 230,103
+     - 968
    * - merge
-     - slice records into the leaves, node to node (a second level to the root is 262 um, 1 each), the output stage, the ready signals
-     - 8,273
-     - 526,568
-     - 489
+     - slice records into the leaves, node to node (a second level to the root is 274 um, 1 each), the output stage, the ready signals
+     - 8,296
+     - 547,476
+     - 474
    * - configuration
      - configuration registers to the hashes, the admission rates and the epoch timer, all within the middle third
-     - 2,511
-     - 15,755
+     - 2,460
+     - 11,608
      - 0
    * - scan enable
-     - one net to 6,856 pins (33 for 6,781 um and 103 for 7.2 pF of pins)
+     - one net to 6,856 pins, by length and by pin load
      - 1
-     - 6,781
-     - 136
+     - 6,703
+     - 134
    * - reset
      - the reset pin to the synchronizer, the registered resets along the north band and into the slices
-     - 14
-     - 5,442
-     - 22
+     - 15
+     - 5,506
+     - 25
    * - scan chain
      - the scan ports to the top segments, the segments to the slices, and the hops between chained flops
      - 6,818
-     - 43,757
-     - 95
+     - 44,765
+     - 103
    * - sweep done
      - ``ex_sweep_done`` of each slice to the epoch timer
      - 8
-     - 1,506
-     - 4
+     - 1,959
+     - 6
    * - other logic
      - ingress, hashes, admission, epoch timer
-     - 6,180
-     - 27,817
-     - 6
+     - 6,296
+     - 27,129
+     - 4
    * - all
      -
      -
      -
-     - 1,690
+     - 1,714
 
 The wire lengths follow from the floorplan and from the placement of each unit in its band, so they change little between runs. ``make top-size`` prints the table afresh for the routed top, with the repeaters that the flow placed in each class beside the derived figure.
 
@@ -665,24 +728,24 @@ Parts of the top
      - 6,769
      - all scan flops
    * - repeaters on long wires
-     - 1,690
+     - 1,714
      - derived above, at 200 um and 69.4 fF a BUFx4
    * - port buffers
      - 376
      - one at each port that switches: 150 inputs and 226 outputs
    * - clock tree
-     - 702
-     - 472 leaf buffers at about 14 flops each, 204 above them, 26 trunk and trim cells
+     - 611
+     - leaf buffers at about 14 flops each, the levels above them, the trunk and the trim cells
    * - hold buffers
-     - 4,424
-     - count of the routed top
+     - 1,896
+     - count of the routed top with the chains ordered by clock leaf
    * - total
-     - 23,317
+     - 20,722
      - planned top
 
-The hold row is a count, not a derivation, because the hold buffers follow the skew between chained flops and not the wire. It is replaced, and the total with it, whenever the scan order or the tree changes the count.
+The hold row is a count, not a derivation. With the chains ordered by clock leaf (see Scan), 185 of the hold buffers remain on shift paths. Most of the rest end at the first registers of ``u_ingress`` behind the descriptor inputs, whose minimum input delay of 0 counts from a reference register behind a clock gate, and at the merge inputs from the slices.
 
-The check holds the routed top within 10% of the total, the tolerance that the specification's sizes get. The derived repeaters rest on spanning trees and whole spacings, and the repair also rebuilds some logic (296 gates in place of 193 in today's top), which together move the total by a few percent. 10% of the top is about 2,300 cells, 1.4 times the derived repeaters, so a class whose repeaters run at twice its need shows as a failure.
+The check holds the routed top within 10% of the total, the tolerance that the specification's sizes get. The derived repeaters rest on spanning trees and whole spacings, and the repair also rebuilds some logic (224 gates in the routed top), which together move the total by a few percent. 10% of the top is about 2,100 cells, 1.2 times the derived repeaters, so a class whose repeaters run at twice its need shows as a failure.
 
 The whole block is held to the specification's 223,000 cells within the same 10%, counting the top once and the slice eight times.
 

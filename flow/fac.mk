@@ -2,7 +2,7 @@ include tools/top.mk
 
 .PHONY: fac fac-views fac-synth fac-floorplan fac-scan fac-pdn fac-place fac-early fac-picture \
         fac-congestion fac-cts fac-route fac-final fac-gds fac-signoff fac-route-picture flat-timing \
-        clock-table clock-table-bad cell-targets cell-targets-bad top-size hold-classes fac-bumps run-pictures fac-handoff \
+        clock-table clock-table-record clock-table-bad cell-targets cell-targets-bad top-size hold-classes fac-bumps run-pictures fac-handoff \
         check-floorplan-slice check-floorplan-slice-routed check-floorplan-fac check-floorplan-bad clean-fac
 
 # TOP LEVEL fac
@@ -147,6 +147,35 @@ clock-table: $(FLAT_INPUTS) $(FAC_FUNC) scripts/flat_load.tcl scripts/clock_tabl
 	$(CLOCK_TABLE_VARS) CORNER=slow OUT=$(FLAT_BUILD)/clock_slow SLICE_SPEF=$(SLICE_BUILD)/route/fac_slice.spef \
 		$(STA) -no_init -exit scripts/clock_table.tcl > $(FLAT_BUILD)/clock_slow.log 2>&1; \
 		status=$$?; cat $(FLAT_BUILD)/clock_slow/clock_table.txt; exit $$status
+
+# The record of the last clock table for the plan, from both corners' tables as they stand.
+CLOCK_TABLE_RECORD ?= runs/clock_table.rst
+clock_table_rows = awk 'NF == 9 && $$3 ~ /^[0-9]+$$/ { printf "   %s %s, %s, %s, %s, %s, %s, %s, %s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9 }' $(1)
+clock_table_rows_ff = awk 'NF == 9 && $$3 ~ /^[0-9]+$$/ { printf "   %s %s, %s, %s, %s, %s, %s\n", $$1, $$2, $$3, $$5, $$6, $$7, $$8 }' $(1)
+
+clock-table-record: $(FLAT_BUILD)/clock_slow/clock_table.txt $(FLAT_BUILD)/clock_fast/clock_table.txt
+	test $$($(call clock_table_rows,$<) | wc -l) -eq 25
+	{ echo '.. Written by make clock-table-record from the tables of make clock-table on the routed design.'; \
+	echo; \
+	echo '.. csv-table:: Clock arrival by instance at SS, in ps from the clock pin of fac'; \
+	echo '   :header: group, sinks, budget, mean, min, max, spread, offset'; \
+	echo '   :widths: 22, 10, 10, 10, 10, 10, 10, 10'; \
+	echo; \
+	$(call clock_table_rows,$<); \
+	echo; \
+	echo 'Whole block at SS, with the verdicts of the check::'; \
+	echo; \
+	grep -E '^(all sinks|PASS|FAIL)' $< | sed 's/^/   /'; \
+	echo; \
+	echo '.. csv-table:: Clock arrival by instance at FF, in ps from the clock pin of fac (not judged)'; \
+	echo '   :header: group, sinks, mean, min, max, spread'; \
+	echo '   :widths: 30, 14, 14, 14, 14, 14'; \
+	echo; \
+	$(call clock_table_rows_ff,$(word 2,$^)); \
+	echo; \
+	echo 'Whole block at FF::'; \
+	echo; \
+	grep -E '^all sinks' $(word 2,$^) | sed 's/^/   /'; } > $(CLOCK_TABLE_RECORD)
 
 clock-table-bad: $(FLAT_INPUTS) $(FAC_FUNC) scripts/flat_load.tcl scripts/clock_table.tcl tests/cases/clock_table/slow_wires.awk
 	mkdir -p $(FLAT_BUILD)/clock_bad

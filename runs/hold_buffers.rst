@@ -1,0 +1,161 @@
+Hold buffers on the scan chains
+===============================
+
+The routed top carried 4,424 hold buffers and the routed slice 1,721. Of these, 2,897 at the top and 1,347 in the slice sit on shift paths and end at a scan flop's SI pin. This record traces those paths to their cause, which is the chain order, and covers the fix and the figures before and after it.
+
+Cause
+-----
+
+A shift path is a bare QN to SI wire. At FF it takes about 40 ps from the clock pin. Against it stand the SI hold time (about 6.5 ps), the 8 ps uncertainty and the repair's 10 ps margin, so a link meets the margin only if its capture clock arrives less than about 17 ps after its launch clock, after the pessimism removal (CRPR). Between two flops on one leaf buffer that holds easily. Between two leaves it does not, because CRPR only credits the tree down to the common point, and below it the 5% derates act on both branches.
+
+The chains are stitched by location after the first global placement, before any tree exists. We timed every link of both levels at FF after the clock tree and setup repair, with the hold repair left out (a run of the cts stage in our own build folder, placement parasitics).
+
+======= ====== ================ ================= ================ ==================
+level   links  on one leaf      skew after CRPR,  under 10 ps      skew after CRPR,
+                                one leaf (median) slack            two leaves (median)
+======= ====== ================ ================= ================ ==================
+fac     6,753  2,279 (34%)      0.3 ps            1,149            12.1 ps
+slice   5,955  972 (16%)        0.3 ps            418              11.1 ps
+======= ====== ================ ================= ================ ==================
+
+Every link under the margin joins two leaves. The worst ones at the top run from the gated configuration banks, whose branch reaches its flops early, into ungated flops, and share only the root buffer:
+
+======================================== ================ ====== ===== ======= ======== ===== ======
+launch -> capture                        common point     launch capt. CRPR    Q to SI  hold  slack
+======================================== ================ ====== ===== ======= ======== ===== ======
+fac: u_config.g_hash_b[5].g_half[1]      clkbuf_0_clk     289.5  356.7 -11.0   35.7     8.2   -36.8
+.bank[20] -> u_admit.state[35]
+fac: u_config.g_hash_a[4].g_half[0]      clkbuf_0_clk     289.1  355.5 -11.0   35.9     7.2   -34.7
+.bank[10] -> u_ingress.key[82]
+slice: u_lookup.g_group[2].valid_q[31]   clkbuf_1_0__f    138.1  168.4 -8.7    30.7     8.0   -7.0
+-> u_pending.g_entry[8]...key_q[2]
+slice: u_lookup.g_group[1].valid_q[15]   clkbuf_1_0__f    136.9  166.4 -8.7    30.5     8.2   -6.5
+-> u_update.s2_key[1]
+======================================== ================ ====== ===== ======= ======== ===== ======
+
+Times are in ps at FF, launch early and capture late. The first row in full:
+
+.. code-block:: text
+
+    255.4 ^ u_config.g_hash_b[5].g_half[1].u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+    289.5 ^ u_config.g_hash_b[5].g_half[1].bank[20]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+    325.2 v u_config.g_hash_b[5].g_half[1].bank[20]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+    325.2 v u_admit.state[35]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_R)
+    ...
+    356.7 ^ u_admit.state[35]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+    364.7   clock uncertainty
+    353.8   clock reconvergence pessimism
+    362.0   library hold time
+    -36.7   slack (VIOLATED)
+
+On the routed top the same links end with the repair's buffers in them. The median Q to SI delay of the links between two leaves rose from 41.7 to 56.0 ps, while that of the links on one leaf stayed near 41 ps, and only 2 of the 2,279 links on one leaf got a buffer. A buffered link from the route stage's own report:
+
+.. code-block:: text
+
+    304.9 ^ u_config.g_hash_b[2].g_half[0].bank[29]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+    341.2 v u_config.g_hash_b[2].g_half[0].bank[29]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+    355.6 v hold13120/Y (BUFx2_ASAP7_75t_R)
+    357.3   clock network delay (propagated), capture
+    -30.3   clock reconvergence pessimism
+     10.2   slack (MET)
+
+Fix
+---
+
+After the tree is built and before the timing repair, the clock tree stage of each level now orders its chains again (flow/scan_order.tcl, called from flow/cts.tcl and flow/fac_cts.tcl):
+
+- Each chain is walked from its scan input to its end, through the repeaters that placement left on it. The ends stay as they were: scan_in[i] to scan_out[i] in the slice, and at the top scan_in[i] to the AND gate ahead of u_slice(i/2)/scan_in[i%2].
+- The flops of all chains are shared out again, leaf by leaf, in the order of each leaf's middle from west to east. Each chain keeps its count, so only a leaf at a chain boundary is split.
+- Within a chain the leaves are visited cheapest first from the head, and the tour is improved by 2-opt with both ends held. A step costs its length plus 20 um for every ps by which the next leaf is clocked later than the last one at FF, so that a chain which must change leaf tends to go on into an earlier one. Within a leaf the flops follow by nearest neighbour.
+- Repeaters left without loads are removed (20 in the slice, 37 at the top).
+
+The price was chosen on our own runs of the cts stage without the hold repair. At the top the links under the margin fell from 174 at a price of 0 to 137 at 3, 104 at 20 and 91 at 100, while the chains grew from 20.8 to 20.8, 21.8 and 24.9 mm. In the slice the price changed little (23, 21, 26 and 24 links between two leaves). Five more slice links under the margin lie on one leaf, between upsized SLVT flops whose QN follows the clock in 24 ps. Almost all remaining links under the margin would pass with their two leaves the other way round (102 of 104 at the top, all 26 in the slice). A lockup latch (DLLx1) at each leaf change would cost 0.22 um2 against 0.073 um2 for a BUFx2, and about 1.5 hold buffers stand at each failing change, so we added none.
+
+============================ ============= ============= ============= =============
+after the tree               fac before    fac after     slice before  slice after
+============================ ============= ============= ============= =============
+leaf changes in the chains   4,474         450           4,983         360
+links under 10 ps of slack   1,149         104           418           31
+chain length (placement)     20.9 mm       21.8 mm       14.5 mm       23.6 mm
+============================ ============= ============= ============= =============
+
+Results
+-------
+
+Both levels were run again from the placed database in the same flow, the top on the existing slice views. Hold buffers by the class of their path's end (make hold-classes, scripts/hold_classes.tcl):
+
+======================= ======= ======= ======= ======= ======= ======= ======= =======
+class                   fac cts         fac route       slice cts       slice route
+----------------------- --------------- --------------- --------------- ---------------
+\                       before  after   before  after   before  after   before  after
+======================= ======= ======= ======= ======= ======= ======= ======= =======
+scan flop SI            1,690   137     2,897   414     435     32      1,347   82
+flop D, from a slice    8       10      188     422     0       0       0       0
+flop D, other           937     930     1,335   2,096   288     289     374     407
+slice input             4       4       4       9       0       0       0       0
+memory input            0       0       0       0       0       0       0       1
+total                   2,639   1,081   4,424   2,941   723     321     1,721   490
+======================= ======= ======= ======= ======= ======= ======= ======= =======
+
+================================== ========== ========== ========== ==========
+stage figures                      fac before fac after  slice bef. slice aft.
+================================== ========== ========== ========== ==========
+cts: setup WNS, SS                 +22.7 ps   +6.6 ps    +11.7 ps   +5.0 ps
+cts: hold WNS, FF                  +10.0 ps   +10.1 ps   +9.8 ps    +9.8 ps
+cts: hold buffer area              4.70%      1.99%      1.35%      0.66%
+global route: setup WNS, SS        +27.5 ps   +32.3 ps   +19.0 ps   +18.3 ps
+global route: hold WNS, FF         +10.0 ps   +10.0 ps   +5.4 ps    +4.7 ps
+global route: hold buffers         3,646      2,694      1,721      490
+routed: setup WNS, SS              +12.6 ps   +5.5 ps    +20.1 ps   +21.8 ps
+routed: hold WNS, FF               +10.2 ps   +10.2 ps   +6.2 ps    +5.4 ps
+routed: cells                      30,602     28,375     26,307     24,929
+routed: hold buffer area           7.27%      4.85%      3.09%      1.02%
+routed: wire length                908.9 mm   895.5 mm   330.9 mm   340.6 mm
+sign-off slack, setup              +24.0 ps   +12.6 ps   +36.7 ps   +36.0 ps
+sign-off slack, hold               +9.3 ps    +7.2 ps    +9.0 ps    +9.8 ps
+================================== ========== ========== ========== ==========
+
+The setup figures at the cts stage end at ports (ex_ready into the export clock gates in the slice, a merge output into u_slice3 at the top) and move by some ps from run to run of the repair. The worst routed setup path of the top now runs from desc_data into u_ingress.key through hold buffers (see below). The sign-off figures come from runs of slack and electrical alone, both passed. Flat timing across both new levels (make flat-timing on the new builds) passed in all four runs:
+
+========== ================== ================== ================== ==================
+run        setup WNS, before  setup WNS, after   hold WNS, before   hold WNS, after
+========== ================== ================== ================== ==================
+func SS    +12.8 ps           +11.1 ps           +24.0 ps           +14.6 ps
+func FF    +203.2 ps          +192.0 ps          +9.1 ps            +10.0 ps
+shift SS   +4,445 ps          +4,335 ps          +24.0 ps           +24.9 ps
+shift FF   +5,168 ps          +5,103 ps          +11.5 ps           +12.0 ps
+========== ================== ================== ================== ==================
+
+The slice's SI buffers fell by 94% and the top's by 86%. Both scan shift simulations passed on the new final netlists (2 and 16 chains, 4,096 pattern bits intact), early sign-off passed on both cts layouts, and the floorplan check traced every flop on exactly one chain with lengths as before.
+
+Hold repair on the top's global routes
+--------------------------------------
+
+At the top's global route, before the extracted trim, the top's flops read 87 ps of skew at FF (112 ps at SS), against 25 to 35 ps once the routes are extracted and the roots trimmed again. The hold repair there buffered against that skew: 990 buffers in the first routed top, 901 and 1,593 in two runs with the new chain order, most of them at D pins. A run of the route stage without that one repair brought the top to 1,616 hold buffers, 27,051 cells and 2.77% of area, with setup +42.8 ps at SS, hold +10.1 ps at FF and no routing violation. The top now repairs hold only after the trim (the slice keeps its repair on global routes, because its clock moves little there).
+
+Final layout
+------------
+
+The routed design of b821753, with the outline of the outline record, the chains ordered by clock leaf, the top's hold repair after the trim alone and OpenROAD's extraction in the flow (``make hold-classes``):
+
+=================== =============== =========== ============== ============
+class               fac, first pass fac, final  slice, first   slice, final
+=================== =============== =========== ============== ============
+scan flop SI        2,897           185         1,347          79
+flop D, from slice  188             174         0              0
+flop D, other       1,335           937         374            288
+slice input         4               4           -              -
+other               0               596         0              0
+total               4,424           1,896       1,721          367
+area share          7.27%           3.21%       3.09%          0.79%
+routed cells        30,602          27,465      26,307         25,092
+=================== =============== =========== ============== ============
+
+The 596 in the class "other" are new: their paths end at a clock gate's enable, an output port, or nowhere that the script can follow. The top's gates are SLVT since this run (see the outline record), whose enable has a different hold time, and we have not yet traced those paths. About 900 of the D-pin buffers end in ``u_ingress`` behind the descriptor inputs. Their minimum input delay of 0 counts from the reference register that the port budget chooses, a merge flop behind a clock gate, which shares no clock path with the capture flop, so hold there is repaired against the whole skew between the two branches.
+
+Not checked
+-----------
+
+- Each figure comes from one run. The top's repair on global routes, now taken out, had varied by about 700 buffers between runs.
+- The paths of the 596 buffers in the class "other" have not been read.
+- A lockup latch at a change of leaf was not tried, since about 1.5 hold buffers stand at each failing change and a latch is three times their area.
