@@ -39,14 +39,31 @@ proc next_scan_input {net {depth 0}} {
     return ""
 }
 
-# The pin on the last flop's QN net from which the chain goes on to its end: the port, or the
-# gate ahead of a slice. The walk goes back from the end through any cell, up to a QN.
+# The scan flop that drives a net directly or through repeaters, or "".
+proc driving_flop {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {[scan_flop $inst]} { return $inst }
+        if {![scan_repeater $inst]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# The pin from which the chain goes on to its end: the port, or the gate ahead of a slice. The
+# walk goes back from the end through any cell, up to the last flop's QN. Where the way back
+# meets a net that also feeds other logic, such as a repair buffer shared with the flop's
+# functional loads, it stops at the pin on that net, because only that pin may be moved.
 proc chain_tail {pin net {depth 0}} {
     if {$net eq "NULL" || $depth > 8} { return "" }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
     if {[scan_flop $inst]} { return $pin }
+    set shared [expr {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]] > 0}]
+    if {$shared && [driving_flop $net] ne ""} { return $pin }
     foreach input [$inst getITerms] {
         if {![$input isInputSignal]} continue
         set found [chain_tail $input [$input getNet] [expr {$depth + 1}]]
@@ -78,7 +95,7 @@ proc scan_chain {head end} {
     }
     set end_object [end_pin $end]
     set tail [chain_tail $end_object [$end_object getNet]]
-    if {$tail eq "" || [$tail getNet] ne [[[lindex $flops end] findITerm QN] getNet]} {
+    if {$tail eq "" || [driving_flop [$tail getNet]] ne [lindex $flops end]} {
         error "scan chain from $head does not end at $end"
     }
     list $head_net $flops $tail
