@@ -46,7 +46,7 @@ Before any design work the plan was reviewed by reviewers who had no part in it 
      - A period under 4,096 cycles with a full table, ``exp_ready`` held low, or a heavy flow starving one slice's sweep. The next tick arrives mid-sweep with no rule for it, and a line-rate flow passes 2^27 packets between stretched sweeps.
      - serious
      - The timer holds the tick until every slice reports its sweep done. The counters saturate at all ones.
-     - +test=epoch, ``make saturation`` (the update unit at both counters' all-ones boundary, also through the bypass)
+     - +test=epoch (tick held under a heavy flow, periods shorter than a sweep), +test=full (``exp_ready`` held low with the table nearly full), ``make saturation`` (the update unit at both counters' all-ones boundary, also through the bypass)
    * - DR-08
      - A hash matrix is written with flows cached. Flows move to new buckets, old entries stay valid, and a lookup sees two hits, which the hit step did not allow for.
      - serious
@@ -56,27 +56,27 @@ Before any design work the plan was reviewed by reviewers who had no part in it 
      - Top port delays measured from the clock port. With the top flops at 530 ps of insertion, ``exp_data`` reaches its pins at about 625 ps against 433 ps, and input hold needs about 240 ps of padding.
      - serious
      - Port delays count from the mean clock arrival at the block's registers (``at_mean_arrival``). The integration notes state the insertion.
-     - sign-off timing of fac, modes func and shift
+     - sign-off timing of fac, modes func and shift (port registers within 5% of the period of the mean arrival), the arrival of each corner in the integration notes and in the hand-off SDC, ``make handoff-check``
    * - DR-10
      - Slice port delays measured from the slice clock pin. The T4 register launches 230 ps later than that, which leaves about 8 ps for 200 um of wire.
      - serious
      - Slice port delays count from the mean arrival at the slice's registers. Hold across the ports is checked in flat timing.
-     - sign-off timing of fac_slice, flat timing across both levels
+     - sign-off timing of fac_slice, ``make flat-timing`` (both levels, each mode and corner)
    * - DR-11
      - South band of 14 um. Between slice 2 and the node at 1|2 it carries three export buses, about 630 wires, against about 615 usable tracks on M2, M4 and M6.
      - moderate
-     - South band of 20 um, strip 1,042 x 218 um (4.8:1). The first global route of the placed top still overflowed at 20 um (3,387 gcell edges around the leaves at 2|3 and 4|5), so the band became 30 um and the outline 1,047.7 x 230.3 um (4.55:1).
-     - top global route with no overflow at 30 um (runs, top level record)
+     - South band of 20 um, strip 1,042 x 218 um (4.8:1). The first global route of the placed top still overflowed at 20 um (3,387 gcell edges around the leaves at 2|3 and 4|5), so the band became 30 um. On the strip of the wider slice 30 um overflowed again (39 gcell edges), and the band is 32 um, the outline 1,088.8 x 232.5 um (4.68:1).
+     - the top's global route in ``make fac-gds`` with no overflow at 32 um (runs, outline record)
    * - DR-12
      - Four counter memories with their pin edges facing the middle need a 112 um column under 93.6 um of key memories, more than the 180 um slice height.
      - moderate
      - Each group of four is two mirrored pairs facing a shared pin channel of about 5 um.
-     - first slice floorplan with every memory pin reached
+     - ``make slice-floorplan-check`` (memory pin edges facing the logic or their partner), sign-off routing and lvs of fac_slice (every memory pin connected)
    * - DR-13
      - Slice flops at 230 ps and memory pins at 210 ps, each within 20 ps, cannot all lie within 25 ps of one budget.
      - moderate
      - One slice budget of 220 ps, with flops at 230 ps and memory pins at 210 ps, each within 10 ps. The largest insertion is 550 ps and the spread 60 ps.
-     - per-instance latency and skew table
+     - ``make clock-table`` on the extracted parasitics of both levels, which equal sign-off's, and its bad case; the table in the plan (Clock latency budget)
    * - DR-14
      - One reset register hop from the west edge to slice 7 spans about 490 um, 650 to 830 ps of wire at SS.
      - minor
@@ -91,7 +91,7 @@ Before any design work the plan was reviewed by reviewers who had no part in it 
      - The draw generator advanced one step for each packet, so successive draws were shifted copies of each other and back-to-back new flows were sampled at about half the intended rate.
      - moderate
      - A 63-bit LFSR advanced 24 steps for each packet, so successive draws share no bits. The reference model uses the same generator.
-     - +test=config (draws at the threshold), reference model
+     - +test=config (draws at the threshold, successive draws sharing no bits), reference model
    * - SR-3
      - The pending depth counted key words, not new flows, and a merge into a full buffer was undefined.
      - moderate
