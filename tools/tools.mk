@@ -50,7 +50,9 @@ merge_gds = mkdir -p $(dir $(3)) && $(KLAYOUT) -zz -rd def_file=$(1) -rd gds_fil
 
 # FULL SIGN-OFF
 # $(call signoff_run,CONFIG,OUT_DIR,LOG) runs every check and prints the closing lines.
-signoff_run = $(SIGNOFF) run -j $(SIGNOFF_CORES) $(1) --out $(2) > $(3) 2>&1; \
+# SIGNOFF_ARGS=--record makes the run write its figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff_run = $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) $(1) --out $(2) > $(3) 2>&1; \
 	status=$$?; tail -60 $(3); exit $$status
 
 # SCAN SHIFT SIMULATION
