@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .PHONY: all ci ci-signoff signoff fourstate fourstate-bad saturation saturation-bad slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-check \
-        slice-equiv slice-early slice-floorplan-check slice-picture ci-slice clean-slice \
+        slice-equiv slice-equiv-cts slice-early slice-floorplan-check slice-picture ci-slice clean-slice \
         slice-cts slice-route slice-final slice-views slice-signoff slice-route-picture slice-gds slice-handoff
 
 all: slice
@@ -9,11 +9,12 @@ all: slice
 # CI
 # Every landing: lock, design, bench, coverage and mutants of the top; the four-state check; the
 # slice through global placement with its checks, equivalence and early sign-off; the scan shift
-# through the routed slice's chains and its routed utilization; the top placed on the routed
+# through the routed slice's chains, the clock tree stage's equivalence after the chains are
+# ordered again, and the routed utilization; the top placed on the routed
 # slice's views with its early sign-off; the floorplan check on both levels and on a bad input.
 # Top targets are in flow/fac.mk.
 ci: ci-signoff fourstate fourstate-bad saturation saturation-bad ci-slice check-floorplan-bad slice-scan-sim slice-scan-sim-bad \
-    check-floorplan-slice-routed fac-early check-floorplan-fac
+    slice-equiv-cts check-floorplan-slice-routed fac-early check-floorplan-fac
 
 ci-signoff:
 	$(call signoff_groups,signoff/fac.toml,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,build/signoff/fac.ci)
@@ -188,6 +189,10 @@ slice-check: $(SLICE_BUILD)/place/fac_slice.odb flow/check.tcl
 
 slice-equiv: $(SLICE_BUILD)/place/fac_slice.odb tools/equivalence.sh tools/equivalence_netlist.tcl
 	$(call equivalence,fac_slice,$(SLICE_BUILD)/equiv,$(SLICE_BUILD)/place,$(SLICE_BUILD)/synth,$(SLICE_RTL))
+
+# The clock tree stage orders the scan chains again, so its netlist is proved as well.
+slice-equiv-cts: $(SLICE_BUILD)/cts/fac_slice.odb tools/equivalence.sh tools/equivalence_netlist.tcl
+	$(call equivalence,fac_slice,$(SLICE_BUILD)/equiv_cts,$(SLICE_BUILD)/cts,$(SLICE_BUILD)/synth,$(SLICE_RTL))
 
 slice-early: $(SLICE_BUILD)/place/fac_slice.odb
 	$(call early_signoff,$(SLICE_SIGNOFF),$(SLICE_BUILD)/place/fac_slice.def,$(SLICE_BUILD)/early)

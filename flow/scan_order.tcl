@@ -62,7 +62,7 @@ proc chain_tail {pin net {depth 0}} {
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
     if {[scan_flop $inst]} { return $pin }
-    set shared [expr {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]] > 0}]
+    set shared [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2}]
     if {$shared && [driving_flop $net] ne ""} { return $pin }
     foreach input [$inst getITerms] {
         if {![$input isInputSignal]} continue

@@ -128,6 +128,18 @@ shift FF   +5,168 ps          +5,103 ps          +11.5 ps           +12.0 ps
 
 The slice's SI buffers fell by 94% and the top's by 86%. Both scan shift simulations passed on the new final netlists (2 and 16 chains, 4,096 pattern bits intact), early sign-off passed on both cts layouts, and the floorplan check traced every flop on exactly one chain with lengths as before.
 
+A fault found by sign-off
+-------------------------
+
+The first ``make signoff`` with the new order (b821753) failed the slice's equivalence and its gate-level benches::
+
+    FAIL  equiv        5 of 6 items passed
+            fail registers: 26 of 5957 registers' next states differ from the synthesised netlist: s1_key[101], s1_key[5], u_pending.key_equal[0] ...
+    FAIL  gatesim      12 of 24 items passed
+            fail final/test=workload,seed=1: ... ERROR workload slot 2015: exp_data mismatch
+
+At the end of each chain the walk back from ``scan_out`` went through any cell up to the last flop's QN. Where a repair buffer carried that QN to both the scan output and functional loads, the walk returned the buffer's input, and the new order moved it to another flop, so the buffer's functional loads followed the wrong flop. The walk now stops at the first net that also feeds other logic and moves only the chain's own pin there. The second run then failed the slice's port buffer check on ``scan_out[1]``, because the walk counted the port itself as another load and moved the port onto the shared net. Both are fixed (b1149a2 and the commit after it), and equivalence of the clock tree stage was proved again before the next run. Our own trials had not run equivalence after the clock tree stage, since CI proves the placed netlist.
+
 Hold repair on the top's global routes
 --------------------------------------
 
