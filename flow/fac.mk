@@ -254,8 +254,7 @@ run-pictures: $(FAC_BUILD)/fac_route.png $(SLICE_BUILD)/fac_slice_route.png
 # SIGN-OFF OF THE ROUTED TOP
 # The slice's own run must have passed on the same GDS, or the levels check stays open.
 fac-signoff: $(FAC_BUILD)/final/fac.def $(FAC_BUILD)/final/fac.gds fac-views
-	$(SIGNOFF) run $(FAC_SIGNOFF) --out $(FAC_BUILD)/signoff -j $(SIGNOFF_CORES) > $(FAC_BUILD)/logs/signoff.log 2>&1; \
-		status=$$?; tail -60 $(FAC_BUILD)/logs/signoff.log; exit $$status
+	$(call signoff_run,$(FAC_SIGNOFF),$(FAC_BUILD)/signoff,$(FAC_BUILD)/logs/signoff.log)
 
 fac-route-picture: $(FAC_BUILD)/fac_route.png
 
