@@ -148,26 +148,26 @@ At the top's global route, before the extracted trim, the top's flops read 87 ps
 Final layout
 ------------
 
-The routed design of b821753, with the outline of the outline record, the chains ordered by clock leaf, the top's hold repair after the trim alone and OpenROAD's extraction in the flow (``make hold-classes``):
+The routed design of the clean ``make signoff`` run at 9f7ceb3, with the outline of the outline record, the chains ordered by clock leaf, the top's hold repair after the trim alone and OpenROAD's extraction in the flow (``make hold-classes``):
 
 =================== =============== =========== ============== ============
 class               fac, first pass fac, final  slice, first   slice, final
 =================== =============== =========== ============== ============
-scan flop SI        2,897           185         1,347          79
-flop D, from slice  188             174         0              0
-flop D, other       1,335           937         374            288
+scan flop SI        2,897           395         1,347          90
+flop D, from slice  188             64          0              0
+flop D, other       1,335           1,079       374            283
 slice input         4               4           -              -
-other               0               596         0              0
-total               4,424           1,896       1,721          367
-area share          7.27%           3.21%       3.09%          0.79%
-routed cells        30,602          27,465      26,307         25,092
+other               0               12          0              0
+total               4,424           1,554       1,721          373
+area share          7.27%           2.73%       3.09%          0.80%
+routed cells        30,602          26,752      26,307         25,086
 =================== =============== =========== ============== ============
 
-The 596 in the class "other" are new: their paths end at a clock gate's enable, an output port, or nowhere that the script can follow. The top's gates are SLVT since this run (see the outline record), whose enable has a different hold time, and we have not yet traced those paths. About 900 of the D-pin buffers end in ``u_ingress`` behind the descriptor inputs. Their minimum input delay of 0 counts from the reference register that the port budget chooses, a merge flop behind a clock gate, which shares no clock path with the capture flop, so hold there is repaired against the whole skew between the two branches.
+About 1,000 of the top's D-pin buffers end in ``u_ingress`` behind the descriptor inputs. Their minimum input delay of 0 counts from the reference register that the port budget chooses, a merge flop behind a clock gate, which shares no clock path with the capture flop, so hold there is repaired against the whole skew between the two branches. An intermediate run with the faulty end of chain had 596 to 966 buffers whose paths the script could not follow; in the final run there are 12.
 
 Not checked
 -----------
 
 - Each figure comes from one run. The top's repair on global routes, now taken out, had varied by about 700 buffers between runs.
-- The paths of the 596 buffers in the class "other" have not been read.
+- The paths of the 12 buffers in the class "other" have not been read.
 - A lockup latch at a change of leaf was not tried, since about 1.5 hold buffers stand at each failing change and a latch is three times their area.

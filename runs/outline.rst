@@ -21,10 +21,10 @@ core width   flow                          routed area  utilization  check
 129.06 um    chains in placement order     12,560 um2   54.04%       fail
 129.384 um   chains in placement order     12,560 um2   53.90%       pass
 129.384 um   chains by clock leaf          12,454 um2   53.45%       fail
-128.682 um   chains by clock leaf          12,475 um2   53.83%       pass
+128.682 um   chains by clock leaf          12,466 um2   53.79%       pass
 ============ ============================= ============ ============ =======
 
-The last row is the frozen width. CI reaches the same 53.83% on a clean checkout of d89f4df. The slice is 130.84 x 182.25 um (23,846 um2, under the specification's goal of 24,300 um2).
+The last row is the frozen width, on the final chain order of 9f7ceb3. CI and ``make signoff`` reached the same 53.79% on clean checkouts of that commit. The slice is 130.84 x 182.25 um (23,846 um2, under the specification's goal of 24,300 um2).
 
 South band
 ----------
@@ -59,13 +59,14 @@ SLVT gates                              294-308    534.1        598.3      66.4 
 SLVT gates, sign-off's parasitics       329-339    538.1        611.3      56.1        fail
 OpenROAD extraction in the flow         288-313    536.8        601.0      74.0        fail
 with a late trim of the register tree   296-306    535.3        600.9      69.6        fail
-top flops at 522 ps (final)             293-307    529.0        592.5      64.3        pass
+top flops at 522 ps                     293-307    529.0        592.5      64.3        pass
+final chain order, 9f7ceb3              296-306    532.1        595.9      66.3        pass
 ======================================= ========== ============ ========== =========== ===============
 
-Figures are in ps at SS, means except for the latest late arrival. The final row is the routed design of b821753 (the worktree run that ``make signoff`` repeats), every instance within 14.8 ps of its budget.
+Figures are in ps at SS, means except for the latest late arrival. The last row is the routed design of the clean ``make signoff`` run at 9f7ceb3, every instance within 13.3 ps of its budget. The row before it is the same flow before the two fixes of the chain order.
 
 Not checked
 -----------
 
-- Each trial is one run. The routed area and the top flops' drift after the repairs both move by some ps or um2 from run to run, so the 0.17 points between 53.83% and the edge of the window and the 7.5 ps under the insertion limit are the margins that a change of the flow has.
+- Each trial is one run. The routed area and the top flops' drift after the repairs both move by some ps or um2 from run to run, so the 0.21 points between 53.79% and the edge of the window and the 4.1 ps under the insertion limit are the margins that a change of the flow has.
 - The latency budgets of the processor's neighbours follow the top flops' 522 ps; the hand-off constraints carry the measured arrival of each corner.

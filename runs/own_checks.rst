@@ -1,7 +1,7 @@
 The project's own checks on the routed design
 =============================================
 
-These checks cover the targets that sign-off does not measure. Each ran on the routed databases of commit 8772f52 (slice and top built by ``make fac-gds``), and each was also run once on a bad input, on which it must fail.
+These checks cover the targets that sign-off does not measure. This record holds their first results, on the first outline, and the closure record holds those of the clean ``make signoff`` run on the new outline. Each check here ran on the routed databases of commit 8772f52 (slice and top built by ``make fac-gds``), and each was also run once on a bad input, on which it must fail.
 
 Clock latency by instance
 -------------------------

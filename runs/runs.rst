@@ -32,6 +32,22 @@ third whole sign-off, PASS      fac        sign-off     +24.0    0         +9.3 
 flat timing, both levels        fac        routed       +12.8    0         +9.1     -      -     -       own_checks
 drc only, --seed 2              fac_slice  sign-off     -        -         -        -      0     -       top_closure
 drc only, --seed 2              fac        sign-off     -        -         -        -      0     -       top_closure
+slice core 129.06 um            fac_slice  detail route +3.7     0         +9.4     -      0     4,398   outline
+slice core 129.60 um            fac_slice  detail route +20.4    0         +7.8     -      0     4,324   outline
+south band 30 um, wide strip    fac        global route -        -         -        39     -     -       outline
+bands 16 and 32 um              fac        detail route -        -         -        3      21    -       outline
+bands 18 and 32 um              fac        detail route +35.5    0         +10.0    0      0     4,945   outline
+top size trial A                fac        detail route -100.5   -         +10.6    -      -     -       top_size
+top size trial B                fac        detail route +5.3     0         +10.5    -      -     -       top_size
+top size trial E                fac        detail route +5.0     0         +10.8    -      -     -       top_size
+top size trial E2               fac        global route -59.8    -         -        -      1,765 -       top_size
+chains by leaf, first outline   fac        detail route +5.5     0         +10.2    -      -     -       hold_buffers
+chains by leaf, first outline   fac_slice  detail route +21.8    0         +5.4     -      -     -       hold_buffers
+make signoff b821753            fac_slice  sign-off     -        -         -        -      -     4,311   hold_buffers
+make signoff b1149a2            fac_slice  sign-off     +31.1    0         +9.4     -      -     4,284   hold_buffers
+make signoff 9f7ceb3, PASS      fac_slice  sign-off     +37.9    0         +9.7     -      0     4,304   closure
+make signoff 9f7ceb3            fac        sign-off     -2.1     -4.1      +10.0    -      0     4,691   closure
+drc only, seeds 2 to 5          fac_slice  sign-off     -        -         -        -      0     -       closure
 =============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
 
 The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed pictures are made by ``make fac-route-picture`` and ``make slice-route-picture`` and reduced to 64 colours for this folder by ``make run-pictures``.

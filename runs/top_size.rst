@@ -8,7 +8,7 @@ Derivation
 
 ``make top-size`` (scripts/top_size.py) traces every buffer that the flow added back to the net of the synthesized netlist that it serves, puts the net in a class by its driver and its loads, and sets the repeaters present beside those that the net needs. The need of a net is floor(L / 200 um) + max(0, ceil(C / 69.4 fF) - 1), with L the rectilinear spanning tree over its driver and its end pins and C its pin load. 200 um is where a BUFx4 chain's edge reaches 256 ps on M4 at SS, that is the Liberty's 320 ps less the 20% that the route stage keeps, and 69.4 fF is what a BUFx4 drives within 256 ps. The spacing came from a chain of five BUFx4 placed at even steps on each layer's wire values, timed at SS in OpenROAD.
 
-On the routed top of b821753:
+On the routed top of b821753, where the plan's figure comes from:
 
 ============== ======= ============ ========== ======== =======
 class          nets    wire (um)    repeaters  derived  ratio
@@ -30,7 +30,13 @@ With the remaining 1,896 hold buffers (see the hold buffer record), 611 clock ce
     PASS cells/fac_slice: 25,092 against 26,000 planned (-3.5%, within 10%)
     PASS cells/all: 228,201 against 223,000 planned (+2.3%, within 10%)
 
-The bad cases fail as they must: the SLVT netlist with hold buffer names fails both shares, and a plan whose figure cannot be read fails the top's size.
+The clean ``make signoff`` run at 9f7ceb3 then gave::
+
+    FAIL cells/fac: 26,752 against 20,722 planned (+29.1%, within 10%)
+    PASS cells/fac_slice: 25,086 against 26,000 planned (-3.5%, within 10%)
+    PASS cells/all: 227,440 against 223,000 planned (+2.0%, within 10%)
+
+with 7,879 repair buffers against 1,748 derived, 1,554 hold buffers and 641 clock cells (``make top-size`` on that run). The bad cases fail as they must: the SLVT netlist with hold buffer names fails both shares, and a plan whose figure cannot be read fails the top's size.
 
 Cause
 -----
