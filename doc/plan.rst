@@ -369,8 +369,8 @@ The width is therefore fixed from the routed slice, and the flow reads it from t
      - 53.45%
    * - 128.682 um
      - chains ordered by clock leaf
-     - 12,475 um2
-     - 53.83%
+     - 12,466 um2
+     - 53.79%
 
 The routed area moves by about 75 um2 (0.3 points) between runs, as the repair takes other paths, and the chain order took about 100 um2 of hold buffers out. From the fourth trial at the middle of the floorplan check's window of 53.5% to 54.0%, the width is 12,454 / 0.5375 / 180.09 = 128.66 um, which we round to 2,383 sites of 0.054 um.
 
@@ -472,29 +472,29 @@ The budget is set at SS and counted from the ``clk`` pin of ``fac``. A sink's ar
    * - each slice clock pin, from the top's trunk
      - 300 ps
      - 25 ps
-     - 293.4 to 306.6 ps
+     - 295.9 to 305.8 ps
    * - slice flops, from the slice clock pin
      - 230 ps
      - 10 ps
-     - 230.0 ps in every instance
+     - 220.7 ps in every instance
    * - slice memory clock pins, from the slice clock pin
      - 210 ps
      - 10 ps
-     - 210.0 ps in every instance
+     - 201.8 ps in every instance
    * - slice flops of each instance, from ``clk``
      - 530 ps
      - 25 ps
-     - 515.2 to 528.4 ps
+     - 516.7 to 526.8 ps
    * - slice memory clock pins of each instance, from ``clk``
      - 510 ps
      - 25 ps
-     - 496.6 to 509.7 ps
+     - 497.8 to 507.9 ps
    * - top flops
      - 522 ps
      - 25 ps
-     - 529.0 ps
+     - 532.1 ps
 
-Over all sinks the latest late arrival must stay within 600 ps and the spread of the arrivals within 100 ps, the specification's limits. The routed design measured 592.5 ps and 64.3 ps. Inside each slice the figures are the flat design's less the arrival at the first cell on the slice's clock net, which stands for its clock pin. The table at the end of this section is generated from the same run.
+Over all sinks the latest late arrival must stay within 600 ps and the spread of the arrivals within 100 ps, the specification's limits. The routed design of commit 9f7ceb3 measured 595.9 ps and 66.3 ps (``make signoff``). Inside each slice the figures are the flat design's less the arrival at the first cell on the slice's clock net, which stands for its clock pin. The table at the end of this section is generated from the same run.
 
 The figures follow from what the two trees can reach and from the specification's limits:
 
@@ -652,7 +652,7 @@ repeaters, where *L* is the rectilinear spanning tree over its driver and its en
 Repeaters by net class
 ''''''''''''''''''''''
 
-We sum *n* over the nets of each class in the routed top. A net is traced from its driver in the synthesized netlist, through any buffer that the flow added, to its end pins, and belongs to the class of its driver. A flop's inverter on QN counts as the flop. The figures are from the routed top of the outline in RTL freeze (``make top-size``).
+We sum *n* over the nets of each class in the routed top. A net is traced from its driver in the synthesized netlist, through any buffer that the flow added, to its end pins, and belongs to the class of its driver. A flop's inverter on QN counts as the flop. The figures are from ``make top-size`` on the routed top of commit b821753, on the outline in RTL freeze. Later runs of the same flow differ by a few percent (see the top size record).
 
 .. list-table::
    :header-rows: 1
@@ -763,7 +763,7 @@ The outline is fixed with the RTL. The slice outline follows from the partition 
    * - item
      - value
    * - slice outline
-     - 130.8 x 182.3 um (core 128.682 x 180.09 um), 53.83% utilized after routing
+     - 130.8 x 182.3 um (core 128.682 x 180.09 um), 53.79% utilized after routing
    * - channel between slices
      - 6.0 um
    * - north band, south band
