@@ -26,14 +26,26 @@ global_placement -timing_driven -incremental -density $density
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx3_ASAP7_75t_R
 
-# The scan inputs enter on the west edge, far from their first flops. Timing repair replaced
-# the port buffer of scan_in[7] with one 99 um inside, which left the port on 2.8 kohm of
-# wire that the block's timing model cannot carry (11 ps apart from flat timing at SS). Their
-# port buffers stay where buffer_ports put them.
+# The scan inputs enter on the west edge, far from their first flops. buffer_ports leaves
+# them alone, since the timing-driven pass has already put a buffer on each, and placement
+# pulls that buffer towards the chain: 118 um inside on scan_in[4], where the block's timing
+# model, which gives the pin a lumped load, was 10.7 ps apart from flat timing at SS. So the
+# first cell of each scan input is moved beside its pin and kept there with its net.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
 foreach port [get_ports scan_in*] {
-    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
-        set_dont_touch [get_cells -of_objects $pin]
+    set net [get_nets -of_objects $port]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} {
+        error "[get_full_name $port] drives [llength $loads] pins, where one buffer is expected"
     }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $loads]]]
+    set pin_box [[$block findBTerm [get_full_name $port]] getBBox]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], [$pin_box yMin]))}]
+    $inst setLocation [$core xMin] $y
+    $inst setPlacementStatus PLACED
+    set_dont_touch [get_cells -of_objects $loads]
+    set_dont_touch $net
 }
 repair_design_with_constants
 
