@@ -1,7 +1,7 @@
 include tools/top.mk
 
 .PHONY: fac fac-views fac-synth fac-floorplan fac-scan fac-pdn fac-place fac-early fac-picture \
-        fac-congestion fac-cts fac-route fac-final fac-gds fac-signoff fac-route-picture flat-timing \
+        fac-congestion fac-cts fac-route fac-eco fac-final fac-gds fac-signoff fac-route-picture flat-timing \
         clock-table clock-table-record clock-table-bad cell-targets cell-targets-bad top-size hold-classes fac-bumps run-pictures fac-handoff \
         check-floorplan-slice check-floorplan-slice-routed check-floorplan-fac check-floorplan-bad clean-fac
 
@@ -67,6 +67,7 @@ FAC_LATE_FLOW = flow/corners.tcl flow/extract.tcl flow/fac/slice.tcl tools/flow_
 
 fac-cts: $(FAC_BUILD)/cts/fac.odb
 fac-route: $(FAC_BUILD)/route/fac.odb
+fac-eco: $(FAC_BUILD)/eco/fac.odb
 fac-final: $(FAC_BUILD)/final/fac.def
 fac-gds: $(FAC_BUILD)/final/fac.gds
 
@@ -79,7 +80,12 @@ $(FAC_BUILD)/route/fac.odb: $(FAC_BUILD)/cts/fac.odb $(FAC_LATE_FLOW) flow/fac_r
 	$(call layout_stage,fac_route,$(FAC_BUILD)/logs/route.log,$(FAC_VARS))
 	@cat $(FAC_BUILD)/route/reports/summary.txt $(FAC_BUILD)/route/reports/clock_latency.txt
 
-$(FAC_BUILD)/final/fac.def: $(FAC_BUILD)/route/fac.odb $(FAC_LATE_FLOW) flow/fac_final.tcl
+# ECO on the routed top: timed as sign-off times it, the last misses mended and routed in place.
+$(FAC_BUILD)/eco/fac.odb: $(FAC_BUILD)/route/fac.odb $(FAC_LATE_FLOW) flow/fac_eco.tcl
+	$(call layout_stage,fac_eco,$(FAC_BUILD)/logs/eco.log,$(FAC_VARS))
+	@cat $(FAC_BUILD)/eco/reports/before.txt $(FAC_BUILD)/eco/reports/summary.txt
+
+$(FAC_BUILD)/final/fac.def: $(FAC_BUILD)/eco/fac.odb $(FAC_LATE_FLOW) flow/fac_final.tcl
 	$(call layout_stage,fac_final,$(FAC_BUILD)/logs/final.log,$(FAC_VARS))
 	@cat $(FAC_BUILD)/final/reports/summary.txt
 
@@ -114,7 +120,7 @@ $(FAC_BUILD)/hold_classes.txt: $(FAC_BUILD)/final/fac.def $(FAC_VIEWS)/fac_slice
 STA ?= sta
 FLAT_BUILD  := $(FAC_BUILD)/flat
 FLAT_RUNS   := func_slow func_fast shift_slow shift_fast
-FLAT_INPUTS := $(FAC_BUILD)/final/fac.v $(FAC_BUILD)/route/fac.spef $(SLICE_BUILD)/final/fac_slice.v \
+FLAT_INPUTS := $(FAC_BUILD)/final/fac.v $(FAC_BUILD)/eco/fac.spef $(SLICE_BUILD)/final/fac_slice.v \
                $(SLICE_BUILD)/route/fac_slice.spef
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run)/summary.txt)
@@ -127,7 +133,7 @@ $(FLAT_BUILD)/%/summary.txt: $(FLAT_INPUTS) $(FAC_FUNC) $(FAC_SHIFT) constraints
 	mkdir -p $(FLAT_BUILD)/$*
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(FLAT_BUILD)/$* \
 		SDC=constraints/fac_$(word 1,$(subst _, ,$*)).sdc \
-		TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(FAC_BUILD)/route/fac.spef \
+		TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(FAC_BUILD)/eco/fac.spef \
 		SLICE_NETLIST=$(SLICE_BUILD)/final/fac_slice.v SLICE_SPEF=$(SLICE_BUILD)/route/fac_slice.spef \
 		$(STA) -no_init -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; \
 		test -s $@ || { tail -20 $(FLAT_BUILD)/$*.log; exit 1; }
@@ -136,7 +142,7 @@ $(FLAT_BUILD)/%/summary.txt: $(FLAT_INPUTS) $(FAC_FUNC) $(FAC_SHIFT) constraints
 # Every sink of the flat design at SS against the budget, with the same table at FF for
 # reference. The bad case reads the slice's parasitics with every resistance four times over,
 # and must fail.
-CLOCK_TABLE_VARS = MODE=func SDC=$(FAC_FUNC) TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(FAC_BUILD)/route/fac.spef \
+CLOCK_TABLE_VARS = MODE=func SDC=$(FAC_FUNC) TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(FAC_BUILD)/eco/fac.spef \
 	SLICE_NETLIST=$(SLICE_BUILD)/final/fac_slice.v
 
 clock-table: $(FLAT_INPUTS) $(FAC_FUNC) scripts/flat_load.tcl scripts/clock_table.tcl
@@ -217,7 +223,7 @@ cell-targets-bad: $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v scri
 # repeaters that each class needs at the planned spacing.
 SIZE_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
-top-size: $(FAC_BUILD)/route/fac.def $(FAC_BUILD)/synth/fac.v scripts/top_size.py
+top-size: $(FAC_BUILD)/eco/fac.def $(FAC_BUILD)/synth/fac.v scripts/top_size.py
 	python3 scripts/top_size.py --def $< --synth $(FAC_BUILD)/synth/fac.v --lef $(CELL_LEFS) $(FAC_VIEWS)/fac_slice.lef \
 		--liberty $(SIZE_LIBS) $(FAC_VIEWS)/fac_slice_SS.lib > $(FAC_BUILD)/top_size.txt
 	@cat $(FAC_BUILD)/top_size.txt
@@ -229,7 +235,7 @@ fac-bumps: $(FAC_BUILD)/final/fac.def scripts/power_sources.py
 
 # HAND-OFF
 # The merged GDS, the abstract and a timing model a corner of the routed top, each corner
-# written in a session of its own. The netlist and SPEF stand in final/ and route/, and the
+# written in a session of its own. The netlist and SPEF stand in final/ and eco/, and the
 # constraints in constraints/.
 FAC_HANDOFF   := $(FAC_BUILD)/handoff
 FAC_CORNER_SS  = slow

@@ -2,7 +2,7 @@ source flow/corners.tcl
 source flow/fac/slice.tcl
 source flow/fac/clock_report.tcl
 set ::clock_tree_built 1
-open_stage route
+open_stage eco
 
 # FILL
 # Filler cells of each threshold flavor, so that a gap takes the implant of its neighbours.
@@ -52,7 +52,7 @@ save_stage final
 
 # REPORTS
 # Fill changes no net, so the extraction of the routed design stands.
-read_spef $build/route/$design.spef
+read_spef $build/eco/$design.spef
 report_stage final
 report_clock_table $build/final/reports/clock_latency.txt
 report_wire_length -summary > $build/final/reports/wire_length.txt

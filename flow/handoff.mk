@@ -49,7 +49,7 @@ $(HANDOFF_TOP)/fac.v: $(FAC_BUILD)/final/fac.def $(SLICE_BUILD)/final/fac_slice.
 $(HANDOFF_SLICE)/fac_slice.v: $(SLICE_BUILD)/final/fac_slice.def
 	mkdir -p $(@D) && cp $(SLICE_BUILD)/final/fac_slice.v $@
 
-$(HANDOFF_TOP)/fac_SS.spef $(HANDOFF_TOP)/fac_FF.spef: $(FAC_BUILD)/route/fac.spef
+$(HANDOFF_TOP)/fac_SS.spef $(HANDOFF_TOP)/fac_FF.spef: $(FAC_BUILD)/eco/fac.spef
 	mkdir -p $(@D) && cp $< $@
 
 $(HANDOFF_SLICE)/fac_slice.spef: $(SLICE_BUILD)/route/fac_slice.spef
@@ -62,10 +62,10 @@ HANDOFF_SDC = STEP=write CORNER=$(FAC_CORNER_$(word 2,$(subst _, ,$*))) SHIPPED_
 	SLACKS=$(HANDOFF_CHECKS)/$(notdir $(@:.sdc=.slacks)) $(OPENROAD) -exit -no_init -threads 4 scripts/handoff_sdc.tcl \
 	> $(HANDOFF_CHECKS)/$(notdir $(@:.sdc=_write.log)) 2>&1 || { tail -20 $(HANDOFF_CHECKS)/$(notdir $(@:.sdc=_write.log)); exit 1; }
 
-$(HANDOFF_TOP)/fac_%.sdc: $(FAC_BUILD)/final/fac.def $(FAC_BUILD)/route/fac.spef $(FAC_VIEWS)/fac_slice.lef \
+$(HANDOFF_TOP)/fac_%.sdc: $(FAC_BUILD)/final/fac.def $(FAC_BUILD)/eco/fac.spef $(FAC_VIEWS)/fac_slice.lef \
 		$(FAC_VIEWS)/fac_slice_SS.lib $(FAC_VIEWS)/fac_slice_FF.lib $(FAC_SDC) scripts/handoff_sdc.tcl
 	mkdir -p $(@D) $(HANDOFF_CHECKS)
-	SDC=constraints/fac_$(word 1,$(subst _, ,$*)).sdc DEF=$(FAC_BUILD)/final/fac.def SPEF=$(FAC_BUILD)/route/fac.spef \
+	SDC=constraints/fac_$(word 1,$(subst _, ,$*)).sdc DEF=$(FAC_BUILD)/final/fac.def SPEF=$(FAC_BUILD)/eco/fac.spef \
 		SLICE_LEF=$(FAC_VIEWS)/fac_slice.lef SLICE_LIB=$(FAC_VIEWS)/fac_slice_$(word 2,$(subst _, ,$*)).lib $(HANDOFF_SDC)
 
 $(HANDOFF_SLICE)/fac_slice_%.sdc: $(SLICE_BUILD)/final/fac_slice.def $(SLICE_BUILD)/route/fac_slice.spef $(SLICE_SDC) \
@@ -90,7 +90,7 @@ handoff-check: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECKS)/fac_$(run).check 
 	@! grep -iE '(warning|error).*fac(_slice)?_(func|shift)_(SS|FF)\.sdc' $(HANDOFF_CHECKS)/*_check.log $(HANDOFF_FLAT)/written_*.log
 
 $(HANDOFF_CHECKS)/fac_%.check: $(HANDOFF_TOP)/fac_%.sdc
-	STEP=check CORNER=$(FAC_CORNER_$(word 2,$(subst _, ,$*))) DEF=$(FAC_BUILD)/final/fac.def SPEF=$(FAC_BUILD)/route/fac.spef \
+	STEP=check CORNER=$(FAC_CORNER_$(word 2,$(subst _, ,$*))) DEF=$(FAC_BUILD)/final/fac.def SPEF=$(FAC_BUILD)/eco/fac.spef \
 		SLICE_LEF=$(FAC_VIEWS)/fac_slice.lef SLICE_LIB=$(FAC_VIEWS)/fac_slice_$(word 2,$(subst _, ,$*)).lib \
 		SHIPPED_SDC=$< SLACKS=$(HANDOFF_CHECKS)/fac_$*.slacks $(OPENROAD) -exit -no_init -threads 4 scripts/handoff_sdc.tcl \
 		> $(HANDOFF_CHECKS)/fac_$*_check.log 2>&1 || { tail -5 $(HANDOFF_CHECKS)/fac_$*_check.log; exit 1; }
@@ -158,7 +158,7 @@ $(MODEL_CHECK)/%/model.txt: $(HANDOFF_TOP)/fac_%.lib scripts/model_check.tcl
 
 $(MODEL_CHECK)/%/flat.txt: $(FLAT_INPUTS) scripts/model_check.tcl scripts/flat_load.tcl
 	mkdir -p $(@D)
-	VIEW=flat CORNER=$(FAC_CORNER_$*) OUT=$(@D) TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(FAC_BUILD)/route/fac.spef \
+	VIEW=flat CORNER=$(FAC_CORNER_$*) OUT=$(@D) TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(FAC_BUILD)/eco/fac.spef \
 		SLICE_NETLIST=$(SLICE_BUILD)/final/fac_slice.v SLICE_SPEF=$(SLICE_BUILD)/route/fac_slice.spef \
 		$(STA) -no_init -exit scripts/model_check.tcl > $(@D)/flat.log 2>&1 || { tail -20 $(@D)/flat.log; exit 1; }
 

@@ -1,0 +1,56 @@
+source flow/corners.tcl
+source flow/fac/slice.tcl
+source flow/fac/clock_report.tcl
+set ::clock_tree_built 1
+set reports $build/eco/reports
+file mkdir $reports
+
+# ECO ON THE ROUTED TOP
+# The route stage judges its last repair on the extraction of the design before that repair,
+# and reads its constraints before any extraction. The port budgets count from the register
+# nearest the mean clock arrival, so the flow chose that register on placement wires while
+# sign-off chose it on the extracted ones. At 9f7ceb3 the route stage read +4.6 ps of setup at
+# SS where sign-off read -2.1 ps, on two endpoints behind exp_ready. This stage reads the
+# routed database with its extraction first and the constraints after it, so that it times
+# the ports as sign-off does, and mends what is left with sized or added cells, routed once
+# more in place.
+read_db $build/route/$design.odb
+source $platform/setRC.tcl
+read_spef $build/route/$design.spef
+read_sdc $::env(FLOW_SDC)
+report_stage eco
+file rename -force $reports/summary.txt $reports/before.txt
+file rename -force $reports/setup.txt $reports/setup_before.txt
+file rename -force $reports/hold.txt $reports/hold_before.txt
+
+# REPAIR
+# Setup with a margin for the extraction of the patched wires, then hold with the margin of
+# the route stage, since a setup fix can take hold slack away. The hold repair pads endpoints
+# that already meet their margin, so it runs only where one is missed.
+set setup_margin 10
+set hold_margin 10
+global_route -start_incremental
+if {[sta::worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+if {[sta::worst_slack -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt
+check_antennas -report_file $reports/antenna.txt
+
+# Checkpoint, whose DEF the extraction reads.
+save_stage eco
+
+# EXTRACTED TIMING
+extract_routed $build/eco/$design.def $build/eco/$design.spef
+report_stage eco
+report_clock_table $reports/clock_latency.txt
+
+# Slew, capacitance and fanout with scan_en free, as sign-off checks them.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_scan_free.txt
+set_case_analysis 0 [get_ports scan_en]
