@@ -18,3 +18,37 @@ proc set_repair_area_weight {area_per_ps} {
 proc build_clock_tree {root_cell cells max_skew max_slew} {
     clock_tree_synthesis -root_buf $root_cell -buf_list $cells -max_skew $max_skew -max_slew $max_slew
 }
+
+# TRIALS
+# Runs a script on the design and takes every change of it back, wires and all.
+proc with_trial {body} {
+    begin_trial
+    set status [catch {uplevel 1 $body} result]
+    end_trial -undo
+    if {$status} { error $result }
+    return $result
+}
+
+# Setup repair that changes only the cells of the failing paths. Left to itself, the router's
+# repair sizes and buffers the whole design before detailed routing: on global routes of the
+# top, 17 endpoints that missed by at most 19 ps took 555 buffers, where this took 120 sized
+# cells and no buffer.
+proc repair_failing_setup {margin} {
+    repair_timing -setup -setup_margin $margin -few_cells
+}
+
+# Repairs keep to the limits that sign-off checks. The router's repairs also cure nets that
+# switching neighbours might throw (inputs of blocks, wires over the slices), which no limit
+# of the project asks for. On the global routes of the top that cure put in 1,348 buffers
+# after the late endpoints had met. The setting is kept in the database for the later stages.
+proc keep_repairs_to_limits {} {
+    set_signoff_parts -noise_cures 0
+}
+
+# TIMING VIEWS
+# The router times the inputs of a gate that carry one signal as switching together, which
+# sign-off's timer does not. A model written so read 14 ps more hold at exp_ready than flat
+# timing at SS, so the top's view times those inputs one by one.
+proc time_inputs_as_signoff {} {
+    set_joint_inputs 0
+}
