@@ -50,7 +50,7 @@ $(FAC_BUILD)/scan/fac.odb: $(FAC_BUILD)/floorplan/fac.odb flow/scan_swap.tcl
 $(FAC_BUILD)/pdn/fac.odb: $(FAC_BUILD)/scan/fac.odb flow/pdn.tcl flow/fac/grid.tcl
 	$(call layout_stage,pdn,$(FAC_BUILD)/logs/pdn.log,$(FAC_VARS))
 
-$(FAC_BUILD)/place/fac.odb: $(FAC_BUILD)/pdn/fac.odb flow/fac_place.tcl flow/fac/regions.tcl flow/fac/scan.tcl \
+$(FAC_BUILD)/place/fac.odb: $(FAC_BUILD)/pdn/fac.odb flow/fac_place.tcl flow/fac/regions.tcl flow/fac/scan.tcl flow/fac/repeaters.tcl \
 		flow/scan_stitch.tcl
 	$(call layout_stage,fac_place,$(FAC_BUILD)/logs/place.log,$(FAC_VARS))
 	@cat $(FAC_BUILD)/place/reports/summary.txt
@@ -72,11 +72,11 @@ fac-final: $(FAC_BUILD)/final/fac.def
 fac-gds: $(FAC_BUILD)/final/fac.gds
 
 $(FAC_BUILD)/cts/fac.odb: $(FAC_BUILD)/place/fac.odb $(FAC_LATE_FLOW) flow/fac_cts.tcl flow/fac/clock.tcl \
-		flow/fac/clock_tree.tcl flow/fac/clock_report.tcl flow/scan_order.tcl
+		flow/fac/clock_tree.tcl flow/fac/clock_report.tcl flow/scan_order.tcl flow/fac/repeaters.tcl
 	$(call layout_stage,fac_cts,$(FAC_BUILD)/logs/cts.log,$(FAC_VARS))
 	@cat $(FAC_BUILD)/cts/reports/summary.txt $(FAC_BUILD)/cts/reports/clock_latency.txt
 
-$(FAC_BUILD)/route/fac.odb: $(FAC_BUILD)/cts/fac.odb $(FAC_LATE_FLOW) flow/fac_route.tcl flow/fac/clock.tcl
+$(FAC_BUILD)/route/fac.odb: $(FAC_BUILD)/cts/fac.odb $(FAC_LATE_FLOW) flow/fac_route.tcl flow/fac/clock.tcl flow/fac/repeaters.tcl
 	$(call layout_stage,fac_route,$(FAC_BUILD)/logs/route.log,$(FAC_VARS))
 	@cat $(FAC_BUILD)/route/reports/summary.txt $(FAC_BUILD)/route/reports/clock_latency.txt
 

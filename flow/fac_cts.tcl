@@ -1,5 +1,6 @@
 source flow/corners.tcl
 source flow/fac/slice.tcl
+source flow/fac/repeaters.tcl
 open_stage place
 
 # CLOCK TREE
@@ -22,7 +23,12 @@ set chains {}
 for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
     lappend chains [list scan_in\[$chain\] u_slice[expr {$chain / 2}]/scan_in\[[expr {$chain % 2}]\]]
 }
+
+# The order moves scan inputs off the nets that placement keeps from the repairs.
+set kept [kept_nets]
+foreach net $kept { $net setDoNotTouch 0 }
 order_scan_chains $chains fast
+foreach net $kept { $net setDoNotTouch 1 }
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -2,6 +2,7 @@ source flow/load.tcl
 source flow/fac/slice.tcl
 source flow/scan_stitch.tcl
 source flow/fac/scan.tcl
+source flow/fac/repeaters.tcl
 open_stage pdn
 
 # The flops were swapped for their scan twins after the floorplan, so the regions that hold
@@ -19,10 +20,20 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set density 0.85
 global_placement -density $density
 stitch_top_segments 16
+
+# LONG WIRES
+# The registers stand in their regions now, so the long wires of the strip and the scan
+# enable tree get their repeaters and strong drivers here, before timing-driven placement
+# can buffer them.
+set repeater_spacing 200
+plan_repeaters $repeater_spacing
+plan_scan_enable $repeater_spacing
+
 global_placement -timing_driven -incremental -density $density
 
 # PORTS AND ELECTRICAL REPAIR
-# Scan enable is under case analysis in the functional constraints, and it still needs its tree.
+# Scan enable is under case analysis in the functional constraints, and it still needs its
+# tree, which was built with the long wires.
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx3_ASAP7_75t_R
 

@@ -1,9 +1,14 @@
 source flow/corners.tcl
 source flow/fac/slice.tcl
 source flow/fac/clock_report.tcl
+source flow/fac/repeaters.tcl
 set ::clock_tree_built 1
 open_stage cts
 source flow/fac/clock.tcl
+
+# The repairs from here on keep to the checked limits. Set before placement, this turned the
+# placer's repairs to pairs of inverters and saved nothing.
+keep_repairs_to_limits
 set reports $build/route/reports
 file mkdir $reports
 
@@ -38,7 +43,7 @@ estimate_parasitics -global_routing
 # 25 to 35 ps once trimmed, and a hold repair at this point added 900 to 1,600 buffers that the
 # extracted design does not need. Hold is repaired after the trim.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_failing_setup 5
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
@@ -92,13 +97,20 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 # rebuffered long wires, 20 to 46 ps over, where the router's own report saw none. Sign-off
 # checks slew with scan_en free, where the functional constraints hold it at 0, so the
 # electrical repair runs with it free as well, and with a margin of 20% below the limit.
+# The planned long wires stay out of it unless their edge is slower than that target, and
+# are freed for the hold repair after it.
 write_def $build/route/${design}_repair.def
 extract_routed $build/route/${design}_repair.def $build/route/${design}_repair.spef
-global_route -start_incremental
-repair_timing -setup -setup_margin 5
+set slew_margin 20
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20
+free_kept_nets [expr {(100 - $slew_margin) / 100.0 * 320.0}]
 set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+repair_failing_setup 5
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
+free_kept_nets 0
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect

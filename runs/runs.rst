@@ -48,6 +48,15 @@ make signoff b1149a2            fac_slice  sign-off     +31.1    0         +9.4 
 make signoff 9f7ceb3, PASS      fac_slice  sign-off     +37.9    0         +9.7     -      0     4,304   closure
 make signoff 9f7ceb3            fac        sign-off     -2.1     -4.1      +10.0    -      0     4,691   closure
 drc only, seeds 2 to 5          fac_slice  sign-off     -        -         -        -      0     -       closure
+top size F, planned repeaters   fac        detail route +14.0    0         +9.0     -      0     4,516   top_size
+top size G, no placer repair    fac        global route -3.0     -3.0      -23.5    -      -     4,672   top_size
+top size H, slow nets freed     fac        detail route +31.3    0         -4.0     -      0     4,434   top_size
+top size I, nets from 60 um     fac        detail route +59.2    0         +5.4     -      0     4,428   top_size
+top size J, freed for hold      fac        detail route +59.3    0         +10.4    -      0     -       top_size
+top size K, scan enable tree    fac        global route +9.2     0         -5.6     -      -     4,322   top_size
+top size L, no neighbour cure   fac        detail route +33.4    0         +10.4    -      0     4,363   top_size
+top size M, scan enable groups  fac        detail route +36.8    0         +10.3    -      0     4,379   top_size
+top size N, cure off at route   fac        detail route +44.7    0         +10.2    -      0     4,422   top_size
 =============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
 
 The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed pictures are made by ``make fac-route-picture`` and ``make slice-route-picture`` and reduced to 64 colours for this folder by ``make run-pictures``.
