@@ -711,6 +711,8 @@ We sum *n* over the nets of each class in the routed top. A net is traced from i
 
 The wire lengths follow from the floorplan and from the placement of each unit in its band, so they change little between runs. ``make top-size`` prints the table afresh for the routed top, with the repeaters that the flow placed in each class beside the derived figure.
 
+The placement stage puts these repeaters in itself, after the first global placement: each long net gets a driver strong enough for one spacing and its repeaters at most 200 um apart, and they are kept from the repairs until the route stage (``flow/fac/repeaters.tcl``). The repairs alone had repeated the same wires every 60 to 100 um from weak drivers, at 4.6 times the derived count (see the top size record).
+
 Parts of the top
 ''''''''''''''''
 

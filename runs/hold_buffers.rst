@@ -165,9 +165,11 @@ routed cells        30,602          26,752      26,307         25,086
 
 About 1,000 of the top's D-pin buffers end in ``u_ingress`` behind the descriptor inputs. Their minimum input delay of 0 counts from the reference register that the port budget chooses, a merge flop behind a clock gate, which shares no clock path with the capture flop, so hold there is repaired against the whole skew between the two branches. An intermediate run with the faulty end of chain had 596 to 966 buffers whose paths the script could not follow; in the final run there are 12.
 
+With the top's long wires planned (see the top size record), the layout of commit c3fa5c1 has 1,812 hold buffers at the top, by class 286 at SI pins, 5 at D pins from a slice, 1,397 at other D pins, 4 at slice inputs and 120 other (``make hold-classes`` on our own build of 973492c, whose layout equals that of c3fa5c1). The slice is unchanged at 373. The shift paths kept their count. The rise of 258 is at D pins and in the class other, and its paths were not read.
+
 Not checked
 -----------
 
 - Each figure comes from one run. The top's repair on global routes, now taken out, had varied by about 700 buffers between runs.
-- The paths of the 12 buffers in the class "other" have not been read.
+- The paths of the buffers in the class "other" (12 at 9f7ceb3, 120 at c3fa5c1) have not been read.
 - A lockup latch at a change of leaf was not tried, since about 1.5 hold buffers stand at each failing change and a latch is three times their area.

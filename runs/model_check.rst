@@ -1,7 +1,7 @@
 The top's timing model against the flat design
 ==============================================
 
-We timed the descriptor and export interfaces of ``fac`` at SS and at FF twice, once with its Liberty model as the one cell of a wrapper and once flat with both levels' routed netlists and extracted parasitics (``make model-check``, ``scripts/model_check.tcl``). Both runs used the same constraints, with the clock propagated, ``scan_en`` held at 0, the block's own driving cell and load at the ports, the 5% derates and every port delay at 0, so each port's slack gives its own requirement against the clock edge at ``clk``. A port whose model figure lies more than 10 ps from the flat figure fails, and so does a port that only one view checks. The runs took our own build of 9f7ceb3, whose routed DEFs are byte for byte those of the clean ``make signoff`` run.
+We timed the descriptor and export interfaces of ``fac`` at SS and at FF twice, once with its Liberty model as the one cell of a wrapper and once flat with both levels' routed netlists and extracted parasitics (``make model-check``, ``scripts/model_check.tcl``). Both runs used the same constraints, with the clock propagated, ``scan_en`` held at 0, the block's own driving cell and load at the ports, the 5% derates and every port delay at 0, so each port's slack gives its own requirement against the clock edge at ``clk``. A port whose model figure lies more than 10 ps from the flat figure fails, and so does a port that only one view checks. The runs below took our own build of commit 973492c, whose layout scripts and constraints are those of c3fa5c1, the commit of the clean ``make signoff`` run in the closure record.
 
 Results
 -------
@@ -12,42 +12,46 @@ Figures are in ps. Setup and hold are the requirements at the inputs, and clock-
 
    SS
    group       figure                        flat     model model-flat  largest port difference
-   descriptor  setup                       -157.5    -157.7     -0.2  0.4 ok
-   descriptor  hold                         416.7     417.0     +0.4  0.4 ok
-   exp_ready   setup                       -174.5    -173.0     +1.5  1.5 ok
-   exp_ready   hold                         371.4     380.5     +9.1  9.1 ok
-   desc_ready  clock_to_output_max          807.9     808.6     +0.7  0.7 ok
-   desc_ready  clock_to_output_min          678.4     678.5     +0.1  0.1 ok
-   export      clock_to_output_max          874.4     875.1     +0.6  1.3 ok
-   export      clock_to_output_min          619.7     618.3     -1.4  3.5 ok
-   scan_in     setup                        894.7     900.8     +6.0  10.7 FAIL
-   scan_in     hold                         322.8     319.8     -3.1  9.3 ok
-   scan_out    clock_to_output_max         2060.4    2063.6     +3.2  4.5 ok
-   scan_out    clock_to_output_min          695.1     694.8     -0.3  1.4 ok
-   rst_n       setup                         73.2      75.4     +2.2  2.2 ok
-   clk         insertion_earliest_nominal    482.39    482.67     +0.3  ok
-   clk         insertion_latest_nominal    567.57    567.88     +0.3  ok
-   clk         insertion_earliest_derated    458.27    482.08    +23.8  not bound
-   clk         insertion_latest_derated    595.95    568.52    -27.4  not bound
+   descriptor  setup                       -141.8    -142.2     -0.4  0.4 ok
+   descriptor  hold                         405.2     405.5     +0.3  0.5 ok
+   exp_ready   setup                       -232.3    -232.3     -0.0  0.0 ok
+   exp_ready   hold                         412.4     412.5     +0.1  0.1 ok
+   desc_ready  clock_to_output_max          769.1     769.9     +0.8  0.8 ok
+   desc_ready  clock_to_output_min          658.8     658.9     +0.2  0.2 ok
+   export      clock_to_output_max          850.5     851.5     +1.1  1.4 ok
+   export      clock_to_output_min          645.7     645.8     +0.1  0.3 ok
+   scan_in     setup                        782.9     783.6     +0.6  0.6 ok
+   scan_in     hold                         210.1     210.1     +0.0  0.5 ok
+   scan_out    clock_to_output_max         2018.1    2021.8     +3.7  4.5 ok
+   scan_out    clock_to_output_min          699.8     700.0     +0.2  2.5 ok
+   rst_n       setup                         66.7      68.8     +2.1  2.1 ok
+   rst_n       hold                             -         -        -  not checked in either view
+   clk         insertion_earliest_nominal    480.61    481.25     +0.6  ok
+   clk         insertion_latest_nominal    547.50    548.09     +0.6  ok
+   clk         insertion_earliest_derated    456.58    480.65    +24.1  not bound
+   clk         insertion_latest_derated    574.88    548.74    -26.1  not bound
 
    FF
-   descriptor  setup                       -136.3    -136.4     -0.1  0.2 ok
-   descriptor  hold                         275.5     275.7     +0.2  0.2 ok
-   exp_ready   setup                       -166.6    -166.4     +0.1  0.1 ok
-   exp_ready   hold                         275.9     279.5     +3.6  3.6 ok
-   desc_ready  clock_to_output_max          455.5     455.9     +0.5  0.5 ok
-   desc_ready  clock_to_output_min          393.6     393.5     -0.1  0.1 ok
-   export      clock_to_output_max          548.5     549.0     +0.5  0.8 ok
-   export      clock_to_output_min          363.2     363.2     +0.1  0.8 ok
-   scan_in     setup                        456.4     460.9     +4.5  6.5 ok
-   scan_in     hold                         230.3     227.3     -2.9  5.5 ok
-   scan_out    clock_to_output_max         1203.2    1204.0     +0.8  1.2 ok
-   scan_out    clock_to_output_min          420.8     420.7     -0.1  1.5 ok
-   rst_n       setup                          5.7       8.8     +3.1  3.1 ok
-   clk         insertion_earliest_nominal    305.53    305.74     +0.2  ok
-   clk         insertion_latest_nominal    363.13    363.34     +0.2  ok
+   descriptor  setup                       -144.0    -144.3     -0.3  0.3 ok
+   descriptor  hold                         287.9     288.2     +0.3  0.4 ok
+   exp_ready   setup                       -186.8    -186.8     +0.0  0.0 ok
+   exp_ready   hold                         290.6     290.6     -0.0  0.0 ok
+   desc_ready  clock_to_output_max          456.7     457.3     +0.6  0.6 ok
+   desc_ready  clock_to_output_min          397.9     397.9     +0.0  0.0 ok
+   export      clock_to_output_max          529.8     530.2     +0.4  1.0 ok
+   export      clock_to_output_min          394.1     394.2     +0.1  0.2 ok
+   scan_in     setup                        385.7     385.9     +0.2  0.2 ok
+   scan_in     hold                         153.3     153.7     +0.4  0.5 ok
+   scan_out    clock_to_output_max         1139.0    1139.9     +0.9  1.8 ok
+   scan_out    clock_to_output_min          421.8     421.9     +0.2  1.2 ok
+   rst_n       setup                        -18.7     -16.0     +2.7  2.7 ok
+   rst_n       hold                             -         -        -  not checked in either view
+   clk         insertion_earliest_nominal    318.20    318.67     +0.5  ok
+   clk         insertion_latest_nominal    361.40    361.90     +0.5  ok
+   clk         insertion_earliest_derated    302.29    318.40    +16.1  not bound
+   clk         insertion_latest_derated    379.47    362.20    -17.3  not bound
 
-The functional groups agree within 9.1 ps at SS and 3.6 ps at FF. ``rst_n`` has no hold check in either view, by its exception.
+Every group agrees within 4.5 ps at SS and 2.7 ps at FF, and both corners print ``MODEL CHECK PASS``. ``rst_n`` has no hold check in either view, by its exception. At 9f7ceb3 the check failed on ``scan_in[4]`` (10.7 ps in setup at SS), and on the first run of this layout it failed on ``exp_ready`` (14.3 ps in hold at SS). The two causes follow.
 
 Scan ports missing from the model
 ---------------------------------
@@ -57,7 +61,12 @@ On the first outline the comparison found no checks at ``scan_in`` in the model,
 Scan inputs at SS
 -----------------
 
-``scan_in[4]`` still differs by 10.7 ps in setup and 9.3 ps in hold at SS, equal and opposite, which points to the data arrival at the port. On the first outline ``scan_in[7]`` did the same (11.3 ps). The cause is the net from the pin: the scan inputs run from the west edge to the first buffer of their segment, and in the flat design the driving cell sees that RC net (2.8 kohm and 21 fF for ``scan_in[7]`` then), while a Liberty model can give the pin only a lumped capacitance. With an ideal input transition on every port the two views agreed within 0.5 ps. We kept the port buffers of the scan inputs with ``set_dont_touch`` after ``buffer_ports``, but timing repair still put a buffer of its own between the pin and the kept buffer, 118 um inside (``rebuffer453`` on ``scan_in[4]``). The net from the pin must be kept as well, which is not done yet, so the check fails on this port. In a 10 ns shift the difference matters little, and the hold difference is on the optimistic side against 320 ps of slack.
+At 9f7ceb3 ``scan_in[4]`` differed by 10.7 ps in setup and 9.3 ps in hold at SS, equal and opposite, which points to the data arrival at the port. The cause is the net from the pin: in the flat design the driving cell sees the RC net from the west edge to the first buffer, while a Liberty model can give the pin only a lumped capacitance. With an ideal input transition on every port the two views agreed within 0.5 ps. We first kept the scan inputs' port buffers with ``set_dont_touch`` after ``buffer_ports``, and then their port nets as well. The second run showed that ``buffer_ports`` puts no buffer on these ports at all, because timing-driven placement has already put one there, and that placement pulls that buffer towards the chain (``rebuffer391`` stood 229 um inside on ``scan_in[11]``). Kept with its net, it left the port on 598 ps of slew. The placement stage now moves the first cell of each scan input beside its pin on the west edge and keeps it there with the port net. The scan inputs then agree within 0.6 ps at SS.
+
+Inputs that share a signal
+--------------------------
+
+On the first layout with the scan inputs fixed, ``exp_ready`` read 14.3 ps more hold in the model than flat at SS (6.5 ps at FF). The worst path ends at ``u_merge.count[1]`` in both views, but in the session that wrote the model the AO33x2 gate on it was 9 ps faster than in flat timing (35.5 ps against 44.4 ps, both with the early derate). The router times the inputs of a gate that carry one signal as switching together, which took 8.8 ps off that arc's delay of 64.2 ps before the derate, and sign-off's timer takes them one by one (the router's report is quoted in tools/README.rst). The views script now times those inputs one by one for the top's model, and the difference fell to 0.1 ps. The slice's views keep the router's reading, which is more pessimistic for hold at the slice pins, because the top is laid out and signed off on them. Written the other way, they moved the top's layout enough that its global routes missed setup by 35.7 ps, so that change was taken back. The slice's model was not compared with its own flat design.
 
 Derates and insertion
 ---------------------
@@ -67,7 +76,7 @@ The model agrees with the flat design only when the timer derates the model's in
 Standalone SDC
 --------------
 
-``make handoff`` writes each mode's SDC at SS and at FF from the flow's SDC on the routed layout, with the sign-off helper's reference register resolved to numbers: its late arrival for every ``-max`` delay and its early arrival for every ``-min`` delay. The top's mean arrival at SS is 532.1 ps. ``make handoff-check`` reads each file alone. Each of the top's four files gives every one of its 394 ports the slack of the flow's SDC within 0.04 ps, and each of the slice's four files does the same for 375 ports within 0.05 ps, with no warning or error. Flat timing across both levels then ran once with each SDC:
+The figures of this section are from the build of 9f7ceb3 and were not run again on the present layout. ``make handoff`` writes each mode's SDC at SS and at FF from the flow's SDC on the routed layout, with the sign-off helper's reference register resolved to numbers: its late arrival for every ``-max`` delay and its early arrival for every ``-min`` delay. The top's mean arrival at SS is 532.1 ps. ``make handoff-check`` reads each file alone. Each of the top's four files gives every one of its 394 ports the slack of the flow's SDC within 0.04 ps, and each of the slice's four files does the same for 375 ports within 0.05 ps, with no warning or error. Flat timing across both levels then ran once with each SDC:
 
 ======== ======== ============================ ============================
 mode     corner   flow's SDC, setup / hold     written SDC, setup / hold
@@ -84,4 +93,5 @@ Not checked
 -----------
 
 - The models at TT were written but not compared.
+- The slice's own model was not compared with the slice's flat design, and it reads the inputs that share a signal as switching together (see above).
 - ``scan_en`` has no arcs in the model, and its timing as a port was not compared.

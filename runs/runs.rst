@@ -48,6 +48,10 @@ make signoff b1149a2            fac_slice  sign-off     +31.1    0         +9.4 
 make signoff 9f7ceb3, PASS      fac_slice  sign-off     +37.9    0         +9.7     -      0     4,304   closure
 make signoff 9f7ceb3            fac        sign-off     -2.1     -4.1      +10.0    -      0     4,691   closure
 drc only, seeds 2 to 5          fac_slice  sign-off     -        -         -        -      0     -       closure
+scan inputs kept with net       fac        detail route +62.3    0         +10.9    -      0     -       model_check
+first ECO stage                 fac        ECO          +65.5    0         +10.9    -      0     -       closure
+scan input buffers at pin       fac        ECO          +46.1    0         +11.1    -      0     4,792   closure
+whole sign-off, scan in fix     fac        sign-off     +46.3    0         +11.1    -      0     4,792   closure
 top size F, planned repeaters   fac        detail route +14.0    0         +9.0     -      0     4,516   top_size
 top size G, no placer repair    fac        global route -3.0     -3.0      -23.5    -      -     4,672   top_size
 top size H, slow nets freed     fac        detail route +31.3    0         -4.0     -      0     4,434   top_size

@@ -1,18 +1,18 @@
 name,figure,value
 fac,bench_ingress_mpps,1200
-fac,cell_area_um2,4931.34
-fac,core_area_um2,241298
-fac,die_area_um2,241298
+fac,cell_area_um2,4421.95
+fac,core_area_um2,253114
+fac,die_area_um2,253114
 fac,excepted_endpoints,48
 fac,exceptions,7
-fac,hold_slack_ns,0.009322
+fac,hold_slack_ns,0.010183
 fac,max_delays_ns,22.416
 fac,period_ns,0.833
-fac,power_mw,303.262
-fac,setup_slack_ns,0.024006
-fac,synth_cells,16125
+fac,power_mw,302.215
+fac,setup_slack_ns,0.049985
+fac,synth_cells,16185
 fac,timed_endpoints,30246
-fac,wire_length_um,908905
+fac,wire_length_um,916102
 fac_slice,bench_ingress_mpps,1200
 fac_slice,cell_area_um2,4303.67
 fac_slice,core_area_um2,23174.3
