@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-BAMBERG-FAC (``fac``) is the flow-accounting cache of one port group. The processor carries two identical instances, each placed between the packet parser on its north side and the statistics export engine on its south side. It runs on one clock at 1.20 GHz and takes one descriptor in every cycle. Its behaviour at the ports is given in the interface specification, and its floorplan, clocking and budgets in the plan. Every figure marked as measured comes from the runs named beside it, all on the routed design of the ``make signoff`` run recorded in ``runs/`` (commit 9f7ceb3).
+BAMBERG-FAC (``fac``) is the flow-accounting cache of one port group. The processor carries two identical instances, each placed between the packet parser on its north side and the statistics export engine on its south side. It runs on one clock at 1.20 GHz and takes one descriptor in every cycle. Its behaviour at the ports is given in the interface specification, and its floorplan, clocking and budgets in the plan. Every figure marked as measured comes from the runs named beside it, all on the routed design of the ``make signoff`` run recorded in ``runs/`` (commit c3fa5c1, release 1.0).
 
 Outline and pins
 ----------------
@@ -55,21 +55,21 @@ Port delays count from the mean clock arrival at the block's own registers, not 
      - port registers, farthest from the mean
      - limit on that spread
    * - SS (0.63 V, 100 C)
-     - 532.1 ps
-     - 25.2 ps
+     - 524.0 ps
+     - 18.8 ps
      - 41.7 ps
    * - TT (0.70 V, 25 C)
-     - 403.4 ps
+     - 403.0 ps
      - not reported
      - 41.7 ps
    * - FF (0.77 V, 0 C)
-     - 332.0 ps
+     - 337.0 ps
      - not reported
      - 41.7 ps
 
-Any difference between a neighbour's arrival and these figures comes off the setup or hold margin of its ports. The hand-off SDC of each mode and corner states the arrival it counts from beside its port delays (see Views). Sign-off's slack check at SS reads 2.1 ps short from ``exp_ready`` into ``u_merge.count[1]`` on this layout, which is open (see What is signed off).
+Any difference between a neighbour's arrival and these figures comes off the setup or hold margin of its ports. The hand-off SDC of each mode and corner states the arrival it counts from beside its port delays (see Views).
 
-Over all 54,585 sinks, timed flat with the extracted parasitics of both levels, the latest late arrival at SS is 595.9 ps and the spread 66.3 ps, against the specification's 600 ps and 100 ps. The slice clock pins arrive at 295.9 to 305.8 ps against the plan's 300 ps. The routed design is extracted by OpenROAD with the same rules and cut resistances as sign-off, so these figures hold on sign-off's parasitics as well.
+Over all 54,585 sinks, timed flat with the extracted parasitics of both levels, the latest late arrival at SS is 574.9 ps and the spread 47.6 ps, against the specification's 600 ps and 100 ps. The slice clock pins arrive at 294.7 to 307.7 ps against the plan's 300 ps. The routed design is extracted by OpenROAD with the same rules and cut resistances as sign-off, so these figures hold on sign-off's parasitics as well.
 
 Ports and budgets
 -----------------
@@ -164,7 +164,7 @@ The block has 16 scan chains, all on ``clk``. Chain *i* runs from ``scan_in[i]``
 
 The chains keep these lengths when the clock tree stage orders them again by clock leaf (see the plan, Scan). The scan shift simulation of the routed top (``make fac-scan-sim``) shifts a pattern through all 16 chains.
 
-Shift runs at 10 ns (100 MHz) with ``scan_en`` held high for the whole shift. ``scan_in`` and ``scan_out`` each have 4,000 ps outside the block, counted like the functional ports. Sign-off leaves +4,484 ps of setup at SS and +10.0 ps of hold at FF in ``shift``. Capture cycles, with ``scan_en`` low, are timed by the functional mode at 833 ps. ``scan_en`` must be low in functional operation, and its own delay to the scan flops and clock gates is not timed in either mode.
+Shift runs at 10 ns (100 MHz) with ``scan_en`` held high for the whole shift. ``scan_in`` and ``scan_out`` each have 4,000 ps outside the block, counted like the functional ports. Sign-off leaves +4,516 ps of setup at SS and +10.2 ps of hold at FF in ``shift``. Capture cycles, with ``scan_en`` low, are timed by the functional mode at 833 ps. ``scan_en`` must be low in functional operation, and its own delay to the scan flops and clock gates is not timed in either mode.
 
 Supply
 ------
@@ -224,9 +224,9 @@ All power figures are estimates. They rest on the memories' typical-only views a
 
 - Memory power is the specification's: 3.0 mW for each 64x256 key memory and 1.5 mW for each 64x64 counter memory, 24 mW per slice and 192 mW for the 96 memories. The grid and the IR drop figures are designed for these.
 - Each slice counts 35 mW at the top: 11 mW of its own logic and 24 mW of memory.
-- The whole block is estimated at 303.6 mW: 8 x 35 mW for the slices and 23.6 mW for the top's own logic, of which 2.8 mW is clock power.
+- The whole block is estimated at 302.2 mW: 8 x 35 mW for the slices and 22.2 mW for the top's own logic, of which 2.7 mW is clock power.
 
-The memories' views also carry an internal power of their own, about 66 mW per slice on the same workload. The slice's own sign-off adds it to the specification's figures and reports 101.2 mW per slice. Counted that way the block would draw about 834 mW, and the grid has not been checked at that figure. The estimate takes leakage at TT, and leakage at SS is several times higher.
+The memories' views also carry an internal power of their own, about 66 mW per slice on the same workload. The slice's own sign-off adds it to the specification's figures and reports 101.2 mW per slice. Counted that way the block would draw about 832 mW, and the grid has not been checked at that figure. The estimate takes leakage at TT, and leakage at SS is several times higher.
 
 Views
 -----
@@ -278,26 +278,20 @@ Notes on the views:
 - The kit gives one set of extraction rules, with no corners, so ``fac_SS.spef`` and ``fac_FF.spef`` hold the same extraction. Sign-off uses it at both corners in the same way. The corners differ only in the cell and memory views.
 - Each SDC stands alone and sources no other file. Its port budgets count from the mean clock arrival at the block's own registers, and since that arrival differs by corner, each corner has its own file. The file states the arrival and the register that the delays count from, and its delays are numbers from the clock edge at ``clk`` with the clock propagated. Use the SS file with the SS views and the FF file with the FF views.
 - The timing models are to be derated like any other cell, 5% early and late. Their setup and hold arcs already hold the derated clock and data paths inside the block, and their clock-to-output arcs are nominal, so the processor's own derate on the instance completes them. Without it the clock-to-output times read 36 to 42 ps short at SS.
-- The models' clock tree delays are nominal: 489 to 564 ps at SS and 307 to 353 ps at FF from the ``clk`` pin. The timer applies no derate to them.
+- The models' clock tree delays are nominal: 481 to 548 ps at SS and 319 to 362 ps at FF from the ``clk`` pin. The timer applies no derate to them.
 - The models carry the scan ports' checks and arcs, which the processor needs in shift mode. ``scan_en`` has no arcs, because it is held by case analysis. ``rst_n`` has a setup check and no hold check, since it is asynchronous and synchronized inside.
 
 What is signed off
 ------------------
 
-``make signoff`` ran in one piece on a clean checkout of commit 9f7ceb3. ``fac_slice`` passed its whole sign-off (SIGNOFF PASS, 28 checks). ``fac`` passed 28 checks and failed two: setup at SS misses by 2.1 ps on two endpoints behind ``exp_ready``, and its recorded figures are still those of the first outline. Flat timing across both levels (+9.4 ps setup at SS, +9.7 ps hold at FF in ``func``), the clock table, the scan shift through every chain of both levels, the four-state check, the saturation bench and the floorplan checks passed, each with its bad case failing as it must; the cell targets failed on the top's count alone.
-
-The block as a whole is not signed off. The open items stand in ``signoff/pending``:
-
-- the top's setup miss of 2.1 ps at SS, to be fixed by an ECO on the routed top;
-- the top's record row, to be written by a whole run with ``--record`` after that fix;
-- the top's cell count, 26,752 cells against 20,722 planned from its parts, because the electrical repair repeats the long wires far more often than their slew needs (see the plan, Top size);
-- the timing model's ``scan_in[4]``, 10.7 ps from flat timing at SS against 10 ps.
+``make signoff`` ran in one piece on a clean checkout of commit c3fa5c1. Both levels passed their whole sign-off (SIGNOFF PASS, 27 checks for ``fac_slice`` and 28 for ``fac``), and ``signoff run --release`` passed on both levels of the same layout. Flat timing across both levels (+42.6 ps setup at SS, +9.7 ps hold at FF in ``func``), the clock table, the cell targets, the scan shift through every chain of both levels, the four-state check, the saturation bench and the floorplan checks passed, each with its bad case failing as it must. The timing model agrees with flat timing within 4.5 ps on every port (``runs/model_check.rst``). Nothing stands in ``signoff/pending``.
 
 What each check leaves out:
 
 - Timing into and out of the memories, power and IR drop rest on the memories' typical-only views and are estimates.
-- Sign-off's DRC judges a sample of each die's windows in a run. Five draws of the slice found no marker beyond the stock rules (54 of 266 windows each). The top has one draw on this layout (524 of 2,616 windows), also clean.
+- Sign-off's DRC judges a sample of each die's windows in a run. Five draws of the slice found no marker beyond the stock rules (54 of 266 windows each), and so did the top's draws on this layout (524 of 2,616 windows each, see ``runs/closure.rst`` for their number).
 - The kit has no antenna rules and no LVS deck. LVS traced the metal and vias to the cells' pins and extracted no devices, and at the top it traced to the slices' pins without checking inside them.
 - The top's own sign-off times the slices by their timing models. Timing across both levels comes from the project's flat timing, and the block's timing model is compared with the flat design in ``runs/model_check.rst``.
 - ``scan_en`` is a static control, and its switching between shift and capture is not timed.
 - Power was estimated at TT only, from an activity run without cell delays.
+- The slice's timing models read the inputs of a gate that share a signal as switching together, which gives more hold at the slice pins than sign-off's timer. The top's model times them one by one.

@@ -472,29 +472,29 @@ The budget is set at SS and counted from the ``clk`` pin of ``fac``. A sink's ar
    * - each slice clock pin, from the top's trunk
      - 300 ps
      - 25 ps
-     - 295.9 to 305.8 ps
+     - 294.7 to 307.7 ps
    * - slice flops, from the slice clock pin
      - 230 ps
      - 10 ps
-     - 220.7 ps in every instance
+     - 220.6 to 220.9 ps
    * - slice memory clock pins, from the slice clock pin
      - 210 ps
      - 10 ps
-     - 201.8 ps in every instance
+     - 201.7 to 202.0 ps
    * - slice flops of each instance, from ``clk``
      - 530 ps
      - 25 ps
-     - 516.7 to 526.8 ps
+     - 515.3 to 528.5 ps
    * - slice memory clock pins of each instance, from ``clk``
      - 510 ps
      - 25 ps
-     - 497.8 to 507.9 ps
+     - 496.4 to 509.6 ps
    * - top flops
      - 522 ps
      - 25 ps
-     - 532.1 ps
+     - 524.0 ps
 
-Over all sinks the latest late arrival must stay within 600 ps and the spread of the arrivals within 100 ps, the specification's limits. The routed design of commit 9f7ceb3 measured 595.9 ps and 66.3 ps (``make signoff``). Inside each slice the figures are the flat design's less the arrival at the first cell on the slice's clock net, which stands for its clock pin. The table at the end of this section is generated from the same run.
+Over all sinks the latest late arrival must stay within 600 ps and the spread of the arrivals within 100 ps, the specification's limits. The routed design of commit c3fa5c1 measured 574.9 ps and 47.6 ps (``make signoff``). Inside each slice the figures are the flat design's less the arrival at the first cell on the slice's clock net, which stands for its clock pin. The table at the end of this section is generated from the same run.
 
 The figures follow from what the two trees can reach and from the specification's limits:
 

@@ -61,9 +61,10 @@ OpenROAD extraction in the flow         288-313    536.8        601.0      74.0 
 with a late trim of the register tree   296-306    535.3        600.9      69.6        fail
 top flops at 522 ps                     293-307    529.0        592.5      64.3        pass
 final chain order, 9f7ceb3              296-306    532.1        595.9      66.3        pass
+planned repeaters, c3fa5c1              295-308    524.0        574.9      47.6        pass
 ======================================= ========== ============ ========== =========== ===============
 
-Figures are in ps at SS, means except for the latest late arrival. The last row is the routed design of the clean ``make signoff`` run at 9f7ceb3, every instance within 13.3 ps of its budget. The row before it is the same flow before the two fixes of the chain order.
+Figures are in ps at SS, means except for the latest late arrival. The row of 9f7ceb3 is the routed design of the clean ``make signoff`` run there, every instance within 13.3 ps of its budget, and the row before it the same flow before the two fixes of the chain order. The last row is the clean run at c3fa5c1, with the top's long wires planned (see the top size record), every instance within 14.7 ps of its budget.
 
 Not checked
 -----------

@@ -61,6 +61,11 @@ top size K, scan enable tree    fac        global route +9.2     0         -5.6 
 top size L, no neighbour cure   fac        detail route +33.4    0         +10.4    -      0     4,363   top_size
 top size M, scan enable groups  fac        detail route +36.8    0         +10.3    -      0     4,379   top_size
 top size N, cure off at route   fac        detail route +44.7    0         +10.2    -      0     4,422   top_size
+make signoff c3fa5c1, PASS      fac_slice  sign-off     +37.9    0         +9.7     -      0     4,304   closure
+make signoff c3fa5c1, PASS      fac        sign-off     +50.0    0         +10.2    -      0     4,422   closure
+release run, PASS               fac_slice  sign-off     +37.9    0         +9.7     -      0     4,304   closure
+release run, PASS               fac        sign-off     +50.0    0         +10.2    -      0     4,422   closure
+drc only, seeds 2 and 3         fac        sign-off     -        -         -        -      0     -       closure
 =============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
 
 The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed pictures are made by ``make fac-route-picture`` and ``make slice-route-picture`` and reduced to 64 colours for this folder by ``make run-pictures``.

@@ -149,7 +149,7 @@ pins over a limit, scan free   0          0
     PASS cells/fac_slice: 25,086 against 26,000 planned (-3.5%, within 10%)
     PASS cells/all: 223,069 against 223,000 planned (+0.0%, within 10%)
 
-The planned size stays at 20,722, and ``top_cells`` leaves signoff/pending.
+The planned size stays at 20,722, and ``top_cells`` leaves signoff/pending. The clean ``make signoff`` run at c3fa5c1 reproduced the same 22,381 cells, and its whole sign-off, flat timing, scan shift and the model check on the same layout passed (see the closure record).
 
 Still above the derivation
 --------------------------
@@ -165,4 +165,3 @@ Not checked
 - The derived repeaters rest on the routed placement of one run. Wire lengths varied under 5% between the trials.
 - On the routed trials, BUFx4 stages of 175 to 200 um read a median of 258 ps and at most 363 ps at SS, where the derivation gives 261 ps at 200 um on M4. The route stage mends those over 256 ps, which cost 136 buffers here.
 - The hold buffer row is a count of the final run, not a derivation.
-- The whole sign-off, flat timing, the timing model check and the scan shift simulation were not run on this layout.
