@@ -76,18 +76,18 @@ The model agrees with the flat design only when the timer derates the model's in
 Standalone SDC
 --------------
 
-The figures of this section are from the build of 9f7ceb3 and were not run again on the present layout. ``make handoff`` writes each mode's SDC at SS and at FF from the flow's SDC on the routed layout, with the sign-off helper's reference register resolved to numbers: its late arrival for every ``-max`` delay and its early arrival for every ``-min`` delay. The top's mean arrival at SS is 532.1 ps. ``make handoff-check`` reads each file alone. Each of the top's four files gives every one of its 394 ports the slack of the flow's SDC within 0.04 ps, and each of the slice's four files does the same for 375 ports within 0.05 ps, with no warning or error. Flat timing across both levels then ran once with each SDC:
+``make handoff`` writes each mode's SDC at SS and at FF from the flow's SDC on the routed layout, with the sign-off helper's reference register resolved to numbers: its late arrival for every ``-max`` delay and its early arrival for every ``-min`` delay. ``make handoff-check`` reads each file alone. On our own build of 973492c, each of the top's four files gave every one of its 394 ports the slack of the flow's SDC within 0.04 ps, and each of the slice's four files did the same for 375 ports within 0.05 ps. Flat timing across both levels then ran once with each SDC:
 
 ======== ======== ============================ ============================
 mode     corner   flow's SDC, setup / hold     written SDC, setup / hold
 ======== ======== ============================ ============================
-func     SS       +9.4 / +21.0                 -2.1 / +21.0
-func     FF       +190.6 / +9.7                +204.9 / +9.7
-shift    SS       +4,470.3 / +21.0             +4,478.1 / +21.0
-shift    FF       +5,138.7 / +10.0             +5,124.2 / +10.0
+func     SS       +42.6 / +21.5                +42.6 / +21.5
+func     FF       +212.0 / +9.7                +221.4 / +9.7
+shift    SS       +4,513.2 / +21.5             +4,509.9 / +21.5
+shift    FF       +5,201.2 / +10.2             +5,193.8 / +10.2
 ======== ======== ============================ ============================
 
-In the flat run the sign-off helper averages over every register of the flat design, slices included, and picks another reference register. The written files keep the reference that sign-off uses, the top's own registers, and so they show sign-off's setup miss of 2.1 ps at ``u_merge.count[1]``. The bad case moves the slice's ``ex_ready`` budget in a copy of its SDC, and the check fails by 253.6 ps, as it must. The model check's own bad case makes ``exp_valid`` 20 ps later in a copy of the SS model, and the export group fails with 21.8 ps, as it must.
+In the flat run the sign-off helper averages over every register of the flat design, slices included, and picks another reference register for the port budgets than the written files, which keep the reference that sign-off uses, the top's own registers. That moves the setup figures at FF and in shift by a few ps. The bad case moves the slice's ``ex_ready`` budget in a copy of its SDC, and the check fails by 253.6 ps on this layout, as it must. The model check's own bad case makes ``exp_valid`` 20 ps later in a copy of the SS model, and on this layout the export group fails with 21.5 ps, as it must.
 
 Not checked
 -----------
