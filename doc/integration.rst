@@ -289,7 +289,7 @@ What is signed off
 What each check leaves out:
 
 - Timing into and out of the memories, power and IR drop rest on the memories' typical-only views and are estimates.
-- Sign-off's DRC judges a sample of each die's windows in a run. Five draws of the slice found no marker beyond the stock rules (54 of 266 windows each), and so did the top's draws on this layout (524 of 2,616 windows each, see ``runs/closure.rst`` for their number).
+- Sign-off's DRC judges a sample of each die's windows in a run. Five draws of the slice found no marker beyond the stock rules (54 of 266 windows each), and so did five draws of the top on this layout (524 of 2,616 windows each, see ``runs/closure.rst``).
 - The kit has no antenna rules and no LVS deck. LVS traced the metal and vias to the cells' pins and extracted no devices, and at the top it traced to the slices' pins without checking inside them.
 - The top's own sign-off times the slices by their timing models. Timing across both levels comes from the project's flat timing, and the block's timing model is compared with the flat design in ``runs/model_check.rst``.
 - ``scan_en`` is a static control, and its switching between shift and capture is not timed.

@@ -105,10 +105,11 @@ fac_slice   2 to 5   54 of 266 each on the same slice layout at 9f7ceb3   0
 fac         default  524 of 2,616   make signoff at c3fa5c1               0
 fac         2        524 of 2,616   our own build of 973492c              0
 fac         3        524 of 2,616   our own build of 973492c              0
-fac         4, 5     524 of 2,616   our own build of 973492c              not done
+fac         4        524 of 2,616   our own build of 973492c              0
+fac         5        524 of 2,616   our own build of 973492c              0
 =========== ======== ============== ===================================== ========
 
-Markers count only rules beyond those that stock blocks break. The draws may overlap, and sign-off does not print which windows it drew, so the windows are recorded by seed and count. The slice's layout scripts have not changed since 9f7ceb3, and its sign-off figures are the same, so its draws at 9f7ceb3 stand for this layout. A top draw took 104 minutes at two threads beside the other runs. Seeds 4 and 5 of the top, started later at three threads each, had not ended when this record was committed, so the top has three completed draws on this layout, not five.
+Markers count only rules beyond those that stock blocks break. The draws may overlap, and sign-off does not print which windows it drew, so the windows are recorded by seed and count. The slice's layout scripts have not changed since 9f7ceb3, and its sign-off figures are the same, so its draws at 9f7ceb3 stand for this layout. A top draw took 104 minutes at two threads, and 83 minutes at three, beside the other runs. Seeds 2 to 5 read the GDS of our own build, which equals the clean run's but for its time stamps.
 
 The run at 9f7ceb3
 ------------------
