@@ -136,40 +136,66 @@ $(HANDOFF_FLAT)/written_%/summary.txt: $(HANDOFF_TOP)/fac_%.sdc $(HANDOFF_FLAT_I
 $(HANDOFF_FLAT)/flow_%/summary.txt: $(FAC_SDC) $(HANDOFF_FLAT_INPUTS)
 	$(call handoff_flat,constraints/fac_$(word 1,$(subst _, ,$*)).sdc,$*)
 
-# TIMING MODEL AGAINST THE FLAT DESIGN
-# The top's model at SS and FF against both levels' netlists and parasitics: setup and hold at
-# the inputs, clock to output at the outputs and the clock insertion, by port group. A port
-# more than 10 ps apart fails. The bad case makes exp_valid 20 ps late in the SS model, and
-# the export group must fail.
-MODEL_CHECK     := $(HANDOFF)/model_check
-MODEL_CHECK_BAD := tests/cases/model_check/late_export_valid.awk
+# TIMING MODELS AGAINST THE FLAT DESIGN
+# Each level's model at SS, TT and FF against its routed netlists and parasitics: setup and hold
+# at the inputs, clock to output at the outputs and the clock insertion, by port group, and at
+# the slice also the insertion to its flops and memory clock pins. A port more than 10 ps
+# apart fails. The bad case makes one output 20 ps late in each level's SS model (exp_valid,
+# ex_valid), and its group must fail.
+MODEL_CHECK      := $(HANDOFF)/model_check
+MODEL_KITS       := SS TT FF
+MODEL_DESIGNS    := fac fac_slice
+MODEL_CHECK_BAD  := tests/cases/model_check/late_output.awk
+MODEL_LATE_PORT_fac       := exp_valid
+MODEL_LATE_GROUP_fac      := export
+MODEL_LATE_PORT_fac_slice := ex_valid
+MODEL_LATE_GROUP_fac_slice := ex_valid
+MODEL_FILE_fac       = $(HANDOFF_TOP)/fac_$(1).lib
+MODEL_FILE_fac_slice = $(SLICE_VIEWS)/fac_slice_$(1).lib
+MODEL_CORNER = $(FAC_CORNER_$(notdir $(@D)))
 
-model-check: $(foreach kit,$(HANDOFF_KITS),$(MODEL_CHECK)/$(kit)/model.txt $(MODEL_CHECK)/$(kit)/flat.txt)
-	@status=0; for kit in $(HANDOFF_KITS); do \
-		rm -f $(MODEL_CHECK)/$$kit/table.txt; echo "$$kit"; \
-		VIEW=compare OUT=$(MODEL_CHECK)/$$kit $(STA) -no_init -exit scripts/model_check.tcl \
-			> $(MODEL_CHECK)/$$kit/compare.log 2>&1 || status=1; \
-		cat $(MODEL_CHECK)/$$kit/table.txt || status=1; done; exit $$status
+model-check: $(foreach design,$(MODEL_DESIGNS),$(foreach kit,$(MODEL_KITS),\
+		$(MODEL_CHECK)/$(design)/$(kit)/model.txt $(MODEL_CHECK)/$(design)/$(kit)/flat.txt))
+	@status=0; for design in $(MODEL_DESIGNS); do for kit in $(MODEL_KITS); do \
+		dir=$(MODEL_CHECK)/$$design/$$kit; rm -f $$dir/table.txt; echo "$$design $$kit"; \
+		DESIGN=$$design VIEW=compare OUT=$$dir $(STA) -no_init -exit scripts/model_check.tcl \
+			> $$dir/compare.log 2>&1 || status=1; \
+		cat $$dir/table.txt || status=1; done; done; exit $$status
 
-$(MODEL_CHECK)/%/model.txt: $(HANDOFF_TOP)/fac_%.lib scripts/model_check.tcl
+$(MODEL_CHECK)/fac/%/model.txt: $(HANDOFF_TOP)/fac_%.lib scripts/model_check.tcl
 	mkdir -p $(@D)
-	VIEW=model CORNER=$(FAC_CORNER_$*) MODEL=$< OUT=$(@D) $(STA) -no_init -exit scripts/model_check.tcl \
+	DESIGN=fac VIEW=model CORNER=$(FAC_CORNER_$*) MODEL=$< OUT=$(@D) $(STA) -no_init -exit scripts/model_check.tcl \
 		> $(@D)/model.log 2>&1 || { tail -20 $(@D)/model.log; exit 1; }
 
-$(MODEL_CHECK)/%/flat.txt: $(FLAT_INPUTS) scripts/model_check.tcl scripts/flat_load.tcl
+$(MODEL_CHECK)/fac_slice/%/model.txt: $(SLICE_VIEWS)/fac_slice_%.lib scripts/model_check.tcl
 	mkdir -p $(@D)
-	VIEW=flat CORNER=$(FAC_CORNER_$*) OUT=$(@D) TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(FAC_BUILD)/eco/fac.spef \
+	DESIGN=fac_slice VIEW=model CORNER=$(FAC_CORNER_$*) MODEL=$< OUT=$(@D) $(STA) -no_init -exit scripts/model_check.tcl \
+		> $(@D)/model.log 2>&1 || { tail -20 $(@D)/model.log; exit 1; }
+
+$(MODEL_CHECK)/fac/%/flat.txt: $(FLAT_INPUTS) scripts/model_check.tcl scripts/flat_load.tcl
+	mkdir -p $(@D)
+	DESIGN=fac VIEW=flat CORNER=$(FAC_CORNER_$*) OUT=$(@D) TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(FAC_BUILD)/eco/fac.spef \
 		SLICE_NETLIST=$(SLICE_BUILD)/final/fac_slice.v SLICE_SPEF=$(SLICE_BUILD)/route/fac_slice.spef \
 		$(STA) -no_init -exit scripts/model_check.tcl > $(@D)/flat.log 2>&1 || { tail -20 $(@D)/flat.log; exit 1; }
 
-model-check-bad: $(MODEL_CHECK)/SS/flat.txt $(HANDOFF_TOP)/fac_SS.lib scripts/model_check.tcl $(MODEL_CHECK_BAD)
-	rm -rf $(MODEL_CHECK)/bad && mkdir -p $(MODEL_CHECK)/bad
-	awk -f $(MODEL_CHECK_BAD) $(HANDOFF_TOP)/fac_SS.lib > $(MODEL_CHECK)/bad/fac_SS.lib
-	test $$(diff $(HANDOFF_TOP)/fac_SS.lib $(MODEL_CHECK)/bad/fac_SS.lib | grep -c '^>') -gt 0
-	cp $(MODEL_CHECK)/SS/flat.txt $(MODEL_CHECK)/bad/
-	VIEW=model CORNER=slow MODEL=$(MODEL_CHECK)/bad/fac_SS.lib OUT=$(MODEL_CHECK)/bad $(STA) -no_init -exit \
-		scripts/model_check.tcl > $(MODEL_CHECK)/bad/model.log 2>&1 || { tail -20 $(MODEL_CHECK)/bad/model.log; exit 1; }
-	if VIEW=compare OUT=$(MODEL_CHECK)/bad $(STA) -no_init -exit scripts/model_check.tcl > $(MODEL_CHECK)/bad/compare.log 2>&1; then \
-		echo "model check passed on a late exp_valid"; exit 1; fi
-	grep -E '^export +clock_to_output_max .* FAIL' $(MODEL_CHECK)/bad/table.txt
-	@echo "model check failed on the late exp_valid, as it must"
+$(MODEL_CHECK)/fac_slice/%/flat.txt: $(SLICE_BUILD)/final/fac_slice.def $(SLICE_BUILD)/route/fac_slice.spef scripts/model_check.tcl
+	mkdir -p $(@D)
+	DESIGN=fac_slice VIEW=flat CORNER=$(FAC_CORNER_$*) OUT=$(@D) SLICE_NETLIST=$(SLICE_BUILD)/final/fac_slice.v \
+		SLICE_SPEF=$(SLICE_BUILD)/route/fac_slice.spef \
+		$(STA) -no_init -exit scripts/model_check.tcl > $(@D)/flat.log 2>&1 || { tail -20 $(@D)/flat.log; exit 1; }
+
+model-check-bad: $(foreach design,$(MODEL_DESIGNS),$(MODEL_CHECK)/$(design)/SS/flat.txt) \
+		$(HANDOFF_TOP)/fac_SS.lib $(SLICE_VIEWS)/fac_slice_SS.lib scripts/model_check.tcl $(MODEL_CHECK_BAD)
+	@for design in $(MODEL_DESIGNS); do \
+		dir=$(MODEL_CHECK)/bad/$$design; rm -rf $$dir && mkdir -p $$dir || exit 1; \
+		case $$design in fac) lib=$(HANDOFF_TOP)/fac_SS.lib port=$(MODEL_LATE_PORT_fac) group=$(MODEL_LATE_GROUP_fac);; \
+			*) lib=$(SLICE_VIEWS)/fac_slice_SS.lib port=$(MODEL_LATE_PORT_fac_slice) group=$(MODEL_LATE_GROUP_fac_slice);; esac; \
+		awk -v port=$$port -f $(MODEL_CHECK_BAD) $$lib > $$dir/$$design.lib || exit 1; \
+		test $$(diff $$lib $$dir/$$design.lib | grep -c '^>') -gt 0 || { echo "$$design: the bad case changed nothing"; exit 1; }; \
+		cp $(MODEL_CHECK)/$$design/SS/flat.txt $$dir/ || exit 1; \
+		DESIGN=$$design VIEW=model CORNER=slow MODEL=$$dir/$$design.lib OUT=$$dir $(STA) -no_init -exit \
+			scripts/model_check.tcl > $$dir/model.log 2>&1 || { tail -20 $$dir/model.log; exit 1; }; \
+		if DESIGN=$$design VIEW=compare OUT=$$dir $(STA) -no_init -exit scripts/model_check.tcl > $$dir/compare.log 2>&1; then \
+			echo "$$design: model check passed on a late $$port"; exit 1; fi; \
+		grep -E "^$$group +clock_to_output_max .* FAIL" $$dir/table.txt || { echo "$$design: $$group did not fail"; exit 1; }; \
+		echo "$$design: model check failed on the late $$port, as it must"; done

@@ -2,7 +2,7 @@
 # The top's and the slice's routed netlists linked flat at one corner, the top's parasitics and
 # the slice's for each of the eight instances, and the top's constraints of one mode.
 set platform $::env(FLOW_HOME)/platforms/asap7
-set kit [dict get {slow SS fast FF} $::env(CORNER)]
+set kit [dict get {slow SS typical TT fast FF} $::env(CORNER)]
 
 foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC} {
     if {![file exists $::env($name)]} { error "$name: $::env($name) is missing" }

@@ -1,5 +1,5 @@
-# Every clock-to-output value of exp_valid 20 ps late.
-/^    pin\("/ { inside = ($0 ~ /^    pin\("exp_valid"\)/) }
+# Every clock-to-output value of the output named by port 20 ps late.
+/^    pin\("/ { inside = (index($0, "pin(\"" port "\")") > 0) }
 inside && /timing\(\)/ { edge = 0 }
 inside && /timing_type : rising_edge/ { edge = 1 }
 inside && edge && /^ *cell_(rise|fall)\(/ { table = 1; print; next }
