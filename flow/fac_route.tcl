@@ -53,10 +53,12 @@ write_db $build/route/${design}_global.odb
 report_stage route
 file rename -force $reports/summary.txt $reports/global.txt
 
-# Detailed routing starts only with setup within 3% of the period, since a larger miss is not
-# won back in the routed design. The global router itself stops on overflow.
+# Detailed routing starts only with setup within 6% of the period, since a larger miss is not
+# won back in the routed design. The global routes read the top's register tree with about
+# twice its extracted skew (77 ps against 36 ps), and a layout that missed by 35.7 ps here
+# met setup by 7.5 ps once routed and extracted. The global router itself stops on overflow.
 set worst [sta::worst_slack -max]
-if {$worst < -0.03 * [get_property [get_clocks clk] period]} {
+if {$worst < -0.06 * [get_property [get_clocks clk] period]} {
     error "global route misses setup by [format %.1f [expr {-$worst}]] ps, so detailed routing is not started"
 }
 

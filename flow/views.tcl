@@ -30,13 +30,9 @@ set routed [expr {$design eq "fac" ? "eco" : "route"}]
 read_spef $build/$routed/$design.spef
 
 # VIEWS
-# The top's model times the inputs of a gate that share a signal one by one, as sign-off's
-# timer does. The slice's views keep the router's own reading, which is the more pessimistic
-# for hold, because the top is laid out and signed off on them: written the other way, they
-# moved the top's layout so that its global routes missed setup by 36 ps.
-if {$design eq "fac"} {
-    time_inputs_as_signoff
-}
+# The inputs of a gate that share a signal are timed one by one, as sign-off's timer does. The
+# router's own reading takes them as switching together, which gives the slice pins more hold.
+time_inputs_as_signoff
 file mkdir $views
 if {$kit eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
