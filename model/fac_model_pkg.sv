@@ -274,6 +274,66 @@ package fac_model_pkg;
       return valid_count[slice];
     endfunction
 
+    // Index of the valid entry that holds a key, or -1.
+    function int entry_index(int slice, logic [127:0] key);
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_valid[slice][e] && entry_key[slice][e] == key)
+          return e;
+      end
+      return -1;
+    endfunction
+
+    function int bucket_valid(int slice, int sub, int bucket);
+      int count;
+      count = 0;
+      for (int way = 0; way < 4; way++)
+        count += int'(entry_valid[slice][256 * sub + 4 * bucket + way]);
+      return count;
+    endfunction
+
+    // Blocks of 32 entries, one per subtable and bucket[5:3], that hold a
+    // valid entry with its seen bit set.
+    function bit [15:0] seen_blocks(int slice);
+      bit [15:0] blocks;
+      blocks = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_valid[slice][e] && entry_seen[slice][e])
+          blocks[e / 32] = 1;
+      end
+      return blocks;
+    endfunction
+
+    // A key that a packet would find in a block, or 0 if there is none. After a
+    // matrix write an entry may sit where its key no longer leads.
+    function bit block_key(int slice, int block, output logic [127:0] key);
+      int e;
+      key = '0;
+      for (int i = 32 * block; i < 32 * block + 32; i++) begin
+        if (entry_valid[slice][i] && slice_of(entry_key[slice][i]) == 3'(slice)) begin
+          e = lookup_index(slice, entry_key[slice][i]);
+          if (e == i) begin
+            key = entry_key[slice][i];
+            return 1;
+          end
+        end
+      end
+      return 0;
+    endfunction
+
+    // Entry that a packet of the key would hit, or -1.
+    function int lookup_index(int slice, logic [127:0] key);
+      int base [2];
+      base[0] = 4 * int'(bucket_a_of(key));
+      base[1] = 256 + 4 * int'(bucket_b_of(key));
+      for (int sub = 0; sub < 2; sub++) begin
+        for (int way = 0; way < 4; way++) begin
+          if (entry_valid[slice][base[sub] + way] && entry_key[slice][base[sub] + way] == key)
+            return base[sub] + way;
+        end
+      end
+      return -1;
+    endfunction
+
     function int pending_keys(int slice);
       return pending_total[slice];
     endfunction
