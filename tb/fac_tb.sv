@@ -1670,6 +1670,135 @@ module fac_tb;
       end
       s = (s + 1) % 8;
     end
+
+    partner_rounds();
+  endtask
+
+  // PARTNER HIT IN THE NEXT SLOT
+  // An entry that opens on one half of a word loads the other half with the partner key
+  // read from memory, and its compare of that half is not valid in the next slot. A flow
+  // in the partner way hit in that slot must therefore hit in memory. Each round gives
+  // every entry of every slice a new key in the hole beside one partner way, and over
+  // eight rounds each entry meets all eight ways. A full bucket in each subtable steers
+  // the new keys: with bucket B rich_b a key fills its bucket A, with bucket A rich_a
+  // its bucket B.
+  localparam int PARTNER_ORDER [8] = '{0, 2, 1, 3, 4, 6, 5, 7};  // a bucket's next hole is in its other word
+
+  task automatic partner_rounds();
+    int rich_a [8];
+    int rich_b [8];
+    int target [8][DEPTH][2];                 // case buckets in subtables A and B
+    logic [127:0] rich [8][8];
+    logic [127:0] flows [8][DEPTH][2][4];     // by slice, case, subtable and way
+    logic [127:0] flow;
+    int kind;
+    int sub;
+    int hole;
+    int misplaced;
+    longint declined;
+
+    // empty table, since earlier flows sit in random buckets
+    force_tick();
+    wait_sweeps(40000);
+    force_tick();
+    wait_sweeps(40000);
+    check_case(valid_total() == 0, "table emptied by two sweeps");
+    for (int s = 0; s < 8; s++) begin
+      for (int b = 0; b < 64; b++) begin
+        used_a[s][b] = 1'b0;
+        used_b[s][b] = 1'b0;
+      end
+    end
+
+    // full buckets, filled A0, B0, A1, B1 and so on
+    for (int s = 0; s < 8; s++) begin
+      rich_a[s] = fresh_a(s);
+      rich_b[s] = spare_b_for(s, rich_a[s]);
+      for (int k = 0; k < 8; k++) begin
+        rich[s][k] = key_for(s, rich_a[s], rich_b[s]);
+        send_packet(PORT_OPEN, open_length(), rich[s][k]);
+      end
+    end
+
+    // case buckets filled way by way
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int s = 0; s < 8; s++) begin
+        target[s][i][0] = fresh_a_for(s, rich_b[s]);
+        target[s][i][1] = spare_b_for(s, rich_a[s]);
+        for (int way = 0; way < 4; way++) begin
+          flows[s][i][0][way] = key_for(s, target[s][i][0], rich_b[s]);
+          send_packet(PORT_OPEN, open_length(), flows[s][i][0][way]);
+        end
+        for (int way = 0; way < 4; way++) begin
+          flows[s][i][1][way] = key_for(s, rich_a[s], target[s][i][1]);
+          send_packet(PORT_OPEN, open_length(), flows[s][i][1][way]);
+        end
+      end
+    end
+    idle(DEPTH + 8);
+    misplaced = 0;
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 8; k++)
+        misplaced += int'(model.entry_index(s, rich[s][k]) != 256 * (k % 2) + 4 * (k % 2 ? rich_b[s] : rich_a[s]) + k / 2);
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int b = 0; b < 2; b++) begin
+          for (int way = 0; way < 4; way++)
+            misplaced += int'(model.entry_index(s, flows[s][i][b][way]) != 256 * b + 4 * target[s][i][b] + way);
+        end
+      end
+    end
+    check_case(misplaced == 0, "full buckets and case buckets filled way by way");
+    force_tick();
+    wait_sweeps(40000);
+
+    for (int round = 0; round < 8; round++) begin
+      // every flow seen but the holes of this round
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int s = 0; s < 8; s++) begin
+          kind = PARTNER_ORDER[(i + round) % 8];
+          if (i < 8)
+            send_packet(random_port(), random_length(), rich[s][i]);
+          for (int b = 0; b < 2; b++) begin
+            for (int way = 0; way < 4; way++) begin
+              if (b != kind / 4 || way != (kind % 4 ^ 1))
+                send_packet(random_port(), random_length(), flows[s][i][b][way]);
+            end
+          end
+        end
+      end
+      force_tick();
+      wait_sweeps(40000);
+
+      // new key in the hole, partner at once
+      declined = model.packets_declined();
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          kind = PARTNER_ORDER[(i + round) % 8];
+          sub = kind / 4;
+          hole = kind % 4 ^ 1;
+          if (sub == 0)
+            flow = key_for(s, target[s][i][0], rich_b[s]);
+          else
+            flow = key_for(s, rich_a[s], target[s][i][1]);
+          if (model.entry_index(s, flows[s][i][sub][hole]) != -1)
+            misplaced++;
+          send_packet(PORT_OPEN, open_length(), flow);
+          send_packet(random_port(), random_length(), flows[s][i][sub][kind % 4]);
+          flows[s][i][sub][hole] = flow;
+        end
+      end
+      idle(DEPTH + 8);
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          kind = PARTNER_ORDER[(i + round) % 8];
+          sub = kind / 4;
+          hole = kind % 4 ^ 1;
+          misplaced += int'(model.entry_index(s, flows[s][i][sub][hole]) != 256 * sub + 4 * target[s][i][sub] + hole);
+        end
+      end
+      check_case(misplaced == 0 && model.packets_declined() == declined,
+                 $sformatf("round %0d: PENDING_DEPTH new keys beside partners hit at once", round));
+    end
   endtask
 
   // MAIN
