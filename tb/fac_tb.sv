@@ -78,6 +78,7 @@ module fac_tb;
   int errors;
   int wake_edges;
   int resets;
+  int random_starts;                // reset tests that began from a random state
   bit accepted;                     // a descriptor was taken at the last edge
 
   // exp_ready pattern
@@ -1400,6 +1401,95 @@ module fac_tb;
   endtask
 
   // TEST: RESETS
+  // A reset test starts from a random state in which every block of 32 entries of every
+  // slice holds a seen entry, so that the reset has seen bits to clear everywhere, and the
+  // first tick allowed follows the reset, so the sweeps read those bits at once.
+  function automatic int seen_total();
+    int total;
+    total = 0;
+    for (int s = 0; s < 8; s++)
+      total += $countones(model.seen_blocks(s));
+    return total;
+  endfunction
+
+  // A new flow into an empty bucket of the block. In subtable A it lands there directly,
+  // and in subtable B it follows a flow into an empty bucket A.
+  task automatic fill_block(int s, int block);
+    int first;
+    int bucket_a;
+    int bucket_b;
+
+    first = $urandom_range(0, 7);
+    for (int step = 0; step < 8; step++) begin
+      if (block < 8) begin
+        bucket_a = 8 * block + (first + step) % 8;
+        if (model.bucket_valid(s, 0, bucket_a) == 0) begin
+          send_packet(PORT_OPEN, open_length(), key_for(s, bucket_a, -1));
+          return;
+        end
+        continue;
+      end
+      bucket_b = 8 * (block - 8) + (first + step) % 8;
+      if (model.bucket_valid(s, 1, bucket_b) != 0)
+        continue;
+      for (int a = 0; a < 64; a++) begin
+        if (model.bucket_valid(s, 0, a) == 0 && reachable(s, a, bucket_b)) begin
+          send_packet(PORT_OPEN, open_length(), key_for(s, a, -1));
+          send_packet(PORT_OPEN, open_length(), key_for(s, a, bucket_b));
+          return;
+        end
+      end
+    end
+    error($sformatf("no empty bucket leads to block %0d of slice %0d", block, s));
+  endtask
+
+  // Hits where a block holds entries, new flows where it holds none, until every block
+  // is seen. A sweep carries entries and clears their seen bits, so exp_ready is held low
+  // from here to the reset, until every sweep has stopped for room or finished.
+  task automatic see_every_block();
+    bit [15:0] blocks [8];
+    logic [127:0] key;
+
+    ready_mode = READY_LOW;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      if (seen_total() == 128)
+        return;
+      for (int s = 0; s < 8; s++)
+        blocks[s] = model.seen_blocks(s);
+      for (int block = 0; block < 16; block++) begin
+        for (int s = 0; s < 8; s++) begin
+          if (blocks[s][block])
+            continue;
+          if (model.block_key(s, block, key))
+            send_packet(PORT_OPEN, open_length(), key);
+          else
+            fill_block(s, block);
+        end
+      end
+      idle(8);
+    end
+    error($sformatf("%0d of 128 blocks seen after 40 rounds", seen_total()));
+  endtask
+
+  task automatic reset_test(desc_t descriptor, bit shifted);
+    $display("reset %0d starts with seen entries in %0d of 128 blocks, %0d valid entries, %0d records in the export path, epoch %0d",
+             resets + 1, seen_total(), valid_total(), model.records_in_flight(), epoch_now);
+    if (seen_total() == 128 && ticked)
+      random_starts++;
+    else
+      error("reset test not started from a random state");
+    do_reset(1'b1, descriptor, shifted);
+  endtask
+
+  // The first tick allowed goes with slot 16, and every sweep starts at once.
+  task automatic tick_at_once(bit written);
+    if (!written)
+      send_config(ADDR_PERIOD, 64'd16);
+    while (slot <= 16)
+      traffic(1, 50);
+    expect_tick(16);
+  endtask
+
   task automatic test_reset();
     ready_mode = READY_RANDOM;
     ready_percent = 70;
@@ -1409,42 +1499,54 @@ module fac_tb;
     // mid-traffic, with a packet taken at slot 0
     send_config(ADDR_PERIOD, 64'd40);
     traffic($urandom_range(150, 400), 90);
-    do_reset(1'b1, packet(PORT_OPEN, open_length(), pool[0]), 1'b1);
+    see_every_block();
+    reset_test(packet(PORT_OPEN, open_length(), pool[0]), 1'b1);
+    ready_mode = READY_RANDOM;
+    tick_at_once(1'b0);
 
-    // during a sweep
-    send_config(ADDR_PERIOD, 64'd16);
+    // during a sweep, with the period written at slot 0
     traffic(100, 50);
-    while (!model.sweep_busy(0) || !model.exp_valid())
+    while (!model.sweep_busy(0))
       traffic(1, 30);
-    check_case(1'b1, "reset during a sweep");
-    do_reset(1'b1, config_write(ADDR_PERIOD, 64'd30), 1'b1);
+    see_every_block();
+    check_case(model.sweep_busy(0) && model.exp_valid(), "reset during a sweep");
+    reset_test(config_write(ADDR_PERIOD, 64'd16), 1'b1);
+    ready_mode = READY_RANDOM;
+    tick_at_once(1'b1);
 
     // during export backpressure
     traffic(200, 80);
     force_tick();
     ready_mode = READY_LOW;
     idle(200);
+    see_every_block();
     check_case(exp_valid === 1'b1 && exp_ready === 1'b0, "reset with a record held by exp_ready");
+    reset_test(reserved(), 1'b0);
     ready_mode = READY_RANDOM;
-    do_reset(1'b1, reserved(), 1'b0);
+    tick_at_once(1'b0);
 
-    // after configuration writes, which the reset undoes
+    // after configuration writes, which the reset undoes, and again a single slot later
     send_config(ADDR_HASH_A + 8'd12, {$urandom(), $urandom()});
     send_config(ADDR_RATE + 8'd3, 64'd0);
     send_config(ADDR_SEED, {$urandom(), $urandom()});
     traffic(20, 90);
-    do_reset(1'b1, packet(4'd3, open_length(), pool[1]), 1'b1);
-
-    // two resets with a single slot between
+    see_every_block();
+    reset_test(packet(4'd3, open_length(), pool[1]), 1'b1);
+    ready_mode = READY_RANDOM;
     send_packet(PORT_OPEN, open_length(), pool[2]);
     do_reset(1'b1, packet(PORT_OPEN, open_length(), pool[3]), 1'b0);
+    tick_at_once(1'b0);
 
     // with a packet of a flow cached before the reset
     traffic(50, 90);
-    do_reset(1'b1, packet(PORT_OPEN, open_length(), pool[4]), 1'b1);
+    see_every_block();
+    reset_test(packet(PORT_OPEN, open_length(), pool[4]), 1'b1);
+    ready_mode = READY_RANDOM;
+    tick_at_once(1'b0);
     send_config(ADDR_PERIOD, 64'd100);
     traffic(1500, 60);
     check_case(resets == 7, "seven resets of 16 edges");
+    check_case(random_starts == 5, "five reset tests, each from a random start state");
   endtask
 
   // TEST: RANDOM TRAFFIC ON CROWDED BUCKETS
@@ -1812,6 +1914,7 @@ module fac_tb;
     edges = 0;
     errors = 0;
     resets = 0;
+    random_starts = 0;
     ticks = 0;
     epoch_wraps = 0;
     phase = PHASE_START;
