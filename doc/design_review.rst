@@ -1,7 +1,9 @@
 Design review
 =============
 
-Before any design work the plan was reviewed by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. The plan was fixed for each finding (DR-01 to DR-14). A second review of the same kind worked cases through the plan and found three more faults (SR-1 to SR-3), which the specification now settles. This table keeps the result. Later work that changes the architecture gets the same review.
+The plan was reviewed against the requirements before any design work, by reading and arithmetic alone. The review took one kind of fault at a time across the whole design: ordinary traffic, limits with errors and mode changes, and budgets. For each kind, concrete cases were worked through the plan step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock plan and the design's own hazards), and the plan's budgets were computed again. A fault was kept only where a case could be shown to fail, and each was checked against the plan and the kit's files before the plan was fixed (DR-01 to DR-14). A second pass of the same kind found three more faults (SR-1 to SR-3), which the specification now settles.
+
+The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Later work that changes the architecture is reviewed in the same way.
 
 .. list-table::
    :header-rows: 1
