@@ -2,7 +2,7 @@ include tools/top.mk
 
 .PHONY: fac fac-views fac-synth fac-floorplan fac-scan fac-pdn fac-place fac-early fac-picture \
         fac-congestion fac-cts fac-route fac-eco fac-final fac-gds fac-signoff fac-route-picture flat-timing \
-        clock-table clock-table-record clock-table-bad cell-targets cell-targets-bad top-size hold-classes fac-bumps run-pictures fac-handoff \
+        clock-table clock-table-record clock-table-bad cell-targets cell-targets-bad top-size hold-classes hold-classes-bad fac-bumps run-pictures fac-handoff \
         check-floorplan-slice check-floorplan-slice-routed check-floorplan-fac check-floorplan-bad clean-fac
 
 # TOP LEVEL fac
@@ -99,8 +99,11 @@ $(FAC_BUILD)/final/fac.gds: $(FAC_BUILD)/final/fac.def $(SLICE_BUILD)/final/fac_
 # HOLD BUFFERS BY ENDPOINT
 # The hold buffers of each routed level, counted by where their paths end: a scan flop's SI
 # pin, a flop's D pin (from a slice output at the merge, or other), a memory or slice input,
-# or other. Any layout that cannot be read fails the target.
+# a clock gate enable, an output port, or any other pin. A layout that cannot be read, or a
+# buffer whose paths end nowhere, fails the target. The bad case cuts the output of one
+# slice hold buffer, which must fail.
 HOLD_CLASSES = $(OPENROAD) -exit -no_init scripts/hold_classes.tcl
+HOLD_CLASSES_BAD = $(SLICE_BUILD)/hold_classes_bad
 
 hold-classes: $(SLICE_BUILD)/hold_classes.txt $(FAC_BUILD)/hold_classes.txt
 
@@ -113,6 +116,16 @@ $(FAC_BUILD)/hold_classes.txt: $(FAC_BUILD)/final/fac.def $(FAC_VIEWS)/fac_slice
 	LEVEL=fac DEF=$< SLICE_LEF=$(FAC_VIEWS)/fac_slice.lef OUT=$@ $(HOLD_CLASSES) > $(FAC_BUILD)/logs/hold_classes.log 2>&1 \
 		|| { tail -20 $(FAC_BUILD)/logs/hold_classes.log; exit 1; }
 	@cat $@
+
+hold-classes-bad: $(SLICE_BUILD)/final/fac_slice.def scripts/hold_classes.tcl tests/cases/hold_classes/cut_output.sed
+	mkdir -p $(HOLD_CLASSES_BAD)
+	sed -E -f tests/cases/hold_classes/cut_output.sed $< > $(HOLD_CLASSES_BAD)/fac_slice.def
+	@test $$(grep -cE '\( hold[0-9]+ Y \)' $<) -eq $$(( $$(grep -cE '\( hold[0-9]+ Y \)' $(HOLD_CLASSES_BAD)/fac_slice.def) + 1 ))
+	if LEVEL=fac_slice DEF=$(HOLD_CLASSES_BAD)/fac_slice.def OUT=$(HOLD_CLASSES_BAD)/hold_classes.txt \
+		$(HOLD_CLASSES) > $(HOLD_CLASSES_BAD)/hold_classes.log 2>&1; then \
+		echo "hold classes passed with a buffer cut off"; exit 1; fi
+	grep -E 'hold buffers with no end within the walk: 1 ' $(HOLD_CLASSES_BAD)/hold_classes.log
+	@echo "hold classes failed on the cut buffer, as they must"
 
 # FLAT TIMING
 # Both levels' routed netlists and parasitics in one timer, each mode at each corner in a

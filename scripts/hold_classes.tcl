@@ -65,12 +65,15 @@ set classes {
     slice_input  "slice input pin"
     slice_output "flop D pin, from a slice output (merge)"
     data_input   "flop D pin, other"
-    other        "other (clock gate enable, output port, none found)"
+    gate_enable  "clock gate enable pin"
+    output_port  "output port"
+    other        "any other pin"
 }
 set counts [dict map {class text} $classes { list 0 0.0 }]
 
 set total 0
 set total_area 0.0
+set unfollowed {}
 foreach inst [$block getInsts] {
     if {![hold_buffer $inst]} continue
     set kinds {}
@@ -84,9 +87,17 @@ foreach inst [$block getInsts] {
             lappend kinds slice_input
         } elseif {[regexp {^(SDFH|DFF)} $cell] && $pin eq "D"} {
             lappend kinds [expr {[source_cell $inst] eq "fac_slice" ? "slice_output" : "data_input"}]
+        } elseif {[string match ICG* $cell]} {
+            lappend kinds gate_enable
+        } elseif {$cell eq "port"} {
+            lappend kinds output_port
         } else {
             lappend kinds other
         }
+    }
+    if {![llength $kinds]} {
+        lappend unfollowed [$inst getName]
+        continue
     }
     set class other
     foreach candidate [dict keys $classes] {
@@ -100,6 +111,12 @@ foreach inst [$block getInsts] {
     dict set counts $class [list [expr {[lindex [dict get $counts $class] 0] + 1}] [expr {[lindex [dict get $counts $class] 1] + $area}]]
     incr total
     set total_area [expr {$total_area + $area}]
+}
+
+# A buffer whose walk finds no end at all is a fault of the layout or of the walk, and is
+# never counted as other.
+if {[llength $unfollowed]} {
+    error "hold buffers with no end within the walk: [llength $unfollowed] ([lrange $unfollowed 0 9])"
 }
 
 # REPORT
