@@ -165,11 +165,75 @@ routed cells        30,602          26,752      26,307         25,086
 
 About 1,000 of the top's D-pin buffers end in ``u_ingress`` behind the descriptor inputs. Their minimum input delay of 0 counts from the reference register that the port budget chooses, a merge flop behind a clock gate, which shares no clock path with the capture flop, so hold there is repaired against the whole skew between the two branches. An intermediate run with the faulty end of chain had 596 to 966 buffers whose paths the script could not follow; in the final run there are 12.
 
-With the top's long wires planned (see the top size record), the layout of commit c3fa5c1 has 1,812 hold buffers at the top, by class 286 at SI pins, 5 at D pins from a slice, 1,397 at other D pins, 4 at slice inputs and 120 other (``make hold-classes`` on our own build of 973492c, whose layout equals that of c3fa5c1). The slice is unchanged at 373. The shift paths kept their count. The rise of 258 is at D pins and in the class other, and its paths were not read.
+With the top's long wires planned (see the top size record), the layout of commit c3fa5c1 has 1,812 hold buffers at the top, by class 286 at SI pins, 5 at D pins from a slice, 1,397 at other D pins, 4 at slice inputs and 120 other (``make hold-classes`` on our own build of 973492c, whose layout equals that of c3fa5c1). The slice is unchanged at 373. The shift paths kept their count. The rise of 258 is at D pins and in the class other, which the next section reads.
+
+Hold buffers at the export outputs
+----------------------------------
+
+The 120 top buffers of the class other in the release layout all sit at ``exp_data`` ports, between the port buffer and the pin. They pad 119 of the 208 bits, and ``exp_data[126]`` has two. The worst hold path of each starts at a record register of the merge's output stage, ``u_merge.g_entry[1].held`` (113 bits) or ``u_merge.g_entry[0].held`` (6 bits), each bank behind its own clock gate, and runs through the read select and the port buffer. Its hold check is the minimum output delay of 0, counted from the register that the port budget takes as reference, ``u_config.g_hash_b[0].g_half[0].bank[24]``. That is a configuration bank flop behind a clock gate of its own, so it shares only the upper tree with the record registers.
+
+None of these ports missed the 10 ps margin. All 120 buffers come from the route stage's last hold repair, after the extracted trim. Timed at FF on the route stage's own extraction just before that repair (a timing session of our own on its checkpoint ``fac_repair.def`` and that SPEF, with the constraints read as the route stage reads them), the 119 padded ports had 22.5 to 37.5 ps of hold slack, and the other 89 had 29.5 to 57.5 ps. The worst of them before its buffers:
+
+.. code-block:: text
+
+    312.0 ^ u_merge.g_entry[1].held[126]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    352.8 ^ u_merge.g_entry[1].held[126]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    360.4 v _18381_/Y (OAI22x1_ASAP7_75t_R)
+    375.9 v output2161/Y (BUFx2_ASAP7_75t_L)
+    377.7 v exp_data[126] (out)
+    ...
+    361.8 ^ u_config.g_hash_b[0].g_half[0].bank[24]$_SDFF_PP1_/CLK (SDFHx1_ASAP7_75t_R)
+    369.8   clock uncertainty
+    355.2   clock reconvergence pessimism
+    355.2   output external delay
+     22.5   slack (MET)
+
+The record register is clocked 49.8 ps before the reference's late arrival, less 14.7 ps of pessimism removal, and its 65.7 ps from clock pin to port cover that and the 8 ps uncertainty with 22.5 ps to spare.
+
+Cause
+~~~~~
+
+That repair found 9 ends under the margin, the worst at +0.7 ps, and added 747 buffers: 174 at scan flop SI pins, 453 at other D pins and the 120 at ``exp_data``. Unless told otherwise, the router's hold repair also keeps slack in hand at ends that already meet the margin, as far as setup allows. The export outputs, with at least 114.8 ps of setup slack, were padded in this way, mostly those with the least hold slack. The padded ports gained 14.6 ps of hold on average, the others 3.1 ps, and the least setup slack at ``exp_data`` fell to 100.9 ps.
+
+To confirm this, we replayed the route stage's repair steps (setup, electrical, then hold) in a session of our own on the route stage's database and extraction from just before them, with the same constraints and no routing afterwards. As built, the replay added 747 buffers, as the route stage had, 120 of them at ``exp_data``. With the repair told to keep nothing in hand at ends that meet the margin, it added 8 buffers:
+
+======================================= ============ ====================
+route stage's last hold repair, replay  as built     missed ends only
+======================================= ============ ====================
+ends under the 10 ps margin, before     9            9
+hold buffers added                      747          8
+of them at ``exp_data``                 120          0
+hold WNS at FF after                    +10.2 ps     +10.1 ps
+least ``exp_data`` hold slack after     +37.6 ps     +22.5 ps
+======================================= ============ ====================
+
+The 747 buffers take 56.9 um2, 1.3% of the top's cell area. We left the flow as it is. Padding only the missed ends would remove about 740 of them, but neither sign-off hold nor flat timing was run on such a layout, so the extra slack that the padding gives is not known to be spare.
+
+Classes in the release layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script now gives output ports and clock gate enables classes of their own, and a buffer whose paths end nowhere fails the run rather than counting as other (``make hold-classes-bad`` cuts one slice buffer's output and fails, as it must). On the release 1.0 layout (``make hold-classes`` at 94e106f, on the build of 4005d21):
+
+====================== ======= =========
+class                  fac     fac_slice
+====================== ======= =========
+scan flop SI           286     90
+flop D, from a slice   5       0
+flop D, other          1,397   283
+slice input            4       -
+clock gate enable      0       0
+output port            120     0
+other                  0       0
+total                  1,812   373
+====================== ======= =========
+
+The 12 buffers of the class other at 9f7ceb3 were counted with the old classes, and that layout was not read again.
 
 Not checked
 -----------
 
 - Each figure comes from one run. The top's repair on global routes, now taken out, had varied by about 700 buffers between runs.
-- The paths of the buffers in the class "other" (12 at 9f7ceb3, 120 at c3fa5c1) have not been read.
+- The paths of the 12 buffers of the class other at 9f7ceb3 have not been read. The 120 of the release layout were read (see above).
+- The SI and D-pin buffers that the route stage's last repair added beyond the missed ends were counted by class, but their paths were not read one by one.
+- A route stage that pads only missed ends was replayed up to its hold repair, not routed, extracted or signed off.
 - A lockup latch at a change of leaf was not tried, since about 1.5 hold buffers stand at each failing change and a latch is three times their area.
