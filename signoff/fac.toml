@@ -88,6 +88,11 @@ modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
 name = ["clk", "rst_n", "scan_en", "desc_valid", "desc_data*", "exp_ready", "scan_in*"]
 driver = "BUFx4_ASAP7_75t_R"
 

@@ -50,6 +50,12 @@ input_ns = [0.0, 0.500]
 name = "ex_valid"
 output_ns = [0.0, 0.700]
 
+# The tester's scan enable reaches the slice pin through the top's tree, in shift only.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = ["clk", "rst_n", "bc_*", "ex_ready", "scan_en", "scan_in*"]
 driver = "BUFx4_ASAP7_75t_R"
