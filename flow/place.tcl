@@ -13,8 +13,11 @@ global_placement -timing_driven -incremental -density 0.6
 
 # PORTS AND ELECTRICAL REPAIR
 # Scan enable is under case analysis in the functional constraints, and it still needs its tree.
+# It switches in shift, so it is freed for the port buffers, which skip a constant input.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 buffer_ports -buffer_cell BUFx3_ASAP7_75t_R
+set_case_analysis 0 [get_ports scan_en]
 repair_design_with_constants
 
 # New buffers join the supply nets.
