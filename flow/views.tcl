@@ -24,6 +24,11 @@ rename set_driving_cell_in_flow set_driving_cell
 unset_path_exceptions -from [get_ports -quiet {scan_in[*]}]
 unset_path_exceptions -to [get_ports -quiet {scan_out[*]}]
 
+# SCAN ENABLE
+# The functional constraints hold scan_en at 0, which leaves it out of the model. The tester
+# switches it at the shift clock, so the models keep its setup and hold to every pin it reaches.
+unset_case_analysis [get_ports scan_en]
+
 # PARASITICS
 # The routed design's extraction, which fill does not change. The top's comes from its ECO.
 set routed [expr {$design eq "fac" ? "eco" : "route"}]
