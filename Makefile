@@ -24,7 +24,7 @@ ci-signoff:
 # checks: flat timing, the clock table and the cell targets with their bad cases, the scan
 # shift through both levels and the four-state check. Every target runs, and any failure
 # fails the whole.
-SIGNOFF_TARGETS := slice-signoff fac-signoff flat-timing clock-table clock-table-bad cell-targets cell-targets-bad \
+SIGNOFF_TARGETS := slice-signoff fac-signoff flat-timing flat-timing-bad clock-table clock-table-bad cell-targets cell-targets-bad \
                    check-floorplan-slice-routed check-floorplan-fac slice-scan-sim fac-scan-sim fourstate saturation saturation-bad
 
 signoff:

@@ -2,7 +2,7 @@ include tools/top.mk
 
 .PHONY: fac fac-views fac-synth fac-floorplan fac-scan fac-pdn fac-place fac-early fac-picture \
         fac-congestion fac-cts fac-route fac-eco fac-final fac-gds fac-signoff fac-route-picture flat-timing \
-        clock-table clock-table-record clock-table-bad cell-targets cell-targets-bad top-size hold-classes fac-bumps run-pictures fac-handoff \
+        flat-timing-bad clock-table clock-table-record clock-table-bad cell-targets cell-targets-bad top-size hold-classes fac-bumps run-pictures fac-handoff \
         check-floorplan-slice check-floorplan-slice-routed check-floorplan-fac check-floorplan-bad clean-fac
 
 # TOP LEVEL fac
@@ -116,27 +116,50 @@ $(FAC_BUILD)/hold_classes.txt: $(FAC_BUILD)/final/fac.def $(FAC_VIEWS)/fac_slice
 
 # FLAT TIMING
 # Both levels' routed netlists and parasitics in one timer, each mode at each corner in a
-# session of its own. Any missing input, summary line or negative slack fails.
+# session of its own. Any missing input, summary line or negative slack fails, and so does a
+# pin that scan_en reaches in shift without a setup and a hold check from it.
 STA ?= sta
 FLAT_BUILD  := $(FAC_BUILD)/flat
 FLAT_RUNS   := func_slow func_fast shift_slow shift_fast
 FLAT_INPUTS := $(FAC_BUILD)/final/fac.v $(FAC_BUILD)/eco/fac.spef $(SLICE_BUILD)/final/fac_slice.v \
                $(SLICE_BUILD)/route/fac_slice.spef
+FLAT_LINE    = ^FLAT \S+ \S+ setup_wns_ps -?[0-9.]+ setup_tns_ps -?[0-9.]+ hold_wns_ps -?[0-9.]+ hold_tns_ps -?[0-9.]+ unannotated [0-9]+$$
+FLAT_SCAN_EN = ^SCAN_EN shift \S+ reached ([1-9][0-9]*) setup_timed \1 hold_timed \1 setup_wns_ps -?[0-9.]+ hold_wns_ps -?[0-9.]+ settle_ps [0-9.]+$$
+
+# $(call flat_verdict,SUMMARIES,RUNS,SHIFT_RUNS)
+flat_verdict = \
+	test $$(cat $(1) | grep -cE '$(FLAT_LINE)') -eq $(2) || { echo "flat timing: a summary is not understood"; exit 1; }; \
+	test $$(cat $(1) | grep -cE '$(FLAT_SCAN_EN)') -eq $(3) || { echo "flat timing: scan_en is not timed at every pin that it reaches"; exit 1; }; \
+	! grep -E 'wns_ps -|unannotated [1-9]' $(1) || { echo "flat timing fails"; exit 1; }
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run)/summary.txt)
 	@cat $^
-	@test $$(grep -cE '^FLAT \S+ \S+ setup_wns_ps -?[0-9.]+ setup_tns_ps -?[0-9.]+ hold_wns_ps -?[0-9.]+ hold_tns_ps -?[0-9.]+ unannotated [0-9]+$$' $^ /dev/null | \
-		awk -F: '{total += $$2} END {print total}') -eq $(words $(FLAT_RUNS)) || { echo "flat timing: a summary is not understood"; exit 1; }
-	@! grep -E 'wns_ps -|unannotated [1-9]' $^ || { echo "flat timing fails"; exit 1; }
+	@$(call flat_verdict,$^,$(words $(FLAT_RUNS)),$(words $(filter shift_%,$(FLAT_RUNS))))
+
+# $(call flat_run,MODE,CORNER,SDC,OUT_DIR)
+flat_run = mkdir -p $(4) && MODE=$(1) CORNER=$(2) OUT=$(4) SDC=$(3) \
+	TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(FAC_BUILD)/eco/fac.spef \
+	SLICE_NETLIST=$(SLICE_BUILD)/final/fac_slice.v SLICE_SPEF=$(SLICE_BUILD)/route/fac_slice.spef \
+	$(STA) -no_init -exit scripts/flat_timing.tcl > $(4).log 2>&1; \
+	test -s $(4)/summary.txt || { tail -20 $(4).log; exit 1; }
 
 $(FLAT_BUILD)/%/summary.txt: $(FLAT_INPUTS) $(FAC_FUNC) $(FAC_SHIFT) constraints/fac_ports.sdc scripts/flat_timing.tcl
-	mkdir -p $(FLAT_BUILD)/$*
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(FLAT_BUILD)/$* \
-		SDC=constraints/fac_$(word 1,$(subst _, ,$*)).sdc \
-		TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(FAC_BUILD)/eco/fac.spef \
-		SLICE_NETLIST=$(SLICE_BUILD)/final/fac_slice.v SLICE_SPEF=$(SLICE_BUILD)/route/fac_slice.spef \
-		$(STA) -no_init -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; \
-		test -s $@ || { tail -20 $(FLAT_BUILD)/$*.log; exit 1; }
+	$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),constraints/fac_$(word 1,$(subst _, ,$*)).sdc,$(FLAT_BUILD)/$*)
+
+# The bad case gives scan_en a budget that leaves its trees no time, in a copy of the shift
+# constraints, and the verdict must fail on its setup at SS.
+FLAT_BAD := tests/cases/flat_timing/late_scan_en.sed
+
+flat-timing-bad: $(FLAT_INPUTS) $(FAC_SHIFT) constraints/fac_ports.sdc scripts/flat_timing.tcl scripts/flat_load.tcl $(FLAT_BAD)
+	rm -rf $(FLAT_BUILD)/bad && mkdir -p $(FLAT_BUILD)/bad
+	sed -f $(FLAT_BAD) $(FAC_SHIFT) > $(FLAT_BUILD)/bad/fac_shift.sdc
+	test $$(diff $(FAC_SHIFT) $(FLAT_BUILD)/bad/fac_shift.sdc | grep -c '^>') -eq 1
+	$(call flat_run,shift,slow,$(FLAT_BUILD)/bad/fac_shift.sdc,$(FLAT_BUILD)/bad/shift_slow)
+	@cat $(FLAT_BUILD)/bad/shift_slow/summary.txt
+	@if ( $(call flat_verdict,$(FLAT_BUILD)/bad/shift_slow/summary.txt,1,1) ); then \
+		echo "flat timing passed on a scan_en budget that leaves no time"; exit 1; fi
+	grep -E '^SCAN_EN shift slow .* setup_wns_ps -' $(FLAT_BUILD)/bad/shift_slow/summary.txt
+	@echo "flat timing failed on scan_en's setup with a budget that leaves no time, as it must"
 
 # CLOCK LATENCY BY INSTANCE
 # Every sink of the flat design at SS against the budget, with the same table at FF for

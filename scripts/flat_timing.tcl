@@ -1,8 +1,8 @@
 # FLAT TIMING ACROSS BOTH LEVELS
 # One mode at one corner a session: the top's and the slice's routed netlists linked flat,
 # the top's parasitics and the slice's for each of the eight instances, and the top's
-# constraints of the mode. Writes the worst setup and hold slack to $OUT/summary.txt, last,
-# so that a run that stops early leaves no summary.
+# constraints of the mode. Writes the worst setup and hold slack, and in shift the timing of
+# scan_en, to $OUT/summary.txt, last, so that a run that stops early leaves no summary.
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set out $::env(OUT)
@@ -30,6 +30,36 @@ foreach line [split $text \n] {
     if {[llength $loads]} { incr unannotated }
 }
 
+# SCAN ENABLE
+# In shift, scan_en runs from the tester through both levels' trees. Every pin that it reaches
+# must be timed from it for setup and for hold. Its settling time is the latest arrival at such
+# a pin after the tester's budget has run out at the port.
+set scan_enable {}
+if {$mode eq "shift"} {
+    set port [get_ports scan_en]
+    set reached [get_fanout -from $port -flat -endpoints_only]
+    set launch [get_property [sta::get_port_pin $port] arrival_max_rise]
+    set count [expr {2 * [llength $reached] + 1}]
+    dict set scan_enable reached [llength $reached]
+    dict set scan_enable settle none
+    foreach side {max min} {
+        set ends [find_timing_paths -from $port -path_delay $side -group_path_count $count \
+            -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set pins [lsort -unique [lmap end $ends { get_full_name [[$end path] pin] }]]
+        dict set scan_enable $side timed [llength $pins]
+        dict set scan_enable $side slack none
+        if {![llength $ends]} continue
+        set slacks [lmap end $ends { sta::time_sta_ui [$end slack] }]
+        dict set scan_enable $side slack [format %.1f [tcl::mathfunc::min {*}$slacks]]
+        if {$side eq "max"} {
+            set arrivals [lmap end $ends { sta::time_sta_ui [$end data_arrival_time] }]
+            dict set scan_enable settle [format %.1f [expr {[tcl::mathfunc::max {*}$arrivals] - $launch}]]
+        }
+    }
+    report_checks -from $port -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/scan_en.txt
+    report_checks -from $port -path_delay min -format full_clock_expanded -digits 1 >> $out/scan_en.txt
+}
+
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set setup_tns [sta::total_negative_slack -max]
@@ -37,5 +67,10 @@ set hold_tns [sta::total_negative_slack -min]
 set summary [open $out/summary.txt w]
 puts $summary [format "FLAT %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f unannotated %d" \
     $mode $corner $setup $setup_tns $hold $hold_tns $unannotated]
+if {[dict size $scan_enable]} {
+    puts $summary [format "SCAN_EN %s %s reached %d setup_timed %d hold_timed %d setup_wns_ps %s hold_wns_ps %s settle_ps %s" \
+        $mode $corner [dict get $scan_enable reached] [dict get $scan_enable max timed] [dict get $scan_enable min timed] \
+        [dict get $scan_enable max slack] [dict get $scan_enable min slack] [dict get $scan_enable settle]]
+}
 close $summary
 puts [read [open $out/summary.txt]]
