@@ -33,29 +33,31 @@ foreach line [split $text \n] {
 # SCAN ENABLE
 # In shift, scan_en runs from the tester through both levels' trees. Every pin that it reaches
 # must be timed from it for setup and for hold. Its settling time is the latest arrival at such
-# a pin after the tester's budget has run out at the port.
+# a pin after the tester's budget has run out at the port. The figures are read pin by pin,
+# since a path search over all 55,000 pins crashed the timer.
 set scan_enable {}
 if {$mode eq "shift"} {
     set port [get_ports scan_en]
-    set reached [get_fanout -from $port -flat -endpoints_only]
     set launch [get_property [sta::get_port_pin $port] arrival_max_rise]
-    set count [expr {2 * [llength $reached] + 1}]
+    set reached [get_fanout -from $port -flat -endpoints_only]
     dict set scan_enable reached [llength $reached]
-    dict set scan_enable settle none
+    set settle {}
     foreach side {max min} {
-        set ends [find_timing_paths -from $port -path_delay $side -group_path_count $count \
-            -endpoint_path_count 1 -unique_paths_to_endpoint]
-        set pins [lsort -unique [lmap end $ends { get_full_name [[$end path] pin] }]]
-        dict set scan_enable $side timed [llength $pins]
-        dict set scan_enable $side slack none
-        if {![llength $ends]} continue
-        set slacks [lmap end $ends { sta::time_sta_ui [$end slack] }]
-        dict set scan_enable $side slack [format %.1f [tcl::mathfunc::min {*}$slacks]]
-        if {$side eq "max"} {
-            set arrivals [lmap end $ends { sta::time_sta_ui [$end data_arrival_time] }]
-            dict set scan_enable settle [format %.1f [expr {[tcl::mathfunc::max {*}$arrivals] - $launch}]]
+        set slacks {}
+        foreach pin $reached {
+            set slack [get_property $pin slack_$side]
+            if {[string is double -strict $slack] && abs($slack) < 1e9} { lappend slacks $slack }
+            if {$side eq "max"} {
+                foreach edge {rise fall} {
+                    set arrival [get_property $pin arrival_max_$edge]
+                    if {[string is double -strict $arrival] && abs($arrival) < 1e9} { lappend settle $arrival }
+                }
+            }
         }
+        dict set scan_enable $side timed [llength $slacks]
+        dict set scan_enable $side slack [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
     }
+    dict set scan_enable settle [expr {[llength $settle] ? [format %.1f [expr {[tcl::mathfunc::max {*}$settle] - $launch}]] : "none"}]
     report_checks -from $port -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/scan_en.txt
     report_checks -from $port -path_delay min -format full_clock_expanded -digits 1 >> $out/scan_en.txt
 }
