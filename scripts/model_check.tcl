@@ -13,6 +13,7 @@ set groups [dict get {
         scan_in     {in  {scan_in[*]}}
         scan_out    {out {scan_out[*]}}
         rst_n       {in  {rst_n}}
+        scan_en     {in  {scan_en}}
     }
     fac_slice {
         broadcast   {in  {rst_n bc_*}}
@@ -21,6 +22,7 @@ set groups [dict get {
         ex_valid    {out {ex_valid}}
         export      {out {ex_data[*] ex_sweep_done}}
         scan_out    {out {scan_out[*]}}
+        scan_en     {in  {scan_en}}
     }
 } $design]
 set bound 10.0
@@ -30,17 +32,17 @@ set bound 10.0
 # that a port's slack gives its own requirement against the clock edge at clk. At the top,
 # rst_n keeps its exception, and its assertion paths to the outputs are left out of the
 # clock-to-output figures. The scan ports keep their paths, which the functional constraints
-# leave out, because the processor times scan shift with the same model.
+# leave out, and scan_en is left free, because the processor times scan shift with the same
+# model.
 proc write_constraints {file view} {
     global design
     set inputs [dict get {
-        fac {desc_valid desc_data[*] exp_ready scan_in[*] rst_n}
-        fac_slice {rst_n bc_* ex_ready scan_in[*]}
+        fac {desc_valid desc_data[*] exp_ready scan_in[*] rst_n scan_en}
+        fac_slice {rst_n bc_* ex_ready scan_in[*] scan_en}
     } $design]
     set lines [list \
         {create_clock -name clk -period 833 [get_ports clk]} \
         {set_propagated_clock [get_clocks clk]} \
-        {set_case_analysis 0 [get_ports scan_en]} \
         {set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]} \
         {set_load 4 [all_outputs]} \
         "set_input_delay 0 -clock clk \[get_ports {$inputs}\]" \
