@@ -21,10 +21,12 @@ ci-signoff:
 
 # WHOLE SIGN-OFF
 # Both levels from synthesis to GDS and the sign-off command on each, then the project's own
-# checks: flat timing, the clock table and the cell targets with their bad cases, the scan
-# shift through both levels and the four-state check. Every target runs, and any failure
-# fails the whole.
+# checks with their bad cases: flat timing, the clock table, the cell targets, the hand-off
+# folder and its constraints, the timing models against their own layouts, the hold buffer
+# classes, the scan shift through both levels and the four-state check. Every target runs,
+# and any failure fails the whole.
 SIGNOFF_TARGETS := slice-signoff fac-signoff flat-timing flat-timing-bad clock-table clock-table-bad cell-targets cell-targets-bad \
+                   handoff handoff-check handoff-check-bad model-check model-check-bad hold-classes hold-classes-bad \
                    check-floorplan-slice-routed check-floorplan-fac slice-scan-sim fac-scan-sim fourstate saturation saturation-bad
 
 signoff:
