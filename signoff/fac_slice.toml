@@ -54,7 +54,7 @@ output_ns = [0.0, 0.700]
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["clk", "rst_n", "bc_*", "ex_ready", "scan_en", "scan_in*"]
