@@ -117,7 +117,7 @@ Every delay below is the time outside the block, counted from the mean clock arr
    * - ``scan_en``
      - in
      - both
-     - held at 0 in ``func`` and at 1 in ``shift`` by case analysis, so its own switching is not timed
+     - held at 0 by case analysis in ``func``. In ``shift``, input delay 4,000 ps (40% of the 10 ns period), timed to every scan flop, clock gate and slice pin
 
 The constraints assume a BUFx4 (RVT) driving each input and a load of 4 fF on each output.
 
@@ -164,7 +164,9 @@ The block has 16 scan chains, all on ``clk``. Chain *i* runs from ``scan_in[i]``
 
 The chains keep these lengths when the clock tree stage orders them again by clock leaf (see the plan, Scan). The scan shift simulation of the routed top (``make fac-scan-sim``) shifts a pattern through all 16 chains.
 
-Shift runs at 10 ns (100 MHz) with ``scan_en`` held high for the whole shift. ``scan_in`` and ``scan_out`` each have 4,000 ps outside the block, counted like the functional ports. Sign-off leaves +4,516 ps of setup at SS and +10.2 ps of hold at FF in ``shift``. Capture cycles, with ``scan_en`` low, are timed by the functional mode at 833 ps. ``scan_en`` must be low in functional operation, and its own delay to the scan flops and clock gates is not timed in either mode.
+Shift runs at 10 ns (100 MHz). ``scan_in`` and ``scan_out`` each have 4,000 ps outside the block, counted like the functional ports. Capture cycles, with ``scan_en`` low, are timed by the functional mode at 833 ps, and ``scan_en`` must be low in functional operation.
+
+The tester switches ``scan_en`` between shift and capture with the timing of the scan inputs, so ``shift`` gives it the same budget of 4,000 ps from the clock edge, and times it from the port to every pin that it reaches, with setup and hold. It must settle at every scan flop's SE pin and every clock gate's test enable within the shift period. Its tree reaches 54,984 pins across both levels: the top's spine and leaves to the eight slice pins, then each slice's own tree. In flat timing of our own build of the release 1.1 layout, the last pin settles 2,538.4 ps after the budget at SS (1,354.3 ps at FF), of which 1,512.6 ps at SS is the top's tree up to the latest slice pin. That leaves +3,268.7 ps of setup at SS and at least +64.4 ps of hold at FF on ``scan_en``. Each slice's own shift constraints give its ``scan_en`` pin 6,000 ps, the tester's 40% and 20% for the top's tree. The hand-off SDC of ``shift`` carries the budget, and the models carry ``scan_en``'s setup and hold arcs.
 
 Supply
 ------
@@ -279,12 +281,12 @@ Notes on the views:
 - Each SDC stands alone and sources no other file. Its port budgets count from the mean clock arrival at the block's own registers, and since that arrival differs by corner, each corner has its own file. The file states the arrival and the register that the delays count from, and its delays are numbers from the clock edge at ``clk`` with the clock propagated. Use the SS file with the SS views and the FF file with the FF views.
 - The timing models are to be derated like any other cell, 5% early and late. Their setup and hold arcs already hold the derated clock and data paths inside the block, and their clock-to-output arcs are nominal, so the processor's own derate on the instance completes them. Without it the clock-to-output times read 36 to 42 ps short at SS.
 - The models' clock tree delays are nominal: 481 to 548 ps at SS and 319 to 362 ps at FF from the ``clk`` pin. The timer applies no derate to them.
-- The models carry the scan ports' checks and arcs, which the processor needs in shift mode. ``scan_en`` has no arcs, because it is held by case analysis. ``rst_n`` has a setup check and no hold check, since it is asynchronous and synchronized inside.
+- The models carry the scan ports' checks and arcs, which the processor needs in shift mode, ``scan_en``'s included. ``rst_n`` has a setup check and no hold check, since it is asynchronous and synchronized inside.
 
 What is signed off
 ------------------
 
-``make signoff`` ran in one piece on a clean checkout of commit c3fa5c1. Both levels passed their whole sign-off (SIGNOFF PASS, 27 checks for ``fac_slice`` and 28 for ``fac``), and ``signoff run --release`` passed on both levels of the same layout. Flat timing across both levels (+42.6 ps setup at SS, +9.7 ps hold at FF in ``func``), the clock table, the cell targets, the scan shift through every chain of both levels, the four-state check, the saturation bench and the floorplan checks passed, each with its bad case failing as it must. The timing model agrees with flat timing within 4.5 ps on every port (``runs/model_check.rst``). Nothing stands in ``signoff/pending``.
+``make signoff`` ran in one piece on a clean checkout of commit c3fa5c1. Both levels passed their whole sign-off (SIGNOFF PASS, 27 checks for ``fac_slice`` and 28 for ``fac``), and ``signoff run --release`` passed on both levels of the same layout. Flat timing across both levels (+42.6 ps setup at SS, +9.7 ps hold at FF in ``func``), the clock table, the cell targets, the scan shift through every chain of both levels, the four-state check, the saturation bench and the floorplan checks passed, each with its bad case failing as it must. The timing model agrees with flat timing within 4.5 ps on every port (``runs/model_check.rst``). Nothing stands in ``signoff/pending``. These notes already describe release 1.1 (``scan_en`` timed in ``shift``, the slice's views timed one input at a time), whose changes have been timed on our own build but have not yet been through a clean ``make signoff``.
 
 What each check leaves out:
 
@@ -292,6 +294,6 @@ What each check leaves out:
 - Sign-off's DRC judges a sample of each die's windows in a run. Five draws of the slice found no marker beyond the stock rules (54 of 266 windows each), and so did five draws of the top on this layout (524 of 2,616 windows each, see ``runs/closure.rst``).
 - The kit has no antenna rules and no LVS deck. LVS traced the metal and vias to the cells' pins and extracted no devices, and at the top it traced to the slices' pins without checking inside them.
 - The top's own sign-off times the slices by their timing models. Timing across both levels comes from the project's flat timing, and the block's timing model is compared with the flat design in ``runs/model_check.rst``.
-- ``scan_en`` is a static control, and its switching between shift and capture is not timed.
+- Crosstalk is not analyzed by sign-off. Neither crosstalk delay nor glitch is checked, and the router's crosstalk repair is switched off. The broadcast and merge buses run several hundred um side by side along the bands. A bound check from the extracted coupling capacitance is being written for release 1.1 and has not yet passed (see ``runs/closure.rst``).
 - Power was estimated at TT only, from an activity run without cell delays.
-- The slice's timing models read the inputs of a gate that share a signal as switching together, which gives more hold at the slice pins than sign-off's timer. The top's model times them one by one.
+- In release 1.0 the slice's timing models read the inputs of a gate that share a signal as switching together, which gives more hold at the slice pins than sign-off's timer. Release 1.1 times them one by one at both levels, and the slice's models agree with its own routed layout within 1.4 ps (``runs/model_check.rst``).
