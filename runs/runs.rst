@@ -66,8 +66,13 @@ make signoff c3fa5c1, PASS      fac        sign-off     +50.0    0         +10.2
 release run, PASS               fac_slice  sign-off     +37.9    0         +9.7     -      0     4,304   closure
 release run, PASS               fac        sign-off     +50.0    0         +10.2    -      0     4,422   closure
 drc only, seeds 2 to 5          fac        sign-off     -        -         -        -      0     -       closure
-hold repair replayed, as built   fac        hold repair  -        -         +10.2    -      -     -       hold_buffers
-hold repair, missed ends only    fac        hold repair  -        -         +10.1    -      -     -       hold_buffers
+hold repair replayed, as built  fac        hold repair  -        -         +10.2    -      -     -       hold_buffers
+hold repair, missed ends only   fac        hold repair  -        -         +10.1    -      -     -       hold_buffers
+slice views one by one, 3% gate fac        global route -35.7    -         -        -      -     -       model_check
+1.1 layout, own build           fac        global route +6.0     0         -3.3     -      -     -       model_check
+1.1 layout, own build           fac        ECO stage    +20.8    0         +10.5    -      -     -       model_check
+1.1 layout, own build           fac_slice  timing only  +23.5    0         +9.7     -      -     -       model_check
+1.1 layout, own build           fac        timing only  +21.2    0         +10.5    -      -     -       model_check
 =============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
 
 The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed pictures are made by ``make fac-route-picture`` and ``make slice-route-picture`` and reduced to 64 colours for this folder by ``make run-pictures``.
