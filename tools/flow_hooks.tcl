@@ -37,10 +37,10 @@ proc repair_failing_setup {margin} {
     repair_timing -setup -setup_margin $margin -few_cells
 }
 
-# Repairs keep to the limits that sign-off checks. The router's repairs also cure nets that
-# switching neighbours might throw (inputs of blocks, wires over the slices), which no limit
-# of the project asks for. On the global routes of the top that cure put in 1,348 buffers
-# after the late endpoints had met. The setting is kept in the database for the later stages.
+# Repairs keep to the limits that sign-off checks. The router's repairs also include crosstalk
+# repair (inputs of blocks, wires over the slices), which no limit of the project asks for and
+# no sign-off check analyzes. On the global routes of the top it put in 1,348 buffers after
+# the late endpoints had met. The setting is kept in the database for the later stages.
 proc keep_repairs_to_limits {} {
     set_signoff_parts -noise_cures 0
 }
