@@ -58,9 +58,9 @@ top size H, slow nets freed     fac        detail route +31.3    0         -4.0 
 top size I, nets from 60 um     fac        detail route +59.2    0         +5.4     -      0     4,428   top_size
 top size J, freed for hold      fac        detail route +59.3    0         +10.4    -      0     -       top_size
 top size K, scan enable tree    fac        global route +9.2     0         -5.6     -      -     4,322   top_size
-top size L, no neighbour cure   fac        detail route +33.4    0         +10.4    -      0     4,363   top_size
+top size L, no crosstalk repair fac        detail route +33.4    0         +10.4    -      0     4,363   top_size
 top size M, scan enable groups  fac        detail route +36.8    0         +10.3    -      0     4,379   top_size
-top size N, cure off at route   fac        detail route +44.7    0         +10.2    -      0     4,422   top_size
+top size N, repair off at route fac        detail route +44.7    0         +10.2    -      0     4,422   top_size
 make signoff c3fa5c1, PASS      fac_slice  sign-off     +37.9    0         +9.7     -      0     4,304   closure
 make signoff c3fa5c1, PASS      fac        sign-off     +50.0    0         +10.2    -      0     4,422   closure
 release run, PASS               fac_slice  sign-off     +37.9    0         +9.7     -      0     4,304   closure

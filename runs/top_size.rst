@@ -83,9 +83,9 @@ H: F with a shared driver reach, only slow nets freed     22,923       4,301    
 I: H from 60 um of wire                                   22,306       3,750       +59.2 / +5.4 ps      clean, cells +7.6%
 J: I with the kept nets freed for the last hold repair    22,311       3,750       +59.3 / +10.4 ps     clean, cells +7.7%
 K: J with the scan enable tree built by the flow          22,167 (gl.) -           +9.2 ps (global)     setup repair at global route put in 1,077
-L: K with few-cell setup repair, no neighbour cure        22,131       2,935       +33.4 / +10.4 ps     u_slice4/scan_en 208 ps against 198 ps
+L: K with few-cell setup repair, no crosstalk repair       22,131       2,935       +33.4 / +10.4 ps     u_slice4/scan_en 208 ps against 198 ps
 M: L with scan enable groups by load, slice pins alone    22,444       2,904       +36.8 / +10.3 ps     clean, 951 inverters from placement
-N: M with the neighbour cure off from the route stage     22,381       3,285       +44.7 / +10.2 ps     clean, cells +8.0%, the flow as it is
+N: M with crosstalk repair off from the route stage        22,381       3,285       +44.7 / +10.2 ps     clean, cells +8.0%, the flow as it is
 ========================================================= ============ =========== ==================== =======================================
 
 Some notes on the trials:
@@ -93,8 +93,8 @@ Some notes on the trials:
 - In F, timing-driven placement moved logic loads after the plan, so some kept nets without repeaters grew to 260 um and more (``_19135_/A`` at 495 ps), and every kept net was freed for the route stage's repair, which put 1,814 buffers back. The T4 arms also had one repeater for both arms together, at 460 um of wire.
 - In G the placer's repair is left out. Global routes then missed setup by 107 ps over 447 endpoints, most of them at the merge root, and the repair there spent 993 buffers. The placer's repair stays, and the planned nets are kept from it.
 - H missed hold by 4 ps at FF on a QN to SI hop whose net was kept, because hold repair may not touch such a net (J).
-- In K the global-route repair put in 555 buffers and sized 5,876 cells for 17 endpoints that missed by at most 19 ps, and then 522 more to cure nets that switching neighbours might throw. With the repair held to the cells of the failing paths, the same endpoints took 120 sized cells, and the cure then put in 1,348. With the cure off (L), nine endpoints at -44 ps took 28 buffers.
-- The cure off from placement on (L, M) turned the placer's repairs to inverters (528 and 951 cells, which ``make top-size`` counts as restructured logic), so N sets it in the route stage.
+- In K the global-route repair put in 555 buffers and sized 5,876 cells for 17 endpoints that missed by at most 19 ps, and then 522 more in crosstalk repair. With the repair held to the cells of the failing paths, the same endpoints took 120 sized cells, and crosstalk repair then put in 1,348. With crosstalk repair off (L), nine endpoints at -44 ps took 28 buffers.
+- Crosstalk repair off from placement on (L, M) turned the placer's repairs to inverters (528 and 951 cells, which ``make top-size`` counts as restructured logic), so N sets it in the route stage.
 - Holding the 206 to 208 read selects of each merge node in its region missed setup by 370 ps at placement, and was dropped.
 
 Fix
@@ -108,7 +108,7 @@ The flow now places the repeaters of the long wires itself (flow/fac/repeaters.t
 - The repeaters stand firm in legal sites, and the drivers that are not registers are kept from sizing, which had taken them back to INVx1.
 - Scan enable gets a tree of its own: a root beside the port, a spine along each band with BUFx12f every 200 um, and a leaf for each group of neighbouring pins up to 96 fF. A slice's scan_en pin (28.6 fF, 198 ps limit) has a leaf of its own. That is 10 spine repeaters and 90 leaves.
 - The clock tree stage lifts the marks for the scan reorder alone. The route stage frees the kept nets whose edge on the extracted wires is over 256 ps before its electrical repair (129 nets and 136 buffers in trial N), and every kept net before its hold repair.
-- The route stage's setup repairs change only the cells of the failing paths, and the repairs from the route stage on leave out the neighbour cure. Both settings are router options and stand in tools/flow_hooks.tcl.
+- The route stage's setup repairs change only the cells of the failing paths, and the repairs from the route stage on leave out crosstalk repair. Both settings are router options and stand in tools/flow_hooks.tcl.
 
 Result
 ------
