@@ -21,11 +21,12 @@ ci-signoff:
 
 # WHOLE SIGN-OFF
 # Both levels from synthesis to GDS and the sign-off command on each, then the project's own
-# checks: flat timing, the clock table and the cell targets with their bad cases, the scan
-# shift through both levels and the four-state check. Every target runs, and any failure
-# fails the whole.
-SIGNOFF_TARGETS := slice-signoff fac-signoff flat-timing flat-timing-bad clock-table clock-table-bad cell-targets cell-targets-bad \
-                   check-floorplan-slice-routed check-floorplan-fac slice-scan-sim fac-scan-sim fourstate saturation saturation-bad
+# checks: flat timing, the crosstalk bound, the clock table and the cell targets with their
+# bad cases, the scan shift through both levels and the four-state check. Every target runs,
+# and any failure fails the whole.
+SIGNOFF_TARGETS := slice-signoff fac-signoff flat-timing flat-timing-bad crosstalk-bound crosstalk-bound-bad clock-table clock-table-bad \
+                   cell-targets cell-targets-bad check-floorplan-slice-routed check-floorplan-fac slice-scan-sim fac-scan-sim fourstate \
+                   saturation saturation-bad
 
 signoff:
 	$(MAKE) -k $(SIGNOFF_TARGETS)
@@ -219,6 +220,7 @@ clean-slice:
 	       $(SLICE_BUILD)/signoff $(SLICE_BUILD)/fac_slice_route.png
 include flow/fac.mk
 include flow/handoff.mk
+include flow/crosstalk.mk
 
 # SCAN SHIFT SIMULATION
 # A pseudo-random pattern goes through every chain of a routed netlist with scan_en high, and
