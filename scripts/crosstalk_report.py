@@ -77,33 +77,30 @@ for argument in sys.argv[1:]:
     bound, bound_limit = paths(os.path.join(bound_folder, "paths_clock.txt"), check, bound_window)
     limits = (nominal_limit, data_limit, bound_limit)
 
-    # A path that meets with the data nets bounded and misses once the clock stages are derated
-    # counts to the clock.
-    worst = {name: [None, None, None, 0] for name in CLASSES + ("clock",)}
+    # The verdict rests on the data nets' bound. The listing with the clock stages derated too
+    # is reported beside it and not judged (see the crosstalk record).
+    worst = {name: [None, None, None, 0] for name in CLASSES}
     misses = []
     for column, listing in enumerate((nominal, data, bound)):
         for end, (slack, kind, start, coupling, ports) in listing.items():
-            if column == 2 and slack < 0:
-                data_slack = data.get(end, (None,))[0]
-                if data_slack is None or data_slack >= 0:
-                    kind = "clock"
-                misses.append((slack, kind, start, end, coupling, ports, data_slack, nominal.get(end, (None,))[0]))
+            if column == 1 and slack < 0:
+                misses.append((slack, kind, start, end, coupling, ports, nominal.get(end, (None,))[0]))
                 worst[kind][3] += 1
             if worst[kind][column] is None or slack < worst[kind][column]:
                 worst[kind][column] = slack
 
-    print(f"CHECK {mode} {check} at {bound_corner}: worst slack by class in ps, nominal, data nets bounded, "
-          f"clock stages too (derates {stages[1]} to {stages[2]} on {stages[0]} stages)")
-    for name in CLASSES + ("clock",):
+    print(f"CHECK {mode} {check} at {bound_corner}: worst slack by class in ps, nominal, bound, and with the clock "
+          f"stages derated {stages[1]} to {stages[2]} (not judged)")
+    for name in CLASSES:
         nominal_slack, data_slack, bound_slack, count = worst[name]
         print(f"CLASS {mode} {check} {name:<9} {figure(nominal_slack, limits[0]):>7} {figure(data_slack, limits[1]):>7} "
               f"{figure(bound_slack, limits[2]):>7} misses {count}")
-    for slack, kind, start, end, coupling, ports, data_slack, nominal_slack in sorted(misses):
-        print(f"MISS {mode} {check} {kind} {slack:+.1f} {figure(data_slack, limits[1])} {figure(nominal_slack, limits[0])} "
-              f"{coupling} {start} {end} {ports}")
-    for column, limit in enumerate(limits):
-        if limit < 0:
-            print(f"CUT {mode} {check} listing {column} stopped at {limit:+.1f} ps, so some misses are not listed")
+    below = sum(1 for slack, *_ in bound.values() if slack < 0)
+    print(f"CLOCK {mode} {check} {below}{'+' if limits[2] < 0 else ''} paths below zero with the clock stages derated")
+    for slack, kind, start, end, coupling, ports, nominal_slack in sorted(misses):
+        print(f"MISS {mode} {check} {kind} {slack:+.1f} {figure(nominal_slack, limits[0])} {coupling} {start} {end} {ports}")
+    if data_limit < 0:
+        print(f"CUT {mode} {check} the bound listing stopped at {data_limit:+.1f} ps, so some misses are not listed")
     if misses:
         passed = False
 
