@@ -292,6 +292,7 @@ What each check leaves out:
 - Sign-off's DRC judges a sample of each die's windows in a run. Five draws of the slice found no marker beyond the stock rules (54 of 266 windows each), and so did five draws of the top on this layout (524 of 2,616 windows each, see ``runs/closure.rst``).
 - The kit has no antenna rules and no LVS deck. LVS traced the metal and vias to the cells' pins and extracted no devices, and at the top it traced to the slices' pins without checking inside them.
 - The top's own sign-off times the slices by their timing models. Timing across both levels comes from the project's flat timing, and the block's timing model is compared with the flat design in ``runs/model_check.rst``.
+- Crosstalk is not analyzed by sign-off, and the router's crosstalk repair is off. ``make crosstalk-bound`` stands in: flat timing with each data net's coupling counted twice for setup at SS and as nothing for hold at FF. Hold meets that bound (+9.0 ps at the least), setup misses it by up to 136.5 ps on the broadcast bus and 90.9 ps on the merge, and glitches are not analyzed (``runs/crosstalk.rst``).
 - ``scan_en`` is a static control, and its switching between shift and capture is not timed.
 - Power was estimated at TT only, from an activity run without cell delays.
 - The slice's timing models read the inputs of a gate that share a signal as switching together, which gives more hold at the slice pins than sign-off's timer. The top's model times them one by one.

@@ -119,6 +119,7 @@ The previous clean run gave SIGNOFF PASS for ``fac_slice`` and SIGNOFF FAIL for 
 Not checked
 -----------
 
+- Crosstalk is not analyzed by sign-off. The crosstalk bound stands in for its delay (``make crosstalk-bound``, on our own build of 6331c8d): hold at FF meets it in every class, and setup at SS misses it on 486 endpoints, by up to 136.5 ps on the broadcast bus (see the crosstalk record). Glitches are not analyzed.
 - Timing into and out of the memories, power and IR drop rest on the memories' typical-only views and are estimates.
 - The ECO stage has not yet repaired anything on a routed top, so its incremental routing is proven only on an empty change.
 - The slice's timing views read the inputs of a gate that share a signal as switching together, which is more pessimistic for hold than sign-off's timer. The slice's model was not compared with its own flat design.

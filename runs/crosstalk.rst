@@ -1,0 +1,108 @@
+Crosstalk bound on the flat routed design
+=========================================
+
+Neither sign-off nor the router's repairs (crosstalk repair is off from the top's route stage on) analyze crosstalk. The broadcast and merge buses run several hundred um side by side along the bands, and the extraction gives their wires more coupling than ground capacitance. We therefore bound the delay that crosstalk can add or remove with ``make crosstalk-bound``, on the flat design that flat timing reads: both routed netlists, the top's extraction from its ECO stage and the slice's extraction on each of the eight instances, in ``func`` and ``shift``.
+
+Method
+------
+
+Each coupling capacitance in the extraction is moved to ground on the net's own node, scaled by a factor. A neighbour that switches the opposite way at the same time doubles the charge that the coupling takes, and one that switches the same way takes none, so factors of 2 and 0 bound the delay that any switching of the neighbours can give, as long as the neighbour's edge is no faster than the victim's.
+
+- Setup at SS: the coupling of every data net counts twice.
+- Hold at FF: the coupling of every data net counts as nothing.
+- In both, the clock nets keep their coupling once, so launch and capture clocks arrive as in flat timing.
+
+The clock nets are those of the clock tree traced from every register's and memory's clock pin back to ``clk`` (566 nets at the top and 674 in the slice). Every other net is a data net. Each session is one mode at one corner in its own timer, and lists every endpoint within 30 ps of failing, on the nominal extraction and on the bound. A path takes a class from the slice ports that it crosses and its ends:
+
+============ ===========================================================================
+class        paths
+============ ===========================================================================
+scan         ending at a scan input, or crossing ``scan_in`` or ``scan_out``
+broadcast    crossing a ``bc_*`` or ``rst_n`` slice port, or starting or ending in ``u_bcast_*``
+export       to or from the ``exp_*`` ports
+merge        crossing ``ex_valid``, ``ex_ready`` or ``ex_data``, or ending in ``u_merge``
+slice        inside one slice
+other        every other path of the top (ingress, hashes, admission, reset, ``ex_sweep_done``)
+============ ===========================================================================
+
+The check fails on any path below zero on the bound, and on a session, listing or summary line that is missing or not understood. ``make crosstalk-bound-bad`` plants 200 fF of coupling on the top's net into ``bc_valid`` of ``u_slice3``, and passes only when the check fails on that path, which meets the bound without it.
+
+The clock's own crosstalk
+-------------------------
+
+A clock wire's coupling moves its arrivals too, and it can move the launch and the capture branch of a path in opposite directions. Each bound session therefore also derates every stage of the tree (its driver and the nets that it drives) by the ratio of the stage's wire capacitance with the coupling counted as nothing (early) and twice (late) to that with it counted once, times the flat design's 5%. The common part of a path's clocks cancels in the timer's pessimism removal. The ratios run from 0.261 to 1.739, and with them more than 20,000 paths fall below zero in every check except setup in ``shift`` (worst -548.3 ps setup and -325.2 ps hold).
+
+We report these figures and do not judge them. They assume that the neighbours of every clock wire switch against it on one branch and with it on the other, in every stage at once, and the ratio of wire capacitance also scales the cells' own delay. Most of a clock wire's neighbours switch well after the edge has passed, or are clock wires of the same tree switching the same way. A bound of the clock's own crosstalk that separates real risks needs the switching windows of the neighbours, which this check does not have. The clock nets carry 37% (top) and 39% (slice) of their wire capacitance as coupling. Shielding the trunk and the branches to the slices would turn that into ground capacitance and leave the clock nothing to bound.
+
+Run
+---
+
+``make crosstalk-bound`` and ``make crosstalk-bound-bad`` ran on our own build of commit 6331c8d, whose flat timing gives +21.2 ps of setup at SS and +9.7 ps of hold at FF in ``func``. Eight sessions ran four at a time, one thread each, about 8 minutes a session. The verdict was CROSSTALK FAIL, on setup at SS in ``func`` alone.
+
+Worst slack by class in ps (">30" means no path of the class within the 30 ps listed, ">27" that the hold listing stopped at 20,000 endpoints with +27.5 ps):
+
+========= ======== ======== ======== ======== ======== ======== ======== ========
+\         setup at SS, ``func``               hold at FF, ``func`` and ``shift``
+--------- ----------------------------------- -----------------------------------
+class     nominal  bound    clock    misses   nominal  bound    clock    misses
+========= ======== ======== ======== ======== ======== ======== ======== ========
+broadcast >30      -136.5   -548.3   80       +20.6    +18.1    -274.4   0
+merge     >30      -90.9    -312.8   351      +15.6    +10.2    -248.0   0
+export    >30      +3.5     -371.1   0        >27      +22.2    -227.2   0
+slice     >30      -23.7    -99.3    32       +20.9    +19.2    -33.3    0
+scan      >30      >30      >-25     0        +9.7     +9.0     -286.1   0
+other     +21.2    -87.9    -442.3   23       +21.0    +20.6    -325.2   0
+========= ======== ======== ======== ======== ======== ======== ======== ========
+
+The clock column is the reported figure with the clock stages derated as well, for hold the worst of both modes, and ">-25" means that the listing stopped at 20,000 endpoints there. Setup in ``shift`` has no path within 30 ps on the bound or with the clock derated. Hold in both modes gives the same figures, since the shift clock's edges are those of the functional clock at FF.
+
+Worst paths on the bound, setup at SS in ``func`` (slack on the bound, nominal slack, coupling on the path's nets in fF):
+
+.. code-block:: text
+
+   MISS func setup broadcast -136.5 >30 70.4 u_bcast_east.out_length[10]$_DFF_P_/QN u_slice7/s0_len[10]$_DFF_P_/D bc_len[10]
+   MISS func setup broadcast -122.6 >30 60.0 u_bcast_west.out_key[0]$_DFF_P_/QN u_slice0/s0_key[0]$_DFF_P_/D bc_key[0]
+   MISS func setup merge -90.9 >30 95.9 u_merge.u_node_0_3.count[0]$_SDFF_PP0_/QN u_merge.u_node_0_7.g_entry[0].held[153]$_DFF_P_/D -
+   MISS func setup other -87.9 +22.6 22.8 u_reset.u_sync.q$_DFF_P_/QN u_admit.state[28]$_SDFFE_PP0P_/D -
+   MISS func setup other -71.3 >30 10.3 u_ingress.key[20]$_DFF_P_/QN u_hash_b.hash[0]$_DFF_P_/D -
+   MISS func setup slice -23.7 >30 47.3 u_slice0/u_pending.head[3]$_SDFFE_PP0P_/QN u_slice0/u_key_a0.u_ram/wd_in[193] -
+
+The misses fall in four groups:
+
+- Broadcast (80 endpoints): the T4 registers of both halves to the slices' first registers, over the last 430 um of the bus with two repeaters a bit. Neighbouring bits leave their registers on the same edge, so opposite switching of neighbours is the normal case on this bus, not a corner case.
+- Merge (351 endpoints): the record-valid count of the second-level node at channel 1|2 (``u_node_0_3``) into the root's entries (``u_node_0_7``), over the 274 um hop, with about 96 fF of coupling on the path.
+- Other (23 endpoints): the released reset from the synchronizer to the admission state, and the key and configuration bits into the hash registers, all inside the middle third of the north band, with 10 to 23 fF of coupling on paths of several small cells.
+- Slice (32 endpoints, four in each instance): the pending buffer's head pointer to the write data of the key memories, and the S0 key to the pending buffer's key compare.
+
+Hold meets the bound in every class. The least margin is +9.0 ps on the scan chains (against +9.7 ps nominal) and +10.2 ps on the merge.
+
+Bad case
+--------
+
+.. code-block:: text
+
+   build/fac/crosstalk/bad/fac.spef: 200 fF of coupling on net *20095 at u_slice3/bc_valid
+   MISS func setup broadcast -2052.2 >30 252.9 u_bcast_west.out_valid[3]$_SDFF_PP0_/QN u_slice3/s0_valid$_SDFF_PP0_/D bc_valid
+   crosstalk bound failed on the planted coupling, as it must
+
+Fix at cause
+------------
+
+We did not change the layout. The fixes that would apply, class by class:
+
+- Broadcast: more space between the bus's wires on M7 in the north band, or a shield wire between neighbours. The band carries about 210 wires lengthwise, well under its tracks (plan, Strip and bands), so double spacing fits. A third repeater on the T4 to slice stretch would also cut the coupled length per stage.
+- Merge: the same spacing for the node-to-node hops in the south band, first on the 274 um hop to the root. The band's 32 um leave room beyond the three buses of about 210 wires at its worst point, though less than the north band.
+- Other: stronger drivers on the released reset's fan-out to the admission state, and on the hash inputs, whose paths are short and whose slack is lost in the cells rather than on long wires.
+- Slice: a stronger driver on the head pointer's fan-out to the key memories, in the slice's own flow.
+
+The router's crosstalk repair should not come back for the broadcast or the merge class. Its misses come from long parallel runs, which spacing removes without cells, while the repair answered at this top with 1,348 buffers after every late endpoint had met (top size record, run K). For the slice class a trial of crosstalk repair in the slice's route stage is worth its cost: the misses are four nets in each instance, inside a block whose sign-off judges the result. That trial has not been run.
+
+Not analyzed
+------------
+
+- Glitches (noise on a quiet net that a neighbour's edge can flip a register or a memory input with) are not analyzed at all.
+- Timing windows: the bound counts every neighbour as switching at the worst moment, which is pessimistic for nets whose neighbours switch at other times in the cycle.
+- Neighbours with a faster edge than the victim can take more than twice the coupling charge. The factor of 2 does not cover that.
+- The extraction grounds coupling under 0.1 fF once, so those capacitances keep their nominal value in every bound.
+- The clock's own crosstalk is reported with a worst-case derate, not bounded (see above).
+- The memories' inside and the TT corner are not covered.
