@@ -1,5 +1,28 @@
 Whole sign-off with the ECO stage and the planned repeaters
-==========================================================
+===========================================================
+
+Release 1.1, in progress
+------------------------
+
+Release 1.1 has not yet had a clean ``make signoff``. Its changes were timed on our own build of commit 6331c8d, whose layout scripts and constraints are those of the current commit but for the slice's ``scan_en`` budget in ``shift``, which no layout stage reads:
+
+============================================ ============ ==================
+figure, own build of 6331c8d                 fac_slice    fac
+============================================ ============ ==================
+sign-off timing group, setup at SS           +23.5 ps     +21.2 ps
+sign-off timing group, hold at FF            +9.7 ps      +10.5 ps
+flat timing, setup at SS / hold at FF        -            +21.2 / +9.7 ps
+``scan_en`` in ``shift``, setup / hold       -            +3,268.7 / +64.4 ps
+model check, largest group difference        1.4 ps       3.5 ps
+clock insertion / skew, SS                   -            586.9 / 63.3 ps
+============================================ ============ ==================
+
+Flat timing, the clock table, the model check, the hand-off check and the hold classes ran with their bad cases on that build, and each bad case failed as it must. A clean run of the current layout was started and stopped before it finished, so the README's release figures stay those of 1.0.
+
+Crosstalk is not analyzed by sign-off, and the router's crosstalk repair is switched off. ``make crosstalk-bound`` stands in for it and is part of ``make signoff``: flat timing with every data net's coupling grounded at twice its value for setup at SS and at nothing for hold at FF, the clock nets keeping theirs. On our own build of 6331c8d hold meets the bound in every class, and setup at SS misses it on 486 endpoints in four classes, by up to 136.5 ps on the broadcast bus (``runs/crosstalk.rst``). The layout was not changed for it, and the miss stands in ``signoff/pending``. The clock stages' own crosstalk is reported with a worst-case derate and not judged, and glitches are not analyzed.
+
+Release 1.0
+-----------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in one piece on a clean checkout of commit c3fa5c1, with ``build/`` empty, from synthesis to GDS at both levels, then each level's whole sign-off with ``--record`` and the project's own checks. It took 101 minutes and exited 0. Its figures are those in ``runs/signoff.csv`` and in the README.
 
@@ -119,6 +142,7 @@ The previous clean run gave SIGNOFF PASS for ``fac_slice`` and SIGNOFF FAIL for 
 Not checked
 -----------
 
+- Crosstalk is not analyzed by sign-off. The crosstalk bound stands in for its delay (``make crosstalk-bound``, on our own build of 6331c8d): hold at FF meets it in every class, and setup at SS misses it on 486 endpoints, by up to 136.5 ps on the broadcast bus (see the crosstalk record). Glitches are not analyzed.
 - Timing into and out of the memories, power and IR drop rest on the memories' typical-only views and are estimates.
 - The ECO stage has not yet repaired anything on a routed top, so its incremental routing is proven only on an empty change.
 - The slice's timing views read the inputs of a gate that share a signal as switching together, which is more pessimistic for hold than sign-off's timer. The slice's model was not compared with its own flat design.
