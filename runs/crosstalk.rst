@@ -37,7 +37,7 @@ We report these figures and do not judge them. They assume that the neighbours o
 Run
 ---
 
-``make crosstalk-bound`` and ``make crosstalk-bound-bad`` ran on our own build of commit 6331c8d, whose flat timing gives +21.2 ps of setup at SS and +9.7 ps of hold at FF in ``func``. Eight sessions ran four at a time, one thread each, about 8 minutes a session. The verdict was CROSSTALK FAIL, on setup at SS in ``func`` alone.
+``make crosstalk-bound`` and ``make crosstalk-bound-bad`` ran on our own build of commit 6331c8d, whose flat timing gives +21.2 ps of setup at SS and +9.7 ps of hold at FF in ``func``. Eight sessions ran four at a time, one thread each: 8 minutes for a nominal session and 17 for a bound one, of which the derated clock listing takes 11. The verdict was CROSSTALK FAIL, on setup at SS in ``func`` alone.
 
 Worst slack by class in ps (">30" means no path of the class within the 30 ps listed, ">27" that the hold listing stopped at 20,000 endpoints with +27.5 ps):
 
@@ -82,6 +82,8 @@ Bad case
 .. code-block:: text
 
    build/fac/crosstalk/bad/fac.spef: 200 fF of coupling on net *20095 at u_slice3/bc_valid
+   CLASS func setup broadcast     >30 -2052.2 -2489.3 misses 81
+   CROSSTALK FAIL
    MISS func setup broadcast -2052.2 >30 252.9 u_bcast_west.out_valid[3]$_SDFF_PP0_/QN u_slice3/s0_valid$_SDFF_PP0_/D bc_valid
    crosstalk bound failed on the planted coupling, as it must
 
