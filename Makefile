@@ -20,18 +20,24 @@ ci-signoff:
 	$(call signoff_groups,signoff/fac.toml,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,build/signoff/fac.ci)
 
 # WHOLE SIGN-OFF
-# Both levels from synthesis to GDS and the sign-off command on each, then the project's own
-# checks with their bad cases: flat timing, the crosstalk bound, the clock table, the cell
-# targets, the hand-off folder and its constraints, the timing models against their own
-# layouts, the hold buffer classes, the scan shift through both levels and the four-state
-# check. Every target runs, and any failure fails the whole.
-SIGNOFF_TARGETS := slice-signoff fac-signoff flat-timing flat-timing-bad crosstalk-bound crosstalk-bound-bad clock-table clock-table-bad \
-                   cell-targets cell-targets-bad handoff handoff-check handoff-check-bad model-check model-check-bad hold-classes \
-                   hold-classes-bad check-floorplan-slice-routed check-floorplan-fac slice-scan-sim fac-scan-sim fourstate \
-                   saturation saturation-bad
+# Both levels from synthesis to GDS and the sign-off command on each, one after the other, then
+# the project's own checks with their bad cases, three at a time: flat timing, the crosstalk
+# bound, the clock table, the cell targets, the hand-off folder and its constraints, the timing
+# models against their own layouts, the hold buffer classes, the scan shift through both levels,
+# the four-state check, and the admission ECO's bench runs and equivalence proofs. Every target
+# runs, and any failure fails the whole. Three at a time keeps the crosstalk bound's sessions
+# (about 11 GB each) within the machine's memory.
+SIGNOFF_RUNS   := slice-signoff fac-signoff
+SIGNOFF_CHECKS := flat-timing flat-timing-bad crosstalk-bound crosstalk-bound-bad clock-table clock-table-bad \
+                  cell-targets cell-targets-bad handoff handoff-check handoff-check-bad model-check model-check-bad hold-classes \
+                  hold-classes-bad check-floorplan-slice-routed check-floorplan-fac slice-scan-sim fac-scan-sim fourstate \
+                  saturation saturation-bad eco-bench eco-bench-bad eco-equiv eco-equiv-bad eco-equiv-released
+SIGNOFF_JOBS   ?= 3
 
 signoff:
-	$(MAKE) -k $(SIGNOFF_TARGETS)
+	$(MAKE) -k $(SIGNOFF_RUNS); runs=$$?; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) $(SIGNOFF_CHECKS); checks=$$?; \
+	test $$runs -eq 0 && test $$checks -eq 0
 
 # FOUR-STATE CHECK
 # No control output of fac is unknown once the reset has acted, from a power-up with every
@@ -241,8 +247,8 @@ SCAN_SIM_BAD   := tests/cases/scan_sim/tie_scan_input.sed
 $(SCAN_SIM_BUILD)/fac_slice.v: $(SLICE_BUILD)/final/fac_slice.def
 	mkdir -p $(@D) && $(SCAN_SIM_RVT) $(SLICE_BUILD)/final/fac_slice.v > $@
 
-$(SCAN_SIM_BUILD)/fac.v: $(FAC_BUILD)/final/fac.def
-	mkdir -p $(@D) && $(SCAN_SIM_RVT) $(FAC_BUILD)/final/fac.v > $@
+$(SCAN_SIM_BUILD)/fac.v: $(FAC_TOP)/fac.v
+	mkdir -p $(@D) && $(SCAN_SIM_RVT) $(FAC_TOP)/fac.v > $@
 
 slice-scan-sim: $(SCAN_SIM_BUILD)/fac_slice.v tb/fac_slice_scan_tb.sv
 	test -n "$(SCAN_SIM_CELLS)"

@@ -11,8 +11,8 @@
 XTALK_BUILD  := $(FAC_BUILD)/crosstalk
 XTALK_WINDOW := 30
 XTALK_NETS   := $(XTALK_BUILD)/nominal_func_slow/clock_nets.txt
-XTALK_SPEFS  := $(FAC_BUILD)/eco/fac.spef $(SLICE_BUILD)/route/fac_slice.spef
-XTALK_LOAD   := $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v $(FAC_FUNC) $(FAC_SHIFT) \
+XTALK_SPEFS  := $(FAC_TOP)/fac.spef $(SLICE_BUILD)/route/fac_slice.spef
+XTALK_LOAD   := $(FAC_TOP)/fac.v $(SLICE_BUILD)/final/fac_slice.v $(FAC_FUNC) $(FAC_SHIFT) \
                 constraints/fac_ports.sdc scripts/flat_load.tcl scripts/crosstalk_bound.tcl
 XTALK_RUNS   := func_slow shift_slow func_fast shift_fast
 
@@ -30,7 +30,7 @@ xtalk_corner = $(word 2,$(subst _, ,$(1)))
 define xtalk_session
 	rm -rf $(1) && mkdir -p $(1)
 	MODE=$(2) CORNER=$(3) STEP=$(4) OUT=$(1) WINDOW=$(XTALK_WINDOW) SDC=constraints/fac_$(2).sdc \
-		TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(strip $(5)) \
+		TOP_NETLIST=$(FAC_TOP)/fac.v TOP_SPEF=$(strip $(5)) \
 		SLICE_NETLIST=$(SLICE_BUILD)/final/fac_slice.v SLICE_SPEF=$(strip $(6)) $(7) \
 		$(STA) -no_init -exit scripts/crosstalk_bound.tcl > $(1).log 2>&1; \
 		test -s $(1)/summary.txt || { tail -20 $(1).log; exit 1; }
@@ -52,7 +52,7 @@ $(XTALK_BUILD)/report.txt: $(foreach run,$(XTALK_RUNS),$(XTALK_BUILD)/nominal_$(
 
 # SCALED PARASITICS
 # The clock nets are those of the nominal session's clock tree.
-$(XTALK_BUILD)/spef/top_%.spef: $(FAC_BUILD)/eco/fac.spef $(XTALK_NETS) scripts/crosstalk_spef.py
+$(XTALK_BUILD)/spef/top_%.spef: $(FAC_TOP)/fac.spef $(XTALK_NETS) scripts/crosstalk_spef.py
 	mkdir -p $(@D)
 	python3 scripts/crosstalk_spef.py $< $@ $(XTALK_FACTORS_$*) --clock-nets $(XTALK_NETS) --level top \
 		--table $(@:.spef=.nets)
@@ -90,7 +90,7 @@ crosstalk-bound-bad: $(XTALK_LOAD) $(XTALK_NETS) $(XTALK_BUILD)/nominal_func_slo
 		$(XTALK_BUILD)/spef/slice_late.spef scripts/crosstalk_spef.py scripts/crosstalk_report.py \
 		tests/cases/crosstalk/plant_coupling.py
 	rm -rf $(XTALK_BAD) && mkdir -p $(XTALK_BAD)
-	python3 tests/cases/crosstalk/plant_coupling.py $(FAC_BUILD)/eco/fac.spef $(XTALK_BAD)/fac.spef u_slice3 bc_valid 200
+	python3 tests/cases/crosstalk/plant_coupling.py $(FAC_TOP)/fac.spef $(XTALK_BAD)/fac.spef u_slice3 bc_valid 200
 	python3 scripts/crosstalk_spef.py $(XTALK_BAD)/fac.spef $(XTALK_BAD)/top_late.spef $(XTALK_FACTORS_late) \
 		--clock-nets $(XTALK_NETS) --level top --table $(XTALK_BAD)/top_late.nets
 	$(call xtalk_session,$(XTALK_BAD)/bound_func_slow,func,slow,bound,$(XTALK_BAD)/top_late.spef,\

@@ -63,8 +63,10 @@ eco-bench-list: $(ECO_BUILD)/src/files.f
 	exit $$failed
 
 # ADMISSION ECO ON THE RELEASED LAYOUT
-# The stage reads the released top from build/fac and writes only under build/eco_admission.
-ECO_FAC := build/eco_admission
+# The stage reads the top of release 1.1 from build/fac and writes only under build/eco_admission,
+# which is the released top from release 1.2 on (FAC_TOP). Its netlist, database and parasitics
+# are written with the DEF.
+ECO_FAC := $(FAC_TOP)
 ECO_FAC_VARS = DESIGN=fac BUILD=build RELEASED=$(FAC_BUILD) FLOW_SDC=$(FAC_FUNC) SLICE_VIEWS=$(FAC_VIEWS) \
 	ECO_FLAG_NETLIST=$(ECO_FAC)/flag/flag.v
 
@@ -78,6 +80,9 @@ $(ECO_FAC)/flag/flag.v: eco/fac_admit_saturated.sv tools/eco.mk
 $(ECO_FAC)/fac.def: $(FAC_BUILD)/final/fac.def $(ECO_FAC)/flag/flag.v $(FAC_LATE_FLOW) flow/fac_eco_admission.tcl
 	$(call layout_stage,fac_eco_admission,$(ECO_FAC)/logs/eco.log,$(ECO_FAC_VARS))
 	grep -E '^(BEFORE|AFTER|ECO)' $(ECO_FAC)/logs/eco.log
+
+$(ECO_FAC)/fac.v $(ECO_FAC)/fac.spef: $(ECO_FAC)/fac.def
+	@test -f $@
 
 # EQUIVALENCE OF THE ECO
 # The routed top against the RTL, with each slice compared at its pins and scan held off. The
@@ -124,7 +129,7 @@ eco-equiv-released: $(FAC_BUILD)/final/fac.def $(ECO_EQUIV_INPUTS)
 # released top's synthesis. This netlist is never laid out.
 ECO_SYNTH := $(ECO_BUILD)/synth
 
-.PHONY: eco-synth eco-gds eco-frozen eco-signoff
+.PHONY: eco-synth eco-gds eco-frozen
 eco-synth: $(ECO_SYNTH)/fac.v
 
 $(ECO_SYNTH)/fac.v: $(ECO_BUILD)/src/files.f $(FAC_SDC) $(FAC_VIEWS)/fac_slice_SS.lib tools/synth_fac.tcl tools/top.mk
@@ -144,13 +149,14 @@ $(ECO_FAC)/fac.gds: $(ECO_FAC)/fac.def $(SLICE_BUILD)/final/fac_slice.gds $(FAC_
 	@tail -1 $(ECO_FAC)/logs/gds.log
 
 # SIGN-OFF OF THE ECO'D TOP
-# signoff/fac_eco.toml holds the ECO'd layout to the release's limits, with the released final
-# DEF as the start of its frozen check. eco-frozen runs that check alone.
-ECO_SIGNOFF := signoff/fac_eco.toml
+# From release 1.2, signoff/fac.toml holds the ECO'd top to the release's limits, with the final
+# DEF of release 1.1 as the start of its frozen check, so fac-signoff judges it. The patched
+# copies and their synthesis come first, and the CI's groups read the patched copies too.
+# eco-frozen runs the frozen check alone.
 ECO_SIGNOFF_INPUTS = $(ECO_FAC)/fac.def $(ECO_FAC)/fac.gds $(ECO_SYNTH)/fac.v $(ECO_BUILD)/src/files.f $(FAC_BUILD)/final/fac.def
 
-eco-frozen: $(ECO_FAC)/fac.def $(FAC_BUILD)/final/fac.def fac-views
-	$(call signoff_groups,$(ECO_SIGNOFF),frozen,$(ECO_FAC)/signoff_frozen)
+fac-signoff: $(ECO_SIGNOFF_INPUTS)
+ci-signoff fac-early: $(ECO_BUILD)/src/files.f
 
-eco-signoff: $(ECO_SIGNOFF_INPUTS) fac-views
-	$(call signoff_run,$(ECO_SIGNOFF),$(ECO_FAC)/signoff,$(ECO_FAC)/logs/signoff.log)
+eco-frozen: $(ECO_FAC)/fac.def $(FAC_BUILD)/final/fac.def fac-views
+	$(call signoff_groups,$(FAC_SIGNOFF),frozen,$(ECO_FAC)/signoff_frozen)

@@ -13,6 +13,9 @@ FAC_FUNC    := constraints/fac_func.sdc
 FAC_SHIFT   := constraints/fac_shift.sdc
 FAC_SDC     := $(FAC_FUNC) $(FAC_SHIFT) constraints/fac_ports.sdc
 FAC_SIGNOFF ?= signoff/fac.toml
+# The released top: from release 1.2 the admission ECO on the routed top of release 1.1
+# (flow/eco.mk), whose stage writes the netlist, DEF, database and parasitics side by side.
+FAC_TOP     := build/eco_admission
 FAC_VIEWS   := $(FAC_BUILD)/views
 FAC_VARS     = DESIGN=fac BUILD=$(FAC_BUILD) FLOW_SDC=$(FAC_FUNC) SLICE_VIEWS=$(FAC_VIEWS)
 FAC_FLOW     = flow/load.tcl flow/fac/slice.tcl tools/tools.mk tools/flow_hooks.tcl
@@ -112,7 +115,7 @@ $(SLICE_BUILD)/hold_classes.txt: $(SLICE_BUILD)/final/fac_slice.def scripts/hold
 		|| { tail -20 $(SLICE_BUILD)/logs/hold_classes.log; exit 1; }
 	@cat $@
 
-$(FAC_BUILD)/hold_classes.txt: $(FAC_BUILD)/final/fac.def $(FAC_VIEWS)/fac_slice.lef scripts/hold_classes.tcl
+$(FAC_BUILD)/hold_classes.txt: $(FAC_TOP)/fac.def $(FAC_VIEWS)/fac_slice.lef scripts/hold_classes.tcl
 	LEVEL=fac DEF=$< SLICE_LEF=$(FAC_VIEWS)/fac_slice.lef OUT=$@ $(HOLD_CLASSES) > $(FAC_BUILD)/logs/hold_classes.log 2>&1 \
 		|| { tail -20 $(FAC_BUILD)/logs/hold_classes.log; exit 1; }
 	@cat $@
@@ -134,7 +137,7 @@ hold-classes-bad: $(SLICE_BUILD)/final/fac_slice.def scripts/hold_classes.tcl te
 STA ?= sta
 FLAT_BUILD  := $(FAC_BUILD)/flat
 FLAT_RUNS   := func_slow func_fast shift_slow shift_fast
-FLAT_INPUTS := $(FAC_BUILD)/final/fac.v $(FAC_BUILD)/eco/fac.spef $(SLICE_BUILD)/final/fac_slice.v \
+FLAT_INPUTS := $(FAC_TOP)/fac.v $(FAC_TOP)/fac.spef $(SLICE_BUILD)/final/fac_slice.v \
                $(SLICE_BUILD)/route/fac_slice.spef
 FLAT_LINE    = ^FLAT \S+ \S+ setup_wns_ps -?[0-9.]+ setup_tns_ps -?[0-9.]+ hold_wns_ps -?[0-9.]+ hold_tns_ps -?[0-9.]+ unannotated [0-9]+$$
 FLAT_SCAN_EN = ^SCAN_EN shift \S+ reached ([1-9][0-9]*) setup_timed \1 hold_timed \1 setup_wns_ps -?[0-9.]+ hold_wns_ps -?[0-9.]+ settle_ps [0-9.]+$$
@@ -151,7 +154,7 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run)/summary.txt)
 
 # $(call flat_run,MODE,CORNER,SDC,OUT_DIR)
 flat_run = mkdir -p $(4) && MODE=$(1) CORNER=$(2) OUT=$(4) SDC=$(3) \
-	TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(FAC_BUILD)/eco/fac.spef \
+	TOP_NETLIST=$(FAC_TOP)/fac.v TOP_SPEF=$(FAC_TOP)/fac.spef \
 	SLICE_NETLIST=$(SLICE_BUILD)/final/fac_slice.v SLICE_SPEF=$(SLICE_BUILD)/route/fac_slice.spef \
 	$(STA) -no_init -exit scripts/flat_timing.tcl > $(4).log 2>&1; \
 	test -s $(4)/summary.txt || { tail -20 $(4).log; exit 1; }
@@ -178,7 +181,7 @@ flat-timing-bad: $(FLAT_INPUTS) $(FAC_SHIFT) constraints/fac_ports.sdc scripts/f
 # Every sink of the flat design at SS against the budget, with the same table at FF for
 # reference. The bad case reads the slice's parasitics with every resistance four times over,
 # and must fail.
-CLOCK_TABLE_VARS = MODE=func SDC=$(FAC_FUNC) TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(FAC_BUILD)/eco/fac.spef \
+CLOCK_TABLE_VARS = MODE=func SDC=$(FAC_FUNC) TOP_NETLIST=$(FAC_TOP)/fac.v TOP_SPEF=$(FAC_TOP)/fac.spef \
 	SLICE_NETLIST=$(SLICE_BUILD)/final/fac_slice.v
 
 clock-table: $(FLAT_INPUTS) $(FAC_FUNC) scripts/flat_load.tcl scripts/clock_table.tcl
@@ -236,20 +239,20 @@ clock-table-bad: $(FLAT_INPUTS) $(FAC_FUNC) scripts/flat_load.tcl scripts/clock_
 CELL_LEFS = $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 CELL_PLAN ?= doc/plan.rst
 
-cell-targets: $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v scripts/cell_targets.py $(CELL_PLAN)
-	python3 scripts/cell_targets.py $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v $(CELL_LEFS) --plan $(CELL_PLAN)
+cell-targets: $(FAC_TOP)/fac.v $(SLICE_BUILD)/final/fac_slice.v scripts/cell_targets.py $(CELL_PLAN)
+	python3 scripts/cell_targets.py $(FAC_TOP)/fac.v $(SLICE_BUILD)/final/fac_slice.v $(CELL_LEFS) --plan $(CELL_PLAN)
 
-cell-targets-bad: $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v scripts/cell_targets.py $(CELL_PLAN) \
+cell-targets-bad: $(FAC_TOP)/fac.v $(SLICE_BUILD)/final/fac_slice.v scripts/cell_targets.py $(CELL_PLAN) \
 		tests/cases/cell_targets/slvt_hold.sed tests/cases/cell_targets/plan_figure.sed
 	mkdir -p $(FAC_BUILD)/cell_bad
-	sed -E -f tests/cases/cell_targets/slvt_hold.sed $(FAC_BUILD)/final/fac.v > $(FAC_BUILD)/cell_bad/fac.v
+	sed -E -f tests/cases/cell_targets/slvt_hold.sed $(FAC_TOP)/fac.v > $(FAC_BUILD)/cell_bad/fac.v
 	! python3 scripts/cell_targets.py $(FAC_BUILD)/cell_bad/fac.v $(SLICE_BUILD)/final/fac_slice.v $(CELL_LEFS) \
 		--plan $(CELL_PLAN) > $(FAC_BUILD)/cell_bad/report.txt
 	grep -E '^FAIL (slvt|hold_buffers)/fac:' $(FAC_BUILD)/cell_bad/report.txt
 	@test $$(grep -cE '^FAIL (slvt|hold_buffers)/fac:' $(FAC_BUILD)/cell_bad/report.txt) -eq 2
 	@echo "cell targets failed on the SLVT netlist with hold buffer names, as they must"
 	sed -E -f tests/cases/cell_targets/plan_figure.sed $(CELL_PLAN) > $(FAC_BUILD)/cell_bad/plan.rst
-	! python3 scripts/cell_targets.py $(FAC_BUILD)/final/fac.v $(SLICE_BUILD)/final/fac_slice.v $(CELL_LEFS) \
+	! python3 scripts/cell_targets.py $(FAC_TOP)/fac.v $(SLICE_BUILD)/final/fac_slice.v $(CELL_LEFS) \
 		--plan $(FAC_BUILD)/cell_bad/plan.rst > $(FAC_BUILD)/cell_bad/plan_report.txt
 	grep -E '^FAIL cells/fac: .*no planned size' $(FAC_BUILD)/cell_bad/plan_report.txt
 	@echo "cell targets failed on a plan without a readable top size, as they must"
@@ -278,11 +281,12 @@ FAC_CORNER_SS  = slow
 FAC_CORNER_TT  = typical
 FAC_CORNER_FF  = fast
 
-fac-handoff: $(FAC_BUILD)/final/fac.gds $(FAC_HANDOFF)/fac.lef $(FAC_HANDOFF)/fac_SS.lib $(FAC_HANDOFF)/fac_TT.lib \
+fac-handoff: $(FAC_TOP)/fac.gds $(FAC_HANDOFF)/fac.lef $(FAC_HANDOFF)/fac_SS.lib $(FAC_HANDOFF)/fac_TT.lib \
              $(FAC_HANDOFF)/fac_FF.lib fac-route-picture
 
-$(FAC_HANDOFF)/fac_%.lib: $(FAC_BUILD)/final/fac.def $(FAC_LATE_FLOW) $(FAC_VIEWS)/fac_slice_TT.lib flow/views.tcl
-	$(call layout_stage,views,$(FAC_BUILD)/logs/handoff_$*.log,$(FAC_VARS) CORNERS=$(FAC_CORNER_$*) VIEWS=$(FAC_HANDOFF))
+$(FAC_HANDOFF)/fac_%.lib: $(FAC_TOP)/fac.def $(FAC_TOP)/fac.spef $(FAC_LATE_FLOW) $(FAC_VIEWS)/fac_slice_TT.lib flow/views.tcl
+	$(call layout_stage,views,$(FAC_BUILD)/logs/handoff_$*.log,$(FAC_VARS) CORNERS=$(FAC_CORNER_$*) VIEWS=$(FAC_HANDOFF) \
+		VIEW_DB=$(FAC_TOP)/fac.odb VIEW_SPEF=$(FAC_TOP)/fac.spef)
 
 $(FAC_HANDOFF)/fac.lef: $(FAC_HANDOFF)/fac_SS.lib
 	@test -f $@ && touch -r $< $@
@@ -295,12 +299,12 @@ run-pictures: $(FAC_BUILD)/fac_route.png $(SLICE_BUILD)/fac_slice_route.png
 
 # SIGN-OFF OF THE ROUTED TOP
 # The slice's own run must have passed on the same GDS, or the levels check stays open.
-fac-signoff: $(FAC_BUILD)/final/fac.def $(FAC_BUILD)/final/fac.gds fac-views
+fac-signoff: $(FAC_TOP)/fac.def $(FAC_TOP)/fac.gds fac-views
 	$(call signoff_run,$(FAC_SIGNOFF),$(FAC_BUILD)/signoff,$(FAC_BUILD)/logs/signoff.log)
 
 fac-route-picture: $(FAC_BUILD)/fac_route.png
 
-$(FAC_BUILD)/fac_route.png: $(FAC_BUILD)/final/fac.def flow/fac_route_picture.tcl
+$(FAC_BUILD)/fac_route.png: $(FAC_TOP)/fac.def flow/fac_route_picture.tcl
 	QT_QPA_PLATFORM=offscreen SLICE_VIEWS=$(FAC_VIEWS) PICTURE_DEF=$< PICTURE=$@ \
 		$(OPENROAD) -exit -no_init flow/fac_route_picture.tcl > $(FAC_BUILD)/logs/route_picture.log 2>&1 \
 		|| { tail -20 $(FAC_BUILD)/logs/route_picture.log; exit 1; }

@@ -21,7 +21,7 @@ handoff: $(HANDOFF_TOP_FILES) $(HANDOFF_SLICE_FILES)
 
 # LAYOUT, ABSTRACTS AND TIMING MODELS
 # The partition's abstract is the copy that the top was built with, clipped to the outline.
-$(HANDOFF_TOP)/fac.gds: $(FAC_BUILD)/final/fac.gds
+$(HANDOFF_TOP)/fac.gds: $(FAC_TOP)/fac.gds
 	mkdir -p $(@D) && cp $< $@
 
 $(HANDOFF_TOP)/fac.lef: $(FAC_HANDOFF)/fac.lef
@@ -43,13 +43,13 @@ $(HANDOFF_SLICE)/fac_slice_SS.lib $(HANDOFF_SLICE)/fac_slice_TT.lib $(HANDOFF_SL
 # NETLISTS AND PARASITICS
 # The top's file holds the slice's module ahead of its own, so that it reads alone. The kit's
 # extraction rules have one corner, so the top's parasitics at SS and FF are the same extraction.
-$(HANDOFF_TOP)/fac.v: $(FAC_BUILD)/final/fac.def $(SLICE_BUILD)/final/fac_slice.def
-	mkdir -p $(@D) && cat $(SLICE_BUILD)/final/fac_slice.v $(FAC_BUILD)/final/fac.v > $@
+$(HANDOFF_TOP)/fac.v: $(FAC_TOP)/fac.v $(SLICE_BUILD)/final/fac_slice.def
+	mkdir -p $(@D) && cat $(SLICE_BUILD)/final/fac_slice.v $(FAC_TOP)/fac.v > $@
 
 $(HANDOFF_SLICE)/fac_slice.v: $(SLICE_BUILD)/final/fac_slice.def
 	mkdir -p $(@D) && cp $(SLICE_BUILD)/final/fac_slice.v $@
 
-$(HANDOFF_TOP)/fac_SS.spef $(HANDOFF_TOP)/fac_FF.spef: $(FAC_BUILD)/eco/fac.spef
+$(HANDOFF_TOP)/fac_SS.spef $(HANDOFF_TOP)/fac_FF.spef: $(FAC_TOP)/fac.spef
 	mkdir -p $(@D) && cp $< $@
 
 $(HANDOFF_SLICE)/fac_slice.spef: $(SLICE_BUILD)/route/fac_slice.spef
@@ -62,10 +62,10 @@ HANDOFF_SDC = STEP=write CORNER=$(FAC_CORNER_$(word 2,$(subst _, ,$*))) SHIPPED_
 	SLACKS=$(HANDOFF_CHECKS)/$(notdir $(@:.sdc=.slacks)) $(OPENROAD) -exit -no_init -threads 4 scripts/handoff_sdc.tcl \
 	> $(HANDOFF_CHECKS)/$(notdir $(@:.sdc=_write.log)) 2>&1 || { tail -20 $(HANDOFF_CHECKS)/$(notdir $(@:.sdc=_write.log)); exit 1; }
 
-$(HANDOFF_TOP)/fac_%.sdc: $(FAC_BUILD)/final/fac.def $(FAC_BUILD)/eco/fac.spef $(FAC_VIEWS)/fac_slice.lef \
+$(HANDOFF_TOP)/fac_%.sdc: $(FAC_TOP)/fac.def $(FAC_TOP)/fac.spef $(FAC_VIEWS)/fac_slice.lef \
 		$(FAC_VIEWS)/fac_slice_SS.lib $(FAC_VIEWS)/fac_slice_FF.lib $(FAC_SDC) scripts/handoff_sdc.tcl
 	mkdir -p $(@D) $(HANDOFF_CHECKS)
-	SDC=constraints/fac_$(word 1,$(subst _, ,$*)).sdc DEF=$(FAC_BUILD)/final/fac.def SPEF=$(FAC_BUILD)/eco/fac.spef \
+	SDC=constraints/fac_$(word 1,$(subst _, ,$*)).sdc DEF=$(FAC_TOP)/fac.def SPEF=$(FAC_TOP)/fac.spef \
 		SLICE_LEF=$(FAC_VIEWS)/fac_slice.lef SLICE_LIB=$(FAC_VIEWS)/fac_slice_$(word 2,$(subst _, ,$*)).lib $(HANDOFF_SDC)
 
 $(HANDOFF_SLICE)/fac_slice_%.sdc: $(SLICE_BUILD)/final/fac_slice.def $(SLICE_BUILD)/route/fac_slice.spef $(SLICE_SDC) \
@@ -90,7 +90,7 @@ handoff-check: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECKS)/fac_$(run).check 
 	@! grep -iE '(warning|error).*fac(_slice)?_(func|shift)_(SS|FF)\.sdc' $(HANDOFF_CHECKS)/*_check.log $(HANDOFF_FLAT)/written_*.log
 
 $(HANDOFF_CHECKS)/fac_%.check: $(HANDOFF_TOP)/fac_%.sdc
-	STEP=check CORNER=$(FAC_CORNER_$(word 2,$(subst _, ,$*))) DEF=$(FAC_BUILD)/final/fac.def SPEF=$(FAC_BUILD)/eco/fac.spef \
+	STEP=check CORNER=$(FAC_CORNER_$(word 2,$(subst _, ,$*))) DEF=$(FAC_TOP)/fac.def SPEF=$(FAC_TOP)/fac.spef \
 		SLICE_LEF=$(FAC_VIEWS)/fac_slice.lef SLICE_LIB=$(FAC_VIEWS)/fac_slice_$(word 2,$(subst _, ,$*)).lib \
 		SHIPPED_SDC=$< SLACKS=$(HANDOFF_CHECKS)/fac_$*.slacks $(OPENROAD) -exit -no_init -threads 4 scripts/handoff_sdc.tcl \
 		> $(HANDOFF_CHECKS)/fac_$*_check.log 2>&1 || { tail -5 $(HANDOFF_CHECKS)/fac_$*_check.log; exit 1; }
@@ -123,11 +123,11 @@ handoff-check-bad: $(HANDOFF_SLICE)/fac_slice_func_SS.sdc $(HANDOFF_CHECKS)/fac_
 # FLAT TIMING WITH EITHER SDC
 # $(call handoff_flat,SDC,MODE_KIT) runs the project's flat timing on the hand-off files.
 handoff_flat = mkdir -p $(@D) && MODE=$(word 1,$(subst _, ,$(2))) CORNER=$(FAC_CORNER_$(word 2,$(subst _, ,$(2)))) \
-	OUT=$(@D) SDC=$(1) TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(HANDOFF_TOP)/fac_$(word 2,$(subst _, ,$(2))).spef \
+	OUT=$(@D) SDC=$(1) TOP_NETLIST=$(FAC_TOP)/fac.v TOP_SPEF=$(HANDOFF_TOP)/fac_$(word 2,$(subst _, ,$(2))).spef \
 	SLICE_NETLIST=$(HANDOFF_SLICE)/fac_slice.v SLICE_SPEF=$(HANDOFF_SLICE)/fac_slice.spef \
 	$(STA) -no_init -exit scripts/flat_timing.tcl > $(@D).log 2>&1; test -s $@ || { tail -20 $(@D).log; exit 1; }
 
-HANDOFF_FLAT_INPUTS = $(FAC_BUILD)/final/fac.v $(HANDOFF_TOP)/fac_SS.spef $(HANDOFF_TOP)/fac_FF.spef \
+HANDOFF_FLAT_INPUTS = $(FAC_TOP)/fac.v $(HANDOFF_TOP)/fac_SS.spef $(HANDOFF_TOP)/fac_FF.spef \
 	$(HANDOFF_SLICE)/fac_slice.v $(HANDOFF_SLICE)/fac_slice.spef scripts/flat_timing.tcl scripts/flat_load.tcl
 
 $(HANDOFF_FLAT)/written_%/summary.txt: $(HANDOFF_TOP)/fac_%.sdc $(HANDOFF_FLAT_INPUTS)
@@ -174,7 +174,7 @@ $(MODEL_CHECK)/fac_slice/%/model.txt: $(SLICE_VIEWS)/fac_slice_%.lib scripts/mod
 
 $(MODEL_CHECK)/fac/%/flat.txt: $(FLAT_INPUTS) scripts/model_check.tcl scripts/flat_load.tcl
 	mkdir -p $(@D)
-	DESIGN=fac VIEW=flat CORNER=$(FAC_CORNER_$*) OUT=$(@D) TOP_NETLIST=$(FAC_BUILD)/final/fac.v TOP_SPEF=$(FAC_BUILD)/eco/fac.spef \
+	DESIGN=fac VIEW=flat CORNER=$(FAC_CORNER_$*) OUT=$(@D) TOP_NETLIST=$(FAC_TOP)/fac.v TOP_SPEF=$(FAC_TOP)/fac.spef \
 		SLICE_NETLIST=$(SLICE_BUILD)/final/fac_slice.v SLICE_SPEF=$(SLICE_BUILD)/route/fac_slice.spef \
 		$(STA) -no_init -exit scripts/model_check.tcl > $(@D)/flat.log 2>&1 || { tail -20 $(@D)/flat.log; exit 1; }
 

@@ -7,7 +7,8 @@ if {$design eq "fac"} {
 set kit [dict get $kit_corner $corners]
 set views $::env(VIEWS)
 set ::clock_tree_built 1
-read_db $build/final/$design.odb
+# VIEW_DB and VIEW_SPEF name a routed top that another stage wrote, such as an ECO's.
+read_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build/final/$design.odb"}]
 
 # CONSTRAINTS WITHOUT PORT DRIVERS
 # A driving cell on the clock port would be counted into every arc of the model (25 ps on
@@ -32,7 +33,7 @@ unset_case_analysis [get_ports scan_en]
 # PARASITICS
 # The routed design's extraction, which fill does not change. The top's comes from its ECO.
 set routed [expr {$design eq "fac" ? "eco" : "route"}]
-read_spef $build/$routed/$design.spef
+read_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$build/$routed/$design.spef"}]
 
 # VIEWS
 # The inputs of a gate that share a signal are timed one by one, as sign-off's timer does. The

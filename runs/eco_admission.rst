@@ -172,7 +172,7 @@ The same run of the released top against the patched RTL took 906 s in its first
 Frozen check
 ------------
 
-The ECO'd top is judged by its own configuration, ``signoff/fac_eco.toml``. It is named ``fac-eco``, a variant of ``fac``, so it includes the top's locked limits. The rest of ``signoff/fac.toml`` is repeated in it, because that file sets its own files and design, which an included file may not override. The two files must therefore be changed together. The design file ``designs/fac_eco.json`` names the patched copies in ``build/eco/src``. A bench holds at most twelve runs, so ``+test=admit +seed=13`` takes the place of ``+test=random +seed=11`` there. The final layout is ``build/eco_admission/fac.def`` with its GDS (``make eco-gds``, the release's merge script, 273 cells under ``fac`` and 8 slices). The synthesized netlist is a new synthesis of the patched copies (``make eco-synth``: 16,146 cells and 6,769 registers, against 16,189 and 6,769 at release 1.1). The ECO stage puts back fill and the rows over the slices itself, so the release's final stage is not run again.
+From release 1.2 the ECO'd top is the released top, and ``signoff/fac.toml`` judges it with the ``[frozen]`` table, as the change request asks. Until the ECO was ready the same table stood in a configuration of its own, ``signoff/fac_eco.toml`` (named ``fac-eco``), so that ``signoff/fac.toml`` could still judge release 1.1; the runs below up to the whole sign-off were made on that file, which held the same keys and limits. The configuration of release 1.1 stands in its commit, c1199bd. The design file ``designs/fac_eco.json`` names the patched copies in ``build/eco/src``. A bench holds at most twelve runs, so ``+test=admit +seed=13`` takes the place of ``+test=random +seed=11`` there. The final layout is ``build/eco_admission/fac.def`` with its GDS (``make eco-gds``, the release's merge script, 273 cells under ``fac`` and 8 slices). The synthesized netlist is a new synthesis of the patched copies (``make eco-synth``: 16,146 cells and 6,769 registers, against 16,189 and 6,769 at release 1.1). The ECO stage puts back fill and the rows over the slices itself, so the release's final stage is not run again.
 
 The ``[frozen]`` table starts from the released final DEF, ``build/fac/final/fac.def``, and keeps placement, clock tree, pins, pin order and outline. A first run without exceptions failed only on placement, at the 27 product registers that the stage resized to SDFHx4 and legalized beside their old places:
 
@@ -220,7 +220,7 @@ The runs were made on the configuration of commit e5bf81f and the targets of com
    signoff run signoff/fac_eco.toml --only equiv,rtl,structure --out build/so-eco-logic -j 2
    signoff run signoff/fac_eco.toml --only lock,design --out build/so-eco-design -j 2
 
-Each ended in ``SIGNOFF PARTIAL fac-eco``. ``make eco-signoff`` runs the whole configuration into ``build/eco_admission/signoff``, and ``make eco-frozen`` the frozen check alone. Neither target has been run.
+Each ended in ``SIGNOFF PARTIAL fac-eco``. ``make fac-signoff`` now runs the whole configuration, and ``make eco-frozen`` the frozen check alone.
 
 Not yet run
 -----------

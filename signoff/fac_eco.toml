@@ -1,136 +1,0 @@
-include = ["signoff/fac.limits.toml", "signoff/fac_bumps.toml"]
-name = "fac-eco"
-design = "designs/fac_eco.json"
-
-# The admission ECO of release 1.2 on the routed top of release 1.1. The patched RTL stands in
-# build/eco/src and is synthesized again for the equivalence check.
-[files]
-synth = "build/eco/synth/fac.v"
-def = "build/eco_admission/fac.def"
-gds = "build/eco_admission/fac.gds"
-
-# FROZEN LAYOUT
-[frozen]
-start = "build/fac/final/fac.def"
-keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-# The flag's 90 gates and its OR (eco_admit*) are new cells, which placement does not judge, so
-# only the product registers that load the flag are listed. They were sized up to SDFHx4 and
-# legalized beside their old places.
-except = [
-    "u_admit.t1_carry[7]$_DFF_P_", "u_admit.t1_carry[9]$_DFF_P_", "u_admit.t1_carry[10]$_DFF_P_",
-    "u_admit.t1_carry[11]$_DFF_P_", "u_admit.t1_carry[14]$_DFF_P_", "u_admit.t1_carry[16]$_DFF_P_",
-    "u_admit.t1_carry[18]$_DFF_P_", "u_admit.t1_carry[20]$_DFF_P_", "u_admit.t1_carry[22]$_DFF_P_",
-    "u_admit.t1_carry[24]$_DFF_P_", "u_admit.t1_carry[25]$_DFF_P_", "u_admit.t1_carry[26]$_DFF_P_",
-    "u_admit.t1_carry[28]$_DFF_P_", "u_admit.t1_carry[29]$_DFF_P_", "u_admit.t1_carry[30]$_DFF_P_",
-    "u_admit.t1_sum[9]$_DFF_P_", "u_admit.t1_sum[10]$_DFF_P_", "u_admit.t1_sum[11]$_DFF_P_",
-    "u_admit.t1_sum[16]$_DFF_P_", "u_admit.t1_sum[17]$_DFF_P_", "u_admit.t1_sum[18]$_DFF_P_",
-    "u_admit.t1_sum[20]$_DFF_P_", "u_admit.t1_sum[24]$_DFF_P_", "u_admit.t1_sum[25]$_DFF_P_",
-    "u_admit.t1_sum[26]$_DFF_P_", "u_admit.t1_sum[28]$_DFF_P_", "u_admit.t1_sum[29]$_DFF_P_",
-]
-reason = "the admission ECO resizes the 27 product registers whose outputs now also drive the saturated flag, and the legalizer moves them to fit"
-
-# The rest is signoff/fac.toml, which cannot be included because it sets its own files and
-# design. Change both files together.
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/fac_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fac_shift.sdc"]
-
-# PARTITION
-[[macro]]
-name = "fac_slice"
-lef = "build/fac/views/fac_slice.lef"
-gds = "build/fac_slice/final/fac_slice.gds"
-report = "build/fac_slice/signoff/report.json"
-lib = { slow = "build/fac/views/fac_slice_SS.lib", typical = "build/fac/views/fac_slice_TT.lib", fast = "build/fac/views/fac_slice_FF.lib" }
-
-# MEMORIES
-[[macro]]
-name = "fakeram7_64x256"
-model = ["macros/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.sv"]
-
-# RESET
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "an outside pin, asserted asynchronously and released through the two-stage synchronizer"
-
-# In shift, scan_en is an input timed at the shift clock rather than held, so the search also
-# reaches the synchronizer's functional input there.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset.u_sync.first_stage"]
-modes = ["shift"]
-reason = "the tester holds rst_n released through the shift, and the same two-stage synchronizer takes it when scan_en is low"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
-
-# PORTS
-[[timing.port]]
-name = "desc_ready"
-modes = ["func"]
-output_ns = [0.0, 0.375]
-
-[[timing.port]]
-name = ["desc_valid", "desc_data*"]
-modes = ["shift"]
-input_ns = [0.0, 0.330]
-
-[[timing.port]]
-name = "exp_ready"
-modes = ["shift"]
-input_ns = [0.0, 0.415]
-
-[[timing.port]]
-name = ["desc_ready", "exp_valid", "exp_data*"]
-modes = ["shift"]
-output_ns = [0.0, 0.375]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.333]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.333]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_en"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["clk", "rst_n", "scan_en", "desc_valid", "desc_data*", "exp_ready", "scan_in*"]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = ["desc_ready", "exp_valid", "exp_data*", "scan_out*"]
-load_ff = 4
