@@ -1,6 +1,6 @@
 name,figure,value
 fac,bench_ingress_mpps,1200
-fac,cell_area_um2,4408.34
+fac,cell_area_um2,4420.12
 fac,core_area_um2,253114
 fac,die_area_um2,253114
 fac,excepted_endpoints,48
@@ -8,11 +8,11 @@ fac,exceptions,6
 fac,hold_slack_ns,0.010515
 fac,max_delays_ns,22.416
 fac,period_ns,0.833
-fac,power_mw,302.418
-fac,setup_slack_ns,0.021222
-fac,synth_cells,16181
+fac,power_mw,302.5
+fac,setup_slack_ns,0.007102
+fac,synth_cells,16138
 fac,timed_endpoints,37086
-fac,wire_length_um,913843
+fac,wire_length_um,915109
 fac_slice,bench_ingress_mpps,1200
 fac_slice,cell_area_um2,4299.89
 fac_slice,core_area_um2,23174.3
