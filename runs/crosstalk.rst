@@ -105,6 +105,8 @@ C      spacing in the slice's route stage and two rounds and sizing     34      
 D      C with a third round at triple spacing                           24       broadcast -45.9, other -14.0, merge -1.6                 +29.4
 E      D, with 60 ps more on the paths into the slices in the top's     5        other -11.8, merge -0.6                                  +30.7
        rounds
+F      E, with the ECO stage's setup and hold repair margins at 5 ps    24       other -32.7, merge -19.2                                 +20.8
+       in place of 10
 ====== ================================================================ ======== ======================================================= ===========
 
 Trials A and B change the released top in place (0 routing violations, 4 minutes). C to E rebuild the top on the slice's new views. Flat setup is nominal flat timing at SS in ``func`` from the same sessions. Hold stays as it was in every trial.
@@ -118,6 +120,14 @@ What the trials show:
 - Sizing alone, without spacing, took the top's worst path at the bound from -123.1 to -18.7 ps in the top's own timing with 3,258 buffers and 1,356 resized cells, and was not routed.
 
 The cost stops E from release. Rebuilding the top on the slice's new views moved its placement, and the ECO stage's hold repair then added 708 buffers (hold at FF read +5.3 ps before it), so the top had 23,569 cells, 13.7% over its planned size against the 10% that ``make cell-targets`` allows. The spacing itself adds no cell and the sizing resized 76. A release with the spacing needs the hold repair held to the endpoints that miss, and then a whole run of every check.
+
+The cause of E's cells lies in the ECO stage's margins. Its setup repair, with a margin of 10 ps, added 332 buffers for one endpoint at +9.7 ps, and its hold repair, with the same margin, added 708 buffers on 16 ``exp_data`` output ports at +5.3 to +9.7 ps (the output port class of the hold buffers went from 59 to 647). Trial F keeps E and lowers both margins to 5 ps. The top then has 22,517 cells (8.7% over plan, within the 10%), 3.22% of its cell area in hold buffers and 6.0% SLVT, with +9.8 ps of setup at SS and +6.6 ps of hold at FF in the ECO stage's own timing. The spacing and sizing rounds ran as in E, but E's setup buffers had also sped up the paths that the bound misses: the flow's sizing at the bound stopped at -25.5 ps on estimated wires (from -92.2 ps), and the flat bound has 24 misses:
+
+- ``ex_sweep_done`` of slices 0, 6 and 7 into ``u_epoch.done``, down to -32.7 ps, with 27.5 to 42.2 fF of coupling on the path. The slice's own output driver drives the top's wire to ``u_epoch``.
+- 15 hash inputs from ``u_ingress.key`` into ``u_hash_a`` and ``u_hash_b``, down to -23.8 ps, with 6 to 15 fF on the path.
+- Five merge paths from ``u_merge.u_node_0_3`` into ``u_node_0_7``, down to -19.2 ps, four of them from one count register with 56.6 fF on the path.
+
+Nominal flat setup at SS fell from +30.7 to +20.8 ps. F keeps the top within its cell plan, so what is left is a timing question: the paths above need a stronger driver at the slice's ``ex_sweep_done`` pin or a buffer beside it at the top, and sizing on the routed extraction rather than on estimated wires. The trial's change against the release flow, with F's margins, is ``trials/crosstalk_spacing.patch`` (``git apply`` on a copy of the checkout; not part of any release). Trial F ran on commit 78a0a1b with that change, from an empty build: the slice, the top, its ECO stage, and a nominal and a bound session of setup at SS in ``func``.
 
 The router's crosstalk repair should not come back for the broadcast or the merge class. Spacing removes those misses without cells, while the repair answered at this top with 1,348 buffers after every late endpoint had met (top size record, run K). Spacing also served the slice class, so crosstalk repair is not needed there either.
 
