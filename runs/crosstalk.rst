@@ -107,6 +107,8 @@ E      D, with 60 ps more on the paths into the slices in the top's     5       
        rounds
 F      E, with the ECO stage's setup and hold repair margins at 5 ps    24       other -32.7, merge -19.2                                 +20.8
        in place of 10
+G      F, with a second sizing round on the routed extraction at a      39       merge -44.4, other -34.9                                 +18.3
+       third of the area weight
 ====== ================================================================ ======== ======================================================= ===========
 
 Trials A and B change the released top in place (0 routing violations, 4 minutes). C to E rebuild the top on the slice's new views. Flat setup is nominal flat timing at SS in ``func`` from the same sessions. Hold stays as it was in every trial.
@@ -127,7 +129,15 @@ The cause of E's cells lies in the ECO stage's margins. Its setup repair, with a
 - 15 hash inputs from ``u_ingress.key`` into ``u_hash_a`` and ``u_hash_b``, down to -23.8 ps, with 6 to 15 fF on the path.
 - Five merge paths from ``u_merge.u_node_0_3`` into ``u_node_0_7``, down to -19.2 ps, four of them from one count register with 56.6 fF on the path.
 
-Nominal flat setup at SS fell from +30.7 to +20.8 ps. F keeps the top within its cell plan, so what is left is a timing question: the paths above need a stronger driver at the slice's ``ex_sweep_done`` pin or a buffer beside it at the top, and sizing on the routed extraction rather than on estimated wires. The trial's change against the release flow, with F's margins, is ``trials/crosstalk_spacing.patch`` (``git apply`` on a copy of the checkout; not part of any release). Trial F ran on commit 78a0a1b with that change, from an empty build: the slice, the top, its ECO stage, and a nominal and a bound session of setup at SS in ``func``.
+Nominal flat setup at SS fell from +30.7 to +20.8 ps. F keeps the top within its cell plan, so what is left is a timing question.
+
+Trial G tried sizing once more on F's routed extraction, at a third of the area weight. The repair found nothing that gained (it resized 14 cells and was taken back), but it had removed the detailed wires of the 1,946 nets that it had touched, and routing them again made the merge hop worse: 39 misses, down to -44.4 ps. The top's cells stayed at 22,517. Sizing alone does not reach these paths. Their worst cases, read in the top's own timing at the bound on G's routed top, name the cause of each class:
+
+- ``ex_sweep_done``: the slice's output drives 36.6 fF of top wire to the first of the top's planned repeaters, with a slew of 310 ps there, so the arc out of the slice takes 554 ps and the wire to the repeater 54 ps. The first repeater belongs beside the slice pin.
+- Hash inputs: an ``FAx1`` sum output, the kit's only full adder, drives 6.7 fF with a slew of 198 ps, 142 ps in one stage. Its buffer belongs beside it, or the hash's synthesis without the full adder.
+- Merge hop from ``u_node_0_3`` to ``u_node_0_7``: an ``OA22x2`` and then a ``BUFx6f`` drive 22.7 and 51.8 fF, and the slew reaches 206 ps at the ``OA331x1`` input. The hop needs repeaters along its wire.
+
+Each is a change of the top's placed repeaters, made before routing, so it needs a new top layout and the admission ECO applied to it again. That is left for a later release. The trial's change against the release flow, with F's margins, is ``trials/crosstalk_spacing.patch`` (``git apply`` on a copy of the checkout; not part of any release). Trials F and G ran on commit 78a0a1b with that change (G with its second round added to the ECO stage), from an empty build: the slice, the top, its ECO stage, and a nominal and a bound session of setup at SS in ``func``. The figures of the three cases above come from ``trials/crosstalk_paths.tcl``, run in the router on G's routed top with the ECO stage's variables, and are not part of any make target. G's round is ``trials/crosstalk_sizing_round2.patch``, applied after F's.
 
 The router's crosstalk repair should not come back for the broadcast or the merge class. Spacing removes those misses without cells, while the repair answered at this top with 1,348 buffers after every late endpoint had met (top size record, run K). Spacing also served the slice class, so crosstalk repair is not needed there either.
 
