@@ -137,7 +137,7 @@ Trial G tried sizing once more on F's routed extraction, at a third of the area 
 - Hash inputs: an ``FAx1`` sum output, the kit's only full adder, drives 6.7 fF with a slew of 198 ps, 142 ps in one stage. Its buffer belongs beside it, or the hash's synthesis without the full adder.
 - Merge hop from ``u_node_0_3`` to ``u_node_0_7``: an ``OA22x2`` and then a ``BUFx6f`` drive 22.7 and 51.8 fF, and the slew reaches 206 ps at the ``OA331x1`` input. The hop needs repeaters along its wire.
 
-Each is a change of the top's placed repeaters, made before routing, so it needs a new top layout and the admission ECO applied to it again. That is left for a later release. The trial's change against the release flow, with F's margins, is ``trials/crosstalk_spacing.patch`` (``git apply`` on a copy of the checkout; not part of any release). Trials F and G ran on commit 78a0a1b with that change (G with its second round added to the ECO stage), from an empty build: the slice, the top, its ECO stage, and a nominal and a bound session of setup at SS in ``func``. The figures of the three cases above come from ``trials/crosstalk_paths.tcl``, run in the router on G's routed top with the ECO stage's variables, and are not part of any make target. G's round is ``trials/crosstalk_sizing_round2.patch``, applied after F's.
+Each is a change of the top's placed repeaters, made before routing, so it needs a new top layout and the admission ECO applied to it again. That is left for a later release. A first attempt at the first case (trial H) gave every slice output a reach of 20 um before its first repeater in the place stage's plan, in place of three quarters of a spacing. The plan then held 2,767 repeaters where F's held 1,542, all 1,225 more on slice output nets, the only nets that the change touches, which no cell plan allows, and the trial was stopped after placement. The change has to be limited to the nets that miss the bound. The trial's change against the release flow, with F's margins, is ``trials/crosstalk_spacing.patch`` (``git apply`` on a copy of the checkout; not part of any release). Trials F and G ran on commit 78a0a1b with that change (G with its second round added to the ECO stage), from an empty build: the slice, the top, its ECO stage, and a nominal and a bound session of setup at SS in ``func``. The figures of the three cases above come from ``trials/crosstalk_paths.tcl``, run in the router on G's routed top with the ECO stage's variables, and are not part of any make target. G's round is ``trials/crosstalk_sizing_round2.patch``, applied after F's.
 
 The router's crosstalk repair should not come back for the broadcast or the merge class. Spacing removes those misses without cells, while the repair answered at this top with 1,348 buffers after every late endpoint had met (top size record, run K). Spacing also served the slice class, so crosstalk repair is not needed there either.
 
