@@ -1,7 +1,19 @@
 Integration notes
 =================
 
-BAMBERG-FAC (``fac``) is the flow-accounting cache of one port group. The processor carries two identical instances, each placed between the packet parser on its north side and the statistics export engine on its south side. It runs on one clock at 1.20 GHz and takes one descriptor in every cycle. Its behaviour at the ports is given in the interface specification, and its floorplan, clocking and budgets in the plan. Every figure marked as measured comes from the runs named beside it, all on the routed design of the ``make signoff`` run recorded in ``runs/`` (commit c3fa5c1, release 1.0).
+BAMBERG-FAC (``fac``) is the flow-accounting cache of one port group. The processor carries two identical instances, each placed between the packet parser on its north side and the statistics export engine on its south side. It runs on one clock at 1.20 GHz and takes one descriptor in every cycle. Its behaviour at the ports is given in the interface specification, and its floorplan, clocking and budgets in the plan. Every figure marked as measured comes from the run named beside it. Where no run is named, it comes from the routed design of the ``make signoff`` run of release 1.0 recorded in ``runs/`` (commit c3fa5c1).
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes one rule of admission, by an ECO on the routed top of release 1.1: a packet is now admitted when its draw is below its threshold or when the threshold is saturated (all ones), as the interface specification's Draw generator and admission section gives it. With ``RATE`` at its reset value 0x3FFFF, every new flow of a packet of 65 bytes or more is now cached; before, such a packet was declined when its draw was all ones, once in 2^24 draws. A rate of 0 still admits nothing. Nothing else changes at the ports:
+
+- No port was added, removed or renamed, and the abstract (``fac.lef``) is byte for byte that of release 1.1. Sign-off's frozen check held the pins, their order, the outline, the placement and the clock tree to the 1.1 layout.
+- The slices did not change, and their views are those of release 1.1.
+- The top's timing models and hand-off SDC were written again from the ECO'd layout. The port budgets in the hand-off SDC moved by 0.7 ps at most (SS) and 0.1 ps (FF), because the ECO resized 27 registers and rerouted four clock leaf nets, which moves the mean clock arrival that the budgets count from.
+- The top's worst setup path is now the one into the admit register, with +7.1 ps at SS (runs/eco_admission.rst). It lies inside the block, and no port budget depends on it.
+
+Figures below that were measured on release 1.1 hold for 1.2 unless the section says otherwise.
 
 Outline and pins
 ----------------
@@ -166,7 +178,7 @@ The chains keep these lengths when the clock tree stage orders them again by clo
 
 Shift runs at 10 ns (100 MHz). ``scan_in`` and ``scan_out`` each have 4,000 ps outside the block, counted like the functional ports. Capture cycles, with ``scan_en`` low, are timed by the functional mode at 833 ps, and ``scan_en`` must be low in functional operation.
 
-The tester switches ``scan_en`` between shift and capture with the timing of the scan inputs, so ``shift`` gives it the same budget of 4,000 ps from the clock edge, and times it from the port to every pin that it reaches, with setup and hold. It must settle at every scan flop's SE pin and every clock gate's test enable within the shift period. Its tree reaches 54,984 pins across both levels: the top's spine and leaves to the eight slice pins, then each slice's own tree. In flat timing of our own build of the release 1.1 layout, the last pin settles 2,538.4 ps after the budget at SS (1,354.3 ps at FF), of which 1,512.6 ps at SS is the top's tree up to the latest slice pin. That leaves +3,268.7 ps of setup at SS and at least +64.4 ps of hold at FF on ``scan_en``. Each slice's own shift constraints give its ``scan_en`` pin 6,000 ps, the tester's 40% and 20% for the top's tree. The hand-off SDC of ``shift`` carries the budget, and the models carry ``scan_en``'s setup and hold arcs.
+The tester switches ``scan_en`` between shift and capture with the timing of the scan inputs, so ``shift`` gives it the same budget of 4,000 ps from the clock edge, and times it from the port to every pin that it reaches, with setup and hold. It must settle at every scan flop's SE pin and every clock gate's test enable within the shift period. Its tree reaches 54,984 pins across both levels: the top's spine and leaves to the eight slice pins, then each slice's own tree. In flat timing of our own build of the release 1.1 layout, the last pin settles 2,538.4 ps after the budget at SS (1,354.3 ps at FF), of which 1,512.6 ps at SS is the top's tree up to the latest slice pin. That leaves +3,268.7 ps of setup at SS and at least +64.4 ps of hold at FF on ``scan_en``. On the ECO'd layout of release 1.2, whose stage rerouted one leaf net of ``scan_en``, the last pin settles 2,541.1 ps after the budget at SS (1,355.8 ps at FF), with +3,266.0 ps of setup and +64.4 ps of hold (``make flat-timing``, clean run of ea9c897). Each slice's own shift constraints give its ``scan_en`` pin 6,000 ps, the tester's 40% and 20% for the top's tree. The hand-off SDC of ``shift`` carries the budget, and the models carry ``scan_en``'s setup and hold arcs.
 
 Supply
 ------
@@ -286,7 +298,7 @@ Notes on the views:
 What is signed off
 ------------------
 
-Release 1.1 is signed off. ``make signoff`` on a clean checkout of commit 4fd88d6 passed both levels' whole sign-off (SIGNOFF PASS, 28 checks for ``fac_slice`` and 29 for ``fac``), and ``signoff run --release`` passed on both levels of the same layout. Flat timing across both levels (+21.2 ps setup at SS, +9.7 ps hold at FF in ``func``, and ``scan_en`` in ``shift``), the clock table, the cell targets, the hand-off check, the model check, the hold buffer classes, the scan shift through every chain of both levels, the four-state check, the saturation bench and the floorplan checks passed, each with its bad case failing as it must. Each level's timing model agrees with its own routed design within 1.4 ps (slice) and 3.5 ps (top) by port group at SS, TT and FF (``runs/model_check.rst``). The crosstalk bound fails on setup at SS and stands in ``signoff/pending``, as the list below says. ``runs/closure.rst`` says how the run went.
+Release 1.2 is signed off. ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit ea9c897 built release 1.1's layout, applied the admission ECO to its routed top and passed both levels' whole sign-off as release runs against the figures recorded at 1540a69 (SIGNOFF PASS, 29 checks for ``fac_slice`` and 31 for ``fac``, whose frozen check judged the ECO against the 1.1 layout). Those figures come from ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of f8e0eb3, and the release runs repeated them. Flat timing across both levels (+7.1 ps setup at SS, +9.7 ps hold at FF in ``func``, and ``scan_en`` in ``shift``), the clock table, the cell targets, the hand-off check, the model check, the hold buffer classes, the scan shift through every chain of both levels, the four-state check, the saturation bench, the floorplan checks, the ECO's bench runs and its equivalence proofs passed, each with its bad case failing as it must. Each level's timing model agrees with its own routed design within 1.4 ps (slice) and 3.5 ps (top) by port group at SS, TT and FF. The crosstalk bound fails on setup at SS and stands in ``signoff/pending``, as the list below says. ``runs/closure.rst`` says how the run went.
 
 What each check leaves out:
 

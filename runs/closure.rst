@@ -1,6 +1,40 @@
 Whole sign-off with the ECO stage and the planned repeaters
 ===========================================================
 
+Release 1.2
+-----------
+
+Two runs on clean checkouts, each with ``build/`` empty and an empty home folder, built both levels of release 1.1 from the released RTL, applied the admission ECO to the routed top (``runs/eco_admission.rst``), ran each level's whole sign-off, the slice's first and then the ECO'd top's, and then the project's own checks, three at a time.
+
+- ``make signoff SIGNOFF_ARGS=--record`` on commit f8e0eb3 gave SIGNOFF PASS for ``fac_slice`` (28 checks) and ``fac`` (30), and wrote the figures that 1540a69 commits in ``runs/signoff.csv``. The machine was shut down while its own checks were running, and their results were lost with it.
+- ``make signoff SIGNOFF_ARGS=--release`` on commit ea9c897, which adds that record and one line of ``signoff/pending``, followed by ``make handoff`` in the same checkout. Each whole sign-off was a release run against the recorded figures. The slice was built in 4 minutes and signed off in 15, the top built and changed by the ECO in 8 and signed off in 64, and the own checks took 92 minutes. ``make signoff`` exited 2, on the crosstalk bound alone, and ``make handoff`` found every hand-off file already built by it and exited 0. The top's abstract in the hand-off is byte for byte the one that the 1.1 checkout wrote.
+
+.. code-block:: text
+
+   SIGNOFF PASS fac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fac: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's 31 checks include the frozen check, which judged the ECO'd layout against the final DEF of release 1.1, and the record check, which found every figure of both levels equal to those recorded at 1540a69, to the record's last digit. A checkout of c1199bd (release 1.1), built from empty for the comparison, gave the same bytes as the run of ea9c897 for the slice's netlist, DEF, abstract and three timing views and for the top's netlist and final DEF before the ECO.
+
+============================================ ============ ==================
+figure, clean run of ea9c897                 fac_slice    fac
+============================================ ============ ==================
+sign-off, setup at SS                        +23.5 ps     +7.1 ps
+sign-off, hold at FF                         +9.7 ps      +10.5 ps
+flat timing, setup at SS / hold at FF        -            +7.1 / +9.7 ps
+``scan_en`` in ``shift``, setup / hold       -            +3,266.0 / +64.4 ps
+``scan_en`` settling, SS / FF                -            2,541.1 / 1,355.8 ps
+model check, largest group difference        1.4 ps       3.5 ps
+hand-off SDC against flat timing             0.05 ps      0.04 ps
+clock insertion / skew, SS                   -            586.9 / 63.4 ps
+static IR drop, worst rail                   0.85%        1.61%
+cells                                        25,041       22,621
+============================================ ============ ==================
+
+The top's setup margin fell from +21.2 ps to +7.1 ps, on the path into the admit register that the ECO lengthened (``runs/eco_admission.rst``). Every own check passed with its bad case failing as it must, except the crosstalk bound, which fails on setup at SS as ``signoff/pending`` lists: 486 endpoints miss it, 79 in the broadcast class (worst -136.4 ps), 351 merge (-90.9 ps), 24 other (-90.0 ps) and 32 slice (-23.7 ps), and hold at FF meets it in every class. The other class's worst path runs from the reset synchronizer to the admission unit's draw state (``u_admit.state[28]``, +21.6 ps nominal), as in release 1.1, where it read -87.9 ps on the bound. No own target other than the crosstalk bound failed.
+
+The routed picture of the top in ``runs/`` is that of the ECO'd top of this run (``make run-pictures``); the slice's came out with the same pixels as before and was left as it was.
+
 Release 1.1
 -----------
 

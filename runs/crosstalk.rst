@@ -39,6 +39,8 @@ Run
 
 ``make crosstalk-bound`` and ``make crosstalk-bound-bad`` ran on our own build of commit 6331c8d, whose flat timing gives +21.2 ps of setup at SS and +9.7 ps of hold at FF in ``func``. Eight sessions ran four at a time, one thread each: 8 minutes for a nominal session and 17 for a bound one, of which the derated clock listing takes 11. The verdict was CROSSTALK FAIL, on setup at SS in ``func`` alone.
 
+On the release 1.2 layout (``make signoff`` on a clean checkout of ea9c897, ``runs/closure.rst``) the verdict and the classes are the same: 486 misses on setup at SS in ``func``, 79 broadcast (worst -136.4 ps), 351 merge (-90.9 ps), 24 other (-90.0 ps) and 32 slice (-23.7 ps), and export +3.1 ps on the bound in place of +3.5 ps. Hold at FF reads as in the table below, except export on the bound at +21.9 ps in place of +22.2 ps. The table and the paths below are those of release 1.1.
+
 Worst slack by class in ps (">30" means no path of the class within the 30 ps listed, ">27" that the hold listing stopped at 20,000 endpoints with +27.5 ps):
 
 ========= ======== ======== ======== ======== ======== ======== ======== ========

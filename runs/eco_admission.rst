@@ -222,8 +222,42 @@ The runs were made on the configuration of commit e5bf81f and the targets of com
 
 Each ended in ``SIGNOFF PARTIAL fac-eco``. ``make fac-signoff`` now runs the whole configuration, and ``make eco-frozen`` the frozen check alone.
 
-Not yet run
------------
+Whole sign-off and release 1.2
+------------------------------
 
-- The whole sign-off of the ECO'd top. Its bench, coverage and mutants on the new bench list, gatesim, size, crossings, the layout and timing groups, DRC and LVS of the merged GDS, levels, goals, faults and record have not run. The timing figures above are the flow's own, not sign-off's. The record check needs a row for ``fac-eco`` in ``signoff.csv``, which only a whole run with ``--record`` writes.
-- The hand-off views of the ECO'd top.
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of commit f8e0eb3, with ``build/`` and the home folder empty. It built release 1.1's layout from the released RTL, the patched copies, their synthesis and the ECO stage, and then ran both levels' whole sign-off and the own checks. ``make signoff SIGNOFF_ARGS=--release`` did the same on a clean checkout of ea9c897, whose sign-offs were release runs against the figures that the first run recorded (``runs/closure.rst``). In both, the top's run judged the ECO'd layout with the frozen check against the 1.1 layout; the lines below are from the run of ea9c897:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  slack        36 of 36 items passed
+   SIGNOFF PASS fac: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its frozen figures are those of the partial run above: 91 cells added, 0 removed, 27 resized, 27 moved, 230 nets rerouted. The mutants on the new bench list left the same two survivors as release 1.1 (a lookup group's clock gate with its clock pin inverted, and the reset term of a seen-bit gate's enable stuck at 0), which ``runs/mutants.rst`` shows no test can catch.
+
+The admit register's path is the top's worst setup path in sign-off, at SS from ``u_admit.t1_carry[10]``; its end reads:
+
+.. code-block:: text
+
+     1    1.0628    0.0245    0.0127    1.3188 ^ remap4158/Y (OAI21x1_ASAP7_75t_SL)
+     1    1.0085    0.0174    0.0098    1.3286 v remap4160/Y (AOI21x1_ASAP7_75t_SL)
+     1    0.9778    0.0136    0.0230    1.3515 v eco_admit_or/Y (OR2x2_ASAP7_75t_SL)
+                    0.0136    0.0001    1.3517 v u_admit.admit$_DFF_P_/D (SDFHx3_ASAP7_75t_R)
+                                        0.0071   slack (MET)
+
+=================================  ================  ================
+sign-off, ``fac``                  1.1               1.2
+=================================  ================  ================
+setup at SS (worst path)           +21.2 ps          +7.1 ps
+hold at FF                         +10.5 ps          +10.5 ps
+flat setup at SS / hold at FF      +21.2 / +9.7 ps   +7.1 / +9.7 ps
+placed cells                       22,530            22,621
+=================================  ================  ================
+
+The path keeps a margin of +7.1 ps, but it lost 23 ps of the +30.4 ps it had: the OR2 adds 23 ps in series and the flag's wires load the product registers. A stronger fix would merge the OR into the compare's last gate, which is a change of the compare's cells beyond the gates that the change request adds; it was not tried.
+
+The fac_slice layout did not change: its netlist, DEF, abstract and three timing views in the run of ea9c897 are byte for byte those that a checkout of c1199bd (release 1.1) built from empty, and so are the top's netlist and final DEF before the ECO. The hand-off views of the ECO'd top are written by ``make handoff`` from the ECO's database and extraction; its abstract is byte for byte that of 1.1, and the port budgets of its standalone SDC moved by 0.7 ps at most, because the resized registers and the four rerouted clock leaf nets move the mean clock arrival that they count from. Flat timing, the clock table, the cell targets, the model check and the hand-off check pass on the ECO'd layout (``runs/closure.rst``).
+
+The release runs of ea9c897 passed on both levels, ``fac_slice`` with 29 checks and ``fac`` with 31, every figure equal to the record of 1540a69 to its last digit.

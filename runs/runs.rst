@@ -82,6 +82,11 @@ release run c1199bd, PASS       fac        sign-off     +21.2    0         +10.5
 admission ECO stage             fac        ECO          +6.8     0         +10.5    -      0     4,420   eco_admission
 admission ECO, frozen only      fac        sign-off     -        -         -        -      -     -       eco_admission
 admission ECO, logic only       fac        sign-off     -        -         -        -      -     -       eco_admission
+whole sign-off of the ECO, PASS fac        sign-off     +7.1     0         +10.5    -      0     4,420   eco_admission
+make signoff f8e0eb3, PASS      fac_slice  sign-off     +23.5    0         +9.7     -      0     4,300   closure
+make signoff f8e0eb3, PASS      fac        sign-off     +7.1     0         +10.5    -      0     4,420   closure
+release make ea9c897, PASS      fac_slice  sign-off     +23.5    0         +9.7     -      0     4,300   closure
+release make ea9c897, PASS      fac        sign-off     +7.1     0         +10.5    -      0     4,420   closure
 =============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
 
-The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed pictures are made by ``make fac-route-picture`` and ``make slice-route-picture`` and reduced to 64 colours for this folder by ``make run-pictures``.
+``release make`` is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout, whose whole sign-offs are release runs. The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed pictures are made by ``make fac-route-picture`` and ``make slice-route-picture`` and reduced to 64 colours for this folder by ``make run-pictures``.
