@@ -111,6 +111,8 @@ F      E, with the ECO stage's setup and hold repair margins at 5 ps    24      
        in place of 10
 G      F, with a second sizing round on the routed extraction at a      39       merge -44.4, other -34.9                                 +18.3
        third of the area weight
+I      F, with a strong buffer beside each weak driver of 10 fF of      24       merge -23.2, other -22.8                                 +21.7
+       coupling or more on a path below the bound, after sizing
 ====== ================================================================ ======== ======================================================= ===========
 
 Trials A and B change the released top in place (0 routing violations, 4 minutes). C to E rebuild the top on the slice's new views. Flat setup is nominal flat timing at SS in ``func`` from the same sessions. Hold stays as it was in every trial.
@@ -139,7 +141,9 @@ Trial G tried sizing once more on F's routed extraction, at a third of the area 
 - Hash inputs: an ``FAx1`` sum output, the kit's only full adder, drives 6.7 fF with a slew of 198 ps, 142 ps in one stage. Its buffer belongs beside it, or the hash's synthesis without the full adder.
 - Merge hop from ``u_node_0_3`` to ``u_node_0_7``: an ``OA22x2`` and then a ``BUFx6f`` drive 22.7 and 51.8 fF, and the slew reaches 206 ps at the ``OA331x1`` input. The hop needs repeaters along its wire.
 
-Each is a change of the top's placed repeaters, made before routing, so it needs a new top layout and the admission ECO applied to it again. That is left for a later release. A first attempt at the first case (trial H) gave every slice output a reach of 20 um before its first repeater in the place stage's plan, in place of three quarters of a spacing. The plan then held 2,767 repeaters where F's held 1,542, all 1,225 more on slice output nets, the only nets that the change touches, which no cell plan allows, and the trial was stopped after placement. The change has to be limited to the nets that miss the bound. The trial's change against the release flow, with F's margins, is ``trials/crosstalk_spacing.patch`` (``git apply`` on a copy of the checkout; not part of any release). Trials F and G ran on commit 78a0a1b with that change (G with its second round added to the ECO stage), from an empty build: the slice, the top, its ECO stage, and a nominal and a bound session of setup at SS in ``func``. The figures of the three cases above come from ``trials/crosstalk_paths.tcl``, run in the router on G's routed top with the ECO stage's variables, and are not part of any make target. G's round is ``trials/crosstalk_sizing_round2.patch``, applied after F's.
+Each is a change of the top's placed repeaters, made before routing, so it needs a new top layout and the admission ECO applied to it again. That is left for a later release. A first attempt at the first case (trial H) gave every slice output a reach of 20 um before its first repeater in the place stage's plan, in place of three quarters of a spacing. The plan then held 2,767 repeaters where F's held 1,542, all 1,225 more on slice output nets, the only nets that the change touches, which no cell plan allows, and the trial was stopped in its ECO stage. The change has to be limited to the nets that miss the bound. The trial's change against the release flow, with F's margins, is ``trials/crosstalk_spacing.patch`` (``git apply`` on a copy of the checkout; not part of any release). Trials F and G ran on commit 78a0a1b with that change (G with its second round added to the ECO stage), from an empty build: the slice, the top, its ECO stage, and a nominal and a bound session of setup at SS in ``func``. The figures of the three cases above come from ``trials/crosstalk_paths.tcl``, run in the router on G's routed top with the ECO stage's variables, and are not part of any make target. G's round is ``trials/crosstalk_sizing_round2.patch``, applied after F's.
+
+Trial I makes the change after routing instead, limited to those nets, in the top's first ECO stage after F's sizing round: on the routed extraction at the bound, every driver on a path below zero that is not a buffer of size 6 or more and drives a net with 10 fF of coupling or more gets a ``BUFx6f`` beside it, which takes its wire (a strong buffer with one far load would get a second one halfway, which no net met). Three nets qualified: ``ex_sweep_done`` of slice 0, an ``XOR2x2`` output in the hashes and a ``BUFx4`` output. The top has 22,520 cells, with +9.8 ps of setup at SS and +6.5 ps of hold at FF in the ECO stage's own timing. The flat bound has 24 misses, worst -23.2 ps (merge) and -22.8 ps (other), against -32.7 ps in F: slice 0's ``ex_sweep_done`` meets the bound now, while those of slices 7 and 6 (-21.8 and -4.7 ps), whose nets stayed under 10 fF of coupling in the top's own timing, and the hash and merge paths of F remain. The buffer beside the slice pin is the fix for that class; the hash inputs and the merge hop need their weak drivers found by slew rather than by the coupling of one net, since their coupling is spread over several short nets. The change is ``trials/crosstalk_drivers.patch``, applied after F's, and I rebuilt the top from its place stage on F's slice.
 
 The router's crosstalk repair should not come back for the broadcast or the merge class. Spacing removes those misses without cells, while the repair answered at this top with 1,348 buffers after every late endpoint had met (top size record, run K). Spacing also served the slice class, so crosstalk repair is not needed there either.
 
