@@ -13,8 +13,9 @@ FAC_FUNC    := constraints/fac_func.sdc
 FAC_SHIFT   := constraints/fac_shift.sdc
 FAC_SDC     := $(FAC_FUNC) $(FAC_SHIFT) constraints/fac_ports.sdc
 FAC_SIGNOFF ?= signoff/fac.toml
-# The released top: from release 1.2 the admission ECO on the routed top of release 1.1
-# (flow/eco.mk), whose stage writes the netlist, DEF, database and parasitics side by side.
+# The released top: from release 1.2 the admission ECO on the routed top that the flow builds
+# from the released RTL (flow/eco.mk), whose stage writes the netlist, DEF, database and
+# parasitics side by side.
 FAC_TOP     := build/eco_admission
 FAC_VIEWS   := $(FAC_BUILD)/views
 FAC_VARS     = DESIGN=fac BUILD=$(FAC_BUILD) FLOW_SDC=$(FAC_FUNC) SLICE_VIEWS=$(FAC_VIEWS)
@@ -84,7 +85,8 @@ $(FAC_BUILD)/route/fac.odb: $(FAC_BUILD)/cts/fac.odb $(FAC_LATE_FLOW) flow/fac_r
 	@cat $(FAC_BUILD)/route/reports/summary.txt $(FAC_BUILD)/route/reports/clock_latency.txt
 
 # ECO on the routed top: timed as sign-off times it, the last misses mended and routed in place.
-$(FAC_BUILD)/eco/fac.odb: $(FAC_BUILD)/route/fac.odb $(FAC_LATE_FLOW) flow/fac_eco.tcl
+$(FAC_BUILD)/eco/fac.odb: $(FAC_BUILD)/route/fac.odb $(FAC_LATE_FLOW) flow/fac_eco.tcl flow/crosstalk_space.tcl \
+		flow/crosstalk_drive.tcl flow/faster_cells.tcl scripts/crosstalk_spef.py
 	$(call layout_stage,fac_eco,$(FAC_BUILD)/logs/eco.log,$(FAC_VARS))
 	@cat $(FAC_BUILD)/eco/reports/before.txt $(FAC_BUILD)/eco/reports/summary.txt
 

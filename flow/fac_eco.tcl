@@ -1,6 +1,9 @@
 source flow/corners.tcl
 source flow/fac/slice.tcl
 source flow/fac/clock_report.tcl
+source flow/crosstalk_space.tcl
+source flow/crosstalk_drive.tcl
+source flow/faster_cells.tcl
 set ::clock_tree_built 1
 set reports $build/eco/reports
 file mkdir $reports
@@ -27,8 +30,8 @@ file rename -force $reports/hold.txt $reports/hold_before.txt
 # Setup with a margin for the extraction of the patched wires, then hold with the margin of
 # the route stage, since a setup fix can take hold slack away. The hold repair pads endpoints
 # that already meet their margin, so it runs only where one is missed.
-set setup_margin 10
-set hold_margin 10
+set setup_margin 5
+set hold_margin 5
 global_route -start_incremental
 if {[sta::worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
@@ -40,6 +43,32 @@ detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt
+
+# CROSSTALK
+# Each step reads the routed extraction at SS with the data nets' coupling counted twice, as
+# make crosstalk-bound does (flow/crosstalk_space.tcl, flow/crosstalk_drive.tcl). A round of
+# spacing moves wires beside the spaced nets, so further rounds follow on the new extraction,
+# the last with triple spacing. Sizing, a strong buffer beside each weak driver of a coupled
+# net, and SLVT cells in place on the paths still within 10 ps take what is left. The slice
+# views carry the slices' own wires at their nominal coupling, and flat timing at the bound
+# read up to 61 ps less than this flow on the paths into the slices, so those keep 60 ps more
+# here.
+set_clock_uncertainty -setup 85 [get_pins u_slice*/clk]
+foreach {round factor} {1 2 2 2 3 3} {
+    write_def $build/eco/${design}_space$round.def
+    extract_routed $build/eco/${design}_space$round.def $build/eco/${design}_space$round.spef
+    space_crosstalk_misses eco top $build/eco/${design}_space$round.spef M7 $factor
+}
+write_def $build/eco/${design}_size.def
+extract_routed $build/eco/${design}_size.def $build/eco/${design}_size.spef
+size_crosstalk_misses eco top $build/eco/${design}_size.spef M7
+write_def $build/eco/${design}_drive.def
+extract_routed $build/eco/${design}_drive.def $build/eco/${design}_drive.spef
+drive_crosstalk_misses eco top $build/eco/${design}_drive.spef M7
+write_def $build/eco/${design}_vt.def
+extract_routed $build/eco/${design}_vt.def $build/eco/${design}_vt.spef
+speed_crosstalk_misses eco top $build/eco/${design}_vt.spef
+unset_clock_uncertainty -setup [get_pins u_slice*/clk]
 check_antennas -report_file $reports/antenna.txt
 
 # Checkpoint, whose DEF the extraction reads.

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/crosstalk_space.tcl
 set ::clock_tree_built 1
 open_stage cts
 set_wire_rc -clock -layer M5
@@ -52,6 +53,14 @@ global_route -start_incremental
 source flow/$design/clock.tcl
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $reports/drc.rpt
+
+# CROSSTALK
+# The nets of the slice's paths that miss the crosstalk bound (setup at SS with the data nets'
+# coupling counted twice, as make crosstalk-bound counts it) get double spacing and are
+# routed again in place (flow/crosstalk_space.tcl).
+write_def $build/route/${design}_space.def
+extract_routed $build/route/${design}_space.def $build/route/${design}_space.spef
+space_crosstalk_misses route slice $build/route/${design}_space.spef M6
 check_antennas -report_file $reports/antenna.txt
 
 # Checkpoint, whose DEF the extraction reads.
