@@ -2,7 +2,7 @@ include tools/eco.mk tools/equivalence.mk
 
 .PHONY: eco-bench eco-bench-bad eco-bench-list
 
-# ECO OF RELEASE 1.2
+# ECO OF RELEASE 1.2, APPLIED AGAIN IN RELEASE 1.3
 # The released RTL, model and bench stay as they are, so that make rebuilds the released
 # layout. The ECO's changes are patches in eco/, which are applied here to copies under
 # build/eco and never to the checkout.
@@ -63,7 +63,8 @@ eco-bench-list: $(ECO_BUILD)/src/files.f
 	exit $$failed
 
 # ADMISSION ECO ON THE RELEASED LAYOUT
-# The stage reads the top of release 1.1 from build/fac and writes only under build/eco_admission,
+# The stage reads the routed top from build/fac (the layout of release 1.1 in release 1.2, the
+# layout with the crosstalk fixes from release 1.3 on) and writes only under build/eco_admission,
 # which is the released top from release 1.2 on (FAC_TOP). Its netlist, database and parasitics
 # are written with the DEF.
 ECO_FAC := $(FAC_TOP)
@@ -77,7 +78,8 @@ eco-flag: $(ECO_FAC)/flag/flag.v
 $(ECO_FAC)/flag/flag.v: eco/fac_admit_saturated.sv tools/eco.mk
 	$(call synthesize_flag,$(@D),$<)
 
-$(ECO_FAC)/fac.def: $(FAC_BUILD)/final/fac.def $(ECO_FAC)/flag/flag.v $(FAC_LATE_FLOW) flow/fac_eco_admission.tcl
+$(ECO_FAC)/fac.def: $(FAC_BUILD)/final/fac.def $(ECO_FAC)/flag/flag.v $(FAC_LATE_FLOW) flow/fac_eco_admission.tcl \
+		flow/faster_cells.tcl
 	$(call layout_stage,fac_eco_admission,$(ECO_FAC)/logs/eco.log,$(ECO_FAC_VARS))
 	grep -E '^(BEFORE|AFTER|ECO)' $(ECO_FAC)/logs/eco.log
 
@@ -150,7 +152,7 @@ $(ECO_FAC)/fac.gds: $(ECO_FAC)/fac.def $(SLICE_BUILD)/final/fac_slice.gds $(FAC_
 
 # SIGN-OFF OF THE ECO'D TOP
 # From release 1.2, signoff/fac.toml holds the ECO'd top to the release's limits, with the final
-# DEF of release 1.1 as the start of its frozen check, so fac-signoff judges it. The patched
+# DEF of the routed top before the ECO as the start of its frozen check, so fac-signoff judges it. The patched
 # copies and their synthesis come first, and the CI's groups read the patched copies too.
 # eco-frozen runs the frozen check alone.
 ECO_SIGNOFF_INPUTS = $(ECO_FAC)/fac.def $(ECO_FAC)/fac.gds $(ECO_SYNTH)/fac.v $(ECO_BUILD)/src/files.f $(FAC_BUILD)/final/fac.def

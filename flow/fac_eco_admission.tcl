@@ -1,13 +1,15 @@
 source flow/corners.tcl
 source flow/fac/slice.tcl
 source flow/fac/clock_report.tcl
+source flow/faster_cells.tcl
 set ::clock_tree_built 1
 set reports $build/eco_admission/reports
 file mkdir $reports
 
 # RELEASED LAYOUT
-# The start is the database that sign-off of release 1.1 reads, with the extraction of its
-# routed wires. Fill changes no net, so that extraction stands for the final database.
+# The start is the routed top before the ECO (in release 1.2 the database that sign-off of
+# release 1.1 read), with the extraction of its routed wires. Fill changes no net, so that
+# extraction stands for the final database.
 read_db $::env(RELEASED)/final/$design.odb
 source $platform/setRC.tcl
 read_spef $::env(RELEASED)/eco/$design.spef
@@ -120,16 +122,25 @@ repair_failing_setup 60
 
 # The flag's wires load the product registers' outputs, which start the admit register's
 # worst paths. The repair does not size flops, so every such register with less than 40 ps
-# of setup slack takes the strongest scan flop of the kit.
-set strong [$tech_db findMaster SDFHx4_ASAP7_75t_R]
+# of setup slack takes the strongest scan flop of the kit in its own flavour. (Release 1.2
+# took the RVT one for every flavour; on the layout of release 1.3, whose product registers
+# are mostly LVT, that made the paths into them miss by up to 23.3 ps.) The larger flop has
+# a longer setup time and its D pin a larger load, so the paths into the changed registers
+# are sized again as above. Before routing, these paths read up to 32 ps better than on the
+# routed extraction (+22.1 against -9.8 ps into t1_sum[16], where the last full adder drives
+# the larger D pin), so what they still miss is mended after routing (FASTER CELLS below).
 foreach net [dict values $registers] {
     set flop_pin [lindex [lmap pin [$net getITerms] {expr {[[$pin getMTerm] getName] eq "QN" ? $pin : [continue]}}] 0]
     set register [$flop_pin getInst]
     set slack [get_property [get_pins [$register getName]/QN] slack_max]
+    set flavour [lindex [split [[$register getMaster] getName] _] end]
+    set strong [$tech_db findMaster SDFHx4_ASAP7_75t_$flavour]
+    if {$strong eq "NULL"} { error "no SDFHx4 of flavour $flavour" }
     if {$slack < 40 && [[$register getMaster] getName] ne [$strong getName]} {
         $register swapMaster $strong
     }
 }
+repair_failing_setup 60
 set resized {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -183,6 +194,15 @@ save_stage eco_admission
 
 # EXTRACTED TIMING AFTER
 extract_routed $build/eco_admission/$design.def $build/eco_admission/$design.spef
+
+# FASTER CELLS
+# Every path within 5 ps of failing setup on the routed extraction (before the ECO the top's
+# worst was +25.5 ps, so only the ECO's paths are there) has its combinational cells take
+# SLVT in place (flow/faster_cells.tcl). The wires stay as routed, so the extraction stands,
+# and the stage is saved again with the new cells.
+if {[speed_paths 5 20 4 $reports/faster_cells.txt "ECO faster cells"]} {
+    save_stage eco_admission
+}
 report_checks -to $admit -path_delay max -scene slow -fields {slew cap fanout} -digits 1 > $reports/admit_setup_after.txt
 report_checks -to $admit -path_delay min -scene fast -digits 1 > $reports/admit_hold_after.txt
 report_checks -to [get_pins eco_admit_or/B] -path_delay max -scene slow -digits 1 > $reports/flag_setup_after.txt
