@@ -72,4 +72,5 @@ proc speed_crosstalk_misses {stage level spef {margin 10.0} {least_hold 20.0} {r
     set total [speed_paths $margin $least_hold $rounds $build/$stage/crosstalk/faster.txt "CROSSTALK faster cells"]
     puts [format "CROSSTALK bound after faster cells: %.1f ps, %d cells changed, hold at FF %.1f ps" \
         [sta::worst_slack -max -scene slow] $total [sta::worst_slack -min -scene fast]]
+    return $total
 }

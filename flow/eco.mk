@@ -79,7 +79,7 @@ $(ECO_FAC)/flag/flag.v: eco/fac_admit_saturated.sv tools/eco.mk
 	$(call synthesize_flag,$(@D),$<)
 
 $(ECO_FAC)/fac.def: $(FAC_BUILD)/final/fac.def $(ECO_FAC)/flag/flag.v $(FAC_LATE_FLOW) flow/fac_eco_admission.tcl \
-		flow/faster_cells.tcl
+		flow/faster_cells.tcl flow/crosstalk_space.tcl flow/crosstalk_drive.tcl scripts/crosstalk_spef.py
 	$(call layout_stage,fac_eco_admission,$(ECO_FAC)/logs/eco.log,$(ECO_FAC_VARS))
 	grep -E '^(BEFORE|AFTER|ECO)' $(ECO_FAC)/logs/eco.log
 

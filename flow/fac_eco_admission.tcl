@@ -2,6 +2,8 @@ source flow/corners.tcl
 source flow/fac/slice.tcl
 source flow/fac/clock_report.tcl
 source flow/faster_cells.tcl
+source flow/crosstalk_space.tcl
+source flow/crosstalk_drive.tcl
 set ::clock_tree_built 1
 set reports $build/eco_admission/reports
 file mkdir $reports
@@ -198,9 +200,17 @@ extract_routed $build/eco_admission/$design.def $build/eco_admission/$design.spe
 # FASTER CELLS
 # Every path within 5 ps of failing setup on the routed extraction (before the ECO the top's
 # worst was +25.5 ps, so only the ECO's paths are there) has its combinational cells take
-# SLVT in place (flow/faster_cells.tcl). The wires stay as routed, so the extraction stands,
-# and the stage is saved again with the new cells.
-if {[speed_paths 5 20 4 $reports/faster_cells.txt "ECO faster cells"]} {
+# SLVT in place (flow/faster_cells.tcl). The same follows at the crosstalk bound, as the top's
+# ECO stage does it: on the first layout of release 1.3 the ECO's paths missed the bound by
+# up to 37.8 ps (the admit register, and the product registers' inputs), where the top had met
+# it by 10 ps before the ECO. Each round takes the worst path of each endpoint only, and the
+# admit register's many paths took more than the four rounds of the top's stage, so this one
+# has eight. The wires stay as routed, so the extraction stands, and the stage is saved again
+# with the new cells.
+set faster [speed_paths 5 20 4 $reports/faster_cells.txt "ECO faster cells"]
+incr faster [speed_crosstalk_misses eco_admission top $build/eco_admission/$design.spef 10.0 20.0 8]
+read_spef -corner slow $build/eco_admission/$design.spef
+if {$faster} {
     save_stage eco_admission
 }
 report_checks -to $admit -path_delay max -scene slow -fields {slew cap fanout} -digits 1 > $reports/admit_setup_after.txt
