@@ -180,17 +180,22 @@ proc list_paths {file} {
         foreach path_end $ends {
             set pins {}
             set coupling 0.0
-            set nets {}
+            set nets [dict create]
             foreach point [get_property $path_end points] {
                 set pin [get_property $point pin]
                 lappend pins $pin
                 set net [get_nets -quiet -of_objects $pin]
-                if {$net ni {"" NULL}} { lappend nets [get_full_name $net] }
+                if {$net ni {"" NULL}} { dict set nets [get_full_name $net] $net }
             }
             if {$step eq "bound"} {
-                foreach net [lsort -unique $nets] {
+                foreach net [lsort [dict keys $nets]] {
                     set values [net_capacitance $net]
                     if {$values eq ""} {
+                        # A net that nothing loads has no wire, and the extraction writes nothing
+                        # for it: an FAx1 whose CON output drives nothing still has its paths to
+                        # SN run through CON. Any other net missing from the tables is an error.
+                        set loads [get_pins -quiet -of_objects [dict get $nets $net] -filter "direction != output"]
+                        if {[llength $loads] == 0} continue
                         incr unmatched
                     } else {
                         set coupling [expr {$coupling + [lindex $values 1]}]
