@@ -65,6 +65,26 @@ size_crosstalk_misses eco top $build/eco/${design}_size.spef M7
 write_def $build/eco/${design}_drive.def
 extract_routed $build/eco/${design}_drive.def $build/eco/${design}_drive.spef
 drive_crosstalk_misses eco top $build/eco/${design}_drive.spef M7
+
+# SCAN ENABLE SLEW
+# The spacing rounds route the neighbours of the spaced nets again. On the first build of
+# release 1.3 that made the scan_en leaf wires longer: the path from one leaf buffer to the
+# SE pin with the slowest edge went from 627 to 969 ohm, and sign-off found 201 SE pins over
+# the slew limit at SS (388 ps against 320; 184 ps after the route stage). As in the route
+# stage, the electrical repair therefore runs once more with scan_en free and a margin of
+# 20%, on the routed extraction at nominal coupling, and the changed nets are routed in place.
+write_def $build/eco/${design}_slew.def
+extract_routed $build/eco/${design}_slew.def $build/eco/${design}_slew.spef
+read_spef -corner slow $build/eco/${design}_slew.spef
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -violators > $reports/electrical_before_slew_repair.txt
+global_route -start_incremental
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt
 write_def $build/eco/${design}_vt.def
 extract_routed $build/eco/${design}_vt.def $build/eco/${design}_vt.spef
 speed_crosstalk_misses eco top $build/eco/${design}_vt.spef
