@@ -197,6 +197,74 @@ save_stage eco_admission
 # EXTRACTED TIMING AFTER
 extract_routed $build/eco_admission/$design.def $build/eco_admission/$design.spef
 
+# SCAN ENABLE SLEW
+# The incremental route moves neighbours of the new wires. On the release 1.3 top it lengthened
+# the scan_en leaf net of u_config and u_ingress, which runs through the ECO's region, so that
+# 45 SE pins were over the slew limit at SS (345 ps against 320). As in the top's route and
+# ECO stages, the electrical repair then runs with scan_en free and a margin of 20% on the
+# routed extraction. The start cells are locked and kept from changing, so that only its new
+# buffers are legalized, and the nets of the new buffers are routed in place.
+unset_case_analysis [get_ports scan_en]
+set slew_pins [sta::max_slew_violation_count]
+puts "ECO slew pins over the limit with scan_en free: $slew_pins"
+if {$slew_pins} {
+    remove_fillers
+    set slice_rows {}
+    foreach row [$block getRows] {
+        if {![string match SLICE_ROW_* [$row getName]]} continue
+        set origin [$row getOrigin]
+        lappend slice_rows [list [$row getName] [$row getSite] {*}$origin [$row getOrient] [$row getSiteCount] [$row getSpacing]]
+        odb::dbRow_destroy $row
+    }
+    set before [dict create]
+    set held {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+        lappend held [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus LOCKED
+        $inst setDoNotTouch 1
+    }
+    global_route -start_incremental
+    repair_design -slew_margin 20
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} { lappend buffers $inst }
+    }
+    detailed_placement
+    foreach entry $held {
+        [lindex $entry 0] setDoNotTouch 0
+        [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+    }
+    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    foreach row $slice_rows {
+        lassign $row name site x y orient count spacing
+        odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $spacing
+    }
+    global_connect
+    check_placement
+    set slew_nets {}
+    foreach inst $buffers {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $slew_nets} { lappend slew_nets $net }
+        }
+    }
+    foreach net $slew_nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt
+    puts "ECO slew buffers [llength $buffers], nets routed again [llength $slew_nets]"
+    set list [open $reports/cells_changed.txt a]
+    foreach inst $buffers { puts $list "added [$inst getName] [[$inst getMaster] getName]" }
+    close $list
+    save_stage eco_admission
+    extract_routed $build/eco_admission/$design.def $build/eco_admission/$design.spef
+    puts "ECO slew pins over the limit after the repair: [sta::max_slew_violation_count]"
+}
+set_case_analysis 0 [get_ports scan_en]
+
 # FASTER CELLS
 # Every path within 5 ps of failing setup on the routed extraction (before the ECO the top's
 # worst was +25.5 ps, so only the ECO's paths are there) has its combinational cells take
