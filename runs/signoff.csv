@@ -1,18 +1,18 @@
 name,figure,value
 fac,bench_ingress_mpps,1200
-fac,cell_area_um2,4420.12
+fac,cell_area_um2,4360.25
 fac,core_area_um2,253114
 fac,die_area_um2,253114
 fac,excepted_endpoints,48
 fac,exceptions,6
-fac,hold_slack_ns,0.010515
+fac,hold_slack_ns,0.009907
 fac,max_delays_ns,22.416
 fac,period_ns,0.833
-fac,power_mw,302.5
-fac,setup_slack_ns,0.007102
-fac,synth_cells,16138
+fac,power_mw,301.958
+fac,setup_slack_ns,0.026541
+fac,synth_cells,16146
 fac,timed_endpoints,37086
-fac,wire_length_um,915109
+fac,wire_length_um,949924
 fac_slice,bench_ingress_mpps,1200
 fac_slice,cell_area_um2,4299.89
 fac_slice,core_area_um2,23174.3
@@ -21,8 +21,8 @@ fac_slice,excepted_endpoints,0
 fac_slice,exceptions,1
 fac_slice,hold_slack_ns,0.009726
 fac_slice,period_ns,0.833
-fac_slice,power_mw,101.109
-fac_slice,setup_slack_ns,0.023524
+fac_slice,power_mw,101.114
+fac_slice,setup_slack_ns,0.023445
 fac_slice,synth_cells,21500
 fac_slice,timed_endpoints,33743
-fac_slice,wire_length_um,351843
+fac_slice,wire_length_um,352216
