@@ -280,6 +280,8 @@ incr faster [speed_crosstalk_misses eco_admission top $build/eco_admission/$desi
 read_spef -corner slow $build/eco_admission/$design.spef
 if {$faster} {
     save_stage eco_admission
+    # The extraction stands for the saved DEF, whose wires did not change: make reads its date.
+    file mtime $build/eco_admission/$design.spef [clock seconds]
 }
 report_checks -to $admit -path_delay max -scene slow -fields {slew cap fanout} -digits 1 > $reports/admit_setup_after.txt
 report_checks -to $admit -path_delay min -scene fast -digits 1 > $reports/admit_hold_after.txt
