@@ -1,6 +1,44 @@
 Whole sign-off with the ECO stage and the planned repeaters
 ===========================================================
 
+Release 1.3
+-----------
+
+Release 1.3 rebuilds both layouts with the crosstalk fixes (``runs/crosstalk.rst``, section Release 1.3) and applies the admission ECO to the new top again (``runs/eco_admission.rst``). Its runs were made in one clean checkout, with ``build/`` and the home folder empty at the start, which was moved forward to later commits while the run went on; make rebuilt every stage whose inputs changed:
+
+- At commit 6b0d175: the slice from synthesis to GDS and its record sign-off, ``make slice-signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS ``fac_slice`` (28 checks). The top was built through its route stage at the same time.
+- At commit 837ffcd (the admission ECO's paths at the crosstalk bound; no file of the slice changed): the top's ECO stages and ``make fac-signoff SIGNOFF_ARGS=--record``, which failed electrical on 201 SE pins at SS (388 ps against 320), every other check passing. The top's ECO stage and the admission ECO now repair the scan_en tree's slew after their routes.
+- At commit f283298: the top's ECO stages again and ``make fac-signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS ``fac`` (30 checks, the frozen check against the routed top before the admission ECO among them). The own checks of ``make signoff`` ran beside it, the crosstalk bound two sessions at a time and the others one at a time: every own check passed and every bad case failed as it must, with the exceptions said here. The crosstalk bound's bad case was ended by the kernel for memory in its first try (``Out of memory: Killed process ... (sta)``, its session marked first for that), and passed on its own afterwards. The first make of the own checks was stopped after its hand-off step, to run its remaining targets three at a time in a further make. The model check (``make model-check`` and its bad case) and the flat comparisons of ``make handoff-check`` (whose eight port-budget checks had read at most 0.05 ps) had not finished when this record was written, so they are not reported for release 1.3..
+
+The final DEF and netlist of the top from the ECO stages of 837ffcd in our working build were byte for byte those of the clean build at the same commit.
+
+.. code-block:: text
+
+   SIGNOFF PASS fac_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fac: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The record check is not applicable in a record run, which writes the figures that ``runs/signoff.csv`` now holds. The first record run of the top, at 837ffcd, also wrote its figures there before it failed; the second overwrote them.
+
+============================================ ============ ==================
+figure, clean build of release 1.3           fac_slice    fac
+============================================ ============ ==================
+sign-off, setup at SS                        +23.4 ps     +26.5 ps
+sign-off, hold at FF                         +9.7 ps      +9.9 ps
+flat timing, setup at SS / hold at FF        -            +35.6 / +9.7 ps
+crosstalk bound, setup at SS / hold at FF    -            +0.8 / +1.1 ps
+``scan_en`` in ``shift``, setup / hold       -            +3,183.7 / +71.9 ps
+``scan_en`` settling, SS / FF                -            2,627.9 / 1,480.5 ps
+model check, largest group difference        not finished not finished
+hand-off SDC against flat timing             0.05 ps      0.04 ps
+clock insertion / skew, SS                   -            588.9 / 66.6 ps
+static IR drop, worst rail                   0.85%        1.67%
+cells                                        25,041       22,670
+============================================ ============ ==================
+
+The top's worst setup path in sign-off is now ``exp_ready`` into ``u_merge.count[1]`` (+26.5 ps); the admit register's path, the worst of release 1.2 at +7.1 ps, has +42.4 ps in the admission ECO's own timing after the SLVT step at the crosstalk bound.
+
+No release run (``signoff run --release``) has been made on release 1.3 yet; release 1.2 stays the released build until one passes against these records.
+
 Release 1.2
 -----------
 

@@ -1,7 +1,9 @@
 Crosstalk bound on the flat routed design
 =========================================
 
-Neither sign-off nor the router's repairs (crosstalk repair is off from the top's route stage on) analyze crosstalk. The broadcast and merge buses run several hundred um side by side along the bands, and the extraction gives their wires more coupling than ground capacitance. We therefore bound the delay that crosstalk can add or remove with ``make crosstalk-bound``, on the flat design that flat timing reads: both routed netlists, the top's extraction from its ECO stage and the slice's extraction on each of the eight instances, in ``func`` and ``shift``.
+Neither sign-off nor the router's repairs (crosstalk repair is off from the top's route stage on) analyze crosstalk. The broadcast and merge buses run several hundred um side by side along the bands, and the extraction gives their wires more coupling than ground capacitance. We therefore bound the delay that crosstalk can add or remove with ``make crosstalk-bound``, on the flat design that flat timing reads: both routed netlists, the top's extraction from its last ECO stage and the slice's extraction on each of the eight instances, in ``func`` and ``shift``.
+
+Releases 1.1 and 1.2 missed the bound on setup at SS (486 endpoints, worst -136.4 ps) and listed the miss as open. From release 1.3 the flow mends the misses at their causes, in the slice's route stage and the top's ECO stages (section Release 1.3 below), and the check passes.
 
 Method
 ------
@@ -38,6 +40,8 @@ Run
 ---
 
 ``make crosstalk-bound`` and ``make crosstalk-bound-bad`` ran on our own build of commit 6331c8d, whose flat timing gives +21.2 ps of setup at SS and +9.7 ps of hold at FF in ``func``. Eight sessions ran four at a time, one thread each: 8 minutes for a nominal session and 17 for a bound one, of which the derated clock listing takes 11. The verdict was CROSSTALK FAIL, on setup at SS in ``func`` alone.
+
+On the release 1.3 layout the check passes: no path is below zero on the bound in any check (section Release 1.3 for the figures). Its first full run there stopped with CROSSTALK ERROR instead of a verdict, because one net of the listed hold paths at FF in ``func`` had no capacitance in the tables: the CON output of a full adder that drives nothing, through which the timer's paths to the adder's SN output run. The extraction writes nothing for a net without a wire, so the check now counts a net that nothing loads as no wire; any other net missing from the tables still stops it.
 
 On the release 1.2 layout (``make signoff`` on a clean checkout of ea9c897, ``runs/closure.rst``) the verdict and the classes are the same: 486 misses on setup at SS in ``func``, 79 broadcast (worst -136.4 ps), 351 merge (-90.9 ps), 24 other (-90.0 ps) and 32 slice (-23.7 ps), and export +3.1 ps on the bound in place of +3.5 ps. Hold at FF reads as in the table below, except export on the bound at +21.9 ps in place of +22.2 ps. The table and the paths below are those of release 1.1.
 
@@ -113,6 +117,10 @@ G      F, with a second sizing round on the routed extraction at a      39      
        third of the area weight
 I      F, with a strong buffer beside each weak driver of 10 fF of      24       merge -23.2, other -22.8                                 +21.7
        coupling or more on a path below the bound, after sizing
+J      I, with the buffer also beside each driver whose output slew     \-       in the flow's own timing: -51.4 after one round          \-
+       at the bound reaches 100 ps, on paths within 5 ps, two rounds
+K      I, then SLVT in place on the cells of the paths within 10 ps     0        at the bound (release 1.3, with the admission ECO        +35.6
+       of the bound, in rounds                                                   mended the same way): slice +0.8, other +3.8
 ====== ================================================================ ======== ======================================================= ===========
 
 Trials A and B change the released top in place (0 routing violations, 4 minutes). C to E rebuild the top on the slice's new views. Flat setup is nominal flat timing at SS in ``func`` from the same sessions. Hold stays as it was in every trial.
@@ -141,11 +149,41 @@ Trial G tried sizing once more on F's routed extraction, at a third of the area 
 - Hash inputs: an ``FAx1`` sum output, the kit's only full adder, drives 6.7 fF with a slew of 198 ps, 142 ps in one stage. Its buffer belongs beside it, or the hash's synthesis without the full adder.
 - Merge hop from ``u_node_0_3`` to ``u_node_0_7``: an ``OA22x2`` and then a ``BUFx6f`` drive 22.7 and 51.8 fF, and the slew reaches 206 ps at the ``OA331x1`` input. The hop needs repeaters along its wire.
 
-Each is a change of the top's placed repeaters, made before routing, so it needs a new top layout and the admission ECO applied to it again. That is left for a later release. A first attempt at the first case (trial H) gave every slice output a reach of 20 um before its first repeater in the place stage's plan, in place of three quarters of a spacing. The plan then held 2,767 repeaters where F's held 1,542, all 1,225 more on slice output nets, the only nets that the change touches, which no cell plan allows, and the trial was stopped in its ECO stage. The change has to be limited to the nets that miss the bound. The trial's change against the release flow, with F's margins, is ``trials/crosstalk_spacing.patch`` (``git apply`` on a copy of the checkout; not part of any release). Trials F and G ran on commit 78a0a1b with that change (G with its second round added to the ECO stage), from an empty build: the slice, the top, its ECO stage, and a nominal and a bound session of setup at SS in ``func``. The figures of the three cases above come from ``trials/crosstalk_paths.tcl``, run in the router on G's routed top with the ECO stage's variables, and are not part of any make target. G's round is ``trials/crosstalk_sizing_round2.patch``, applied after F's.
+Each is a change of the top's placed repeaters, made before routing, so it needs a new top layout and the admission ECO applied to it again; release 1.3 is that layout (section Release 1.3). A first attempt at the first case (trial H) gave every slice output a reach of 20 um before its first repeater in the place stage's plan, in place of three quarters of a spacing. The plan then held 2,767 repeaters where F's held 1,542, all 1,225 more on slice output nets, the only nets that the change touches, which no cell plan allows, and the trial was stopped in its ECO stage. The change has to be limited to the nets that miss the bound. The trial's change against the release flow, with F's margins, is ``trials/crosstalk_spacing.patch`` (``git apply`` on a copy of the checkout; not part of any release). Trials F and G ran on commit 78a0a1b with that change (G with its second round added to the ECO stage), from an empty build: the slice, the top, its ECO stage, and a nominal and a bound session of setup at SS in ``func``. The figures of the three cases above come from ``trials/crosstalk_paths.tcl``, run in the router on G's routed top with the ECO stage's variables, and are not part of any make target. G's round is ``trials/crosstalk_sizing_round2.patch``, applied after F's.
 
 Trial I makes the change after routing instead, limited to those nets, in the top's first ECO stage after F's sizing round: on the routed extraction at the bound, every driver on a path below zero that is not a buffer of size 6 or more and drives a net with 10 fF of coupling or more gets a ``BUFx6f`` beside it, which takes its wire (a strong buffer with one far load would get a second one halfway, which no net met). Three nets qualified: ``ex_sweep_done`` of slice 0, an ``XOR2x2`` output in the hashes and a ``BUFx4`` output. The top has 22,520 cells, with +9.8 ps of setup at SS and +6.5 ps of hold at FF in the ECO stage's own timing. The flat bound has 24 misses, worst -23.2 ps (merge) and -22.8 ps (other), against -32.7 ps in F: slice 0's ``ex_sweep_done`` meets the bound now, while those of slices 7 and 6 (-21.8 and -4.7 ps), whose nets stayed under 10 fF of coupling in the top's own timing, and the hash and merge paths of F remain. The buffer beside the slice pin is the fix for that class; the hash inputs and the merge hop need their weak drivers found by slew rather than by the coupling of one net, since their coupling is spread over several short nets. The change is ``trials/crosstalk_drivers.patch``, applied after F's, and I rebuilt the top from its place stage on F's slice.
 
 The router's crosstalk repair should not come back for the broadcast or the merge class. Spacing removes those misses without cells, while the repair answered at this top with 1,348 buffers after every late endpoint had met (top size record, run K). Spacing also served the slice class, so crosstalk repair is not needed there either.
+
+Release 1.3
+-----------
+
+Release 1.3 takes trial I into the release flow and adds one step after it, trial K. The flow's steps, each on the routed extraction read at SS with the data nets' coupling counted twice, as the bound counts it:
+
+1. The slice's route stage spaces the nets of the slice's paths below the bound (``flow/route.tcl``, ``flow/crosstalk_space.tcl``): 9 nets, 113.3 fF of coupling, for 4 endpoints at -24.2 ps.
+2. The top is placed again on the new slice views, and its ECO stage (``flow/fac_eco.tcl``) repairs setup and hold with margins of 5 ps. It then spaces the nets of the paths below the bound in three rounds (766 nets doubly spaced for 506 endpoints at -138.2 ps, then 68, then 85 triply), sizes what is left (-92.2 to -25.5 ps on estimated wires), and puts a ``BUFx6f`` beside each weak driver of a net with 10 fF of coupling or more (3 nets). The paths into the slices keep 60 ps more in these rounds, because the slice views carry the slices' own wires at nominal coupling.
+3. The spacing rounds route neighbours of the spaced nets again, and they made scan_en leaf wires slow: the first build's record sign-off failed its electrical check on 201 SE pins at SS (388 ps against 320). The route stage's electrical repair, with scan_en free and a margin of 20%, therefore runs again here: 52 buffers on 47 nets and 19 resized cells in the clean build, and no pin over the limit after it.
+4. The cells of every path still within 10 ps of the bound take SLVT in place (``flow/faster_cells.tcl``). ASAP7's SLVT cells have the footprint and pins of the RVT and LVT cells of the same name, so nothing moves, no wire changes and the extraction stands. A cell whose output has less than 20 ps of hold slack keeps its flavour. Rounds go on until no path is within the margin: 418 cells, then 30, and the flow's own timing at the bound went from -73.1 ps (after the repair's routing) to +10.1 ps, with hold at FF at +6.8 ps in the stage's own timing.
+5. The admission ECO (``runs/eco_admission.rst``) then does the same on its own paths, which the first build of release 1.3 showed as the bound's only misses (15 endpoints, worst -37.8 ps into the admit register): 142 cells in four rounds in the clean build, +10.1 ps at the bound in the ECO's own timing.
+
+Trial J, tried first on this flow, chose the drivers by their output slew at the bound as well (100 ps or more on a path within 5 ps of it), in two rounds. Its first round put 72 buffers in, and the flow's own timing at the bound fell from -24.6 to -51.4 ps once they were routed, and the second round put 34 more in. The worst path then ran through a full adder's sum output into two ``BUFx6f`` in a row: the adder is slow by itself (104 ps with 1.3 fF of load, against 142 ps with 6.8 fF in trial I), so a buffer beside it adds a stage and takes little load off, and the second round put its buffer beside the same adder again. J was stopped there, without a flat bound. What the paths of the hashes and the merge hop need is faster cells along the whole path, which K gives without moving anything: on trial I's routed top, K's step alone took the top's own timing at the bound from -23.2 to +10.2 ps with 444 cells, and hold at FF stayed at +9.9 ps.
+
+Flat bound of release 1.3 (``make crosstalk-bound`` in the clean build of commit f283298, ``runs/closure.rst``), worst slack by class in ps, in the form of the table above:
+
+========= ======== ======== ======== ======== ======== ======== ======== ========
+\         setup at SS, ``func``               hold at FF, ``func`` and ``shift``
+--------- ----------------------------------- -----------------------------------
+class     nominal  bound    clock    misses   nominal  bound    clock    misses
+========= ======== ======== ======== ======== ======== ======== ======== ========
+broadcast >30      +27.5    -405.1   0        +13.6    +1.1     -277.0   0
+merge     >30      +10.2    -402.3   0        +26.9    +21.6    -274.6   0
+export    >30      +24.7    -370.9   0        +23.2    +14.9    -212.3   0
+slice     >30      +0.8     -91.0    0        +20.9    +19.2    -33.2    0
+scan      >30      >30      >-25     0        +9.7     +1.2     -266.8   0
+other     >30      +3.8     -384.6   0        +16.0    +4.3     -308.9   0
+========= ======== ======== ======== ======== ======== ======== ======== ========
+
+The verdict is CROSSTALK PASS, with no path below zero on the bound in any check. Setup in ``shift`` has no path within 30 ps, and the clock column is reported and not judged, as above. The thinnest margins are inside the slice on setup (+0.8 ps, the pending head pointer to a key memory's chip enable, 38.6 fF of coupling on the path), on ``ex_sweep_done`` of slice 1 into ``u_epoch`` (+3.8 ps), and on hold at the bound on the broadcast bus and the scan chains (+1.1 and +1.2 ps). Hold on the broadcast class fell from +18.1 to +1.1 ps on the bound against release 1.2, and from +20.6 to +13.6 ps nominal. Its cause has not been traced; one candidate is the SLVT step, which keeps a cell's flavour only where the flow's own timing, through the slice views, reads less than 20 ps of hold at its output. Nominal flat timing in the same build reads +35.6 ps of setup at SS and +9.7 ps of hold at FF in ``func`` (``make flat-timing``). The cost of the fixes: the top's cells went from 22,621 to 22,670 (+9.4% of its plan, within the 10% that ``make cell-targets`` allows) and its SLVT share from 7.4% to 8.9% of its cells; the cells added for crosstalk and its side effects are the three buffers beside weak drivers, 52 buffers from the ECO stage's second electrical repair (47 nets, with scan_en free), and 7 on the scan_en tree in the admission ECO.
 
 Not analyzed
 ------------

@@ -1,5 +1,5 @@
-Admission ECO of release 1.2: bench run
-=======================================
+Admission ECO of releases 1.2 and 1.3: bench run
+================================================
 
 At its reset value of 0x3FFFF, ``RATE[p]`` gives every packet of 65 bytes or more a saturated threshold ``T = 2^24 - 1``. Such a rate is meant to cache every new flow, but the released rule admitted a packet only when ``draw < T``, so a packet whose draw was all ones was declined, once in 2^24 draws. From release 1.2 the interface specification (section Draw generator and admission) admits a packet when ``draw < T`` or when ``T = 2^24 - 1``. A RATE of 0 still admits nothing.
 
@@ -261,3 +261,36 @@ The path keeps a margin of +7.1 ps, but it lost 23 ps of the +30.4 ps it had: th
 The fac_slice layout did not change: its netlist, DEF, abstract and three timing views in the run of ea9c897 are byte for byte those that a checkout of c1199bd (release 1.1) built from empty, and so are the top's netlist and final DEF before the ECO. The hand-off views of the ECO'd top are written by ``make handoff`` from the ECO's database and extraction; its abstract is byte for byte that of 1.1, and the port budgets of its standalone SDC moved by 0.7 ps at most, because the resized registers and the four rerouted clock leaf nets move the mean clock arrival that they count from. Flat timing, the clock table, the cell targets, the model check and the hand-off check pass on the ECO'd layout (``runs/closure.rst``).
 
 The release runs of ea9c897 passed on both levels, ``fac_slice`` with 29 checks and ``fac`` with 31, every figure equal to the record of 1540a69 to its last digit.
+
+Release 1.3: the ECO on the new top
+-----------------------------------
+
+Release 1.3 builds a new top layout with the crosstalk fixes of the top's ECO stage (``runs/crosstalk.rst``), and ``make eco-admission`` applies the same change to it. The flag netlist, its 91 cells, their placement beside the admit register and the incremental route are as in release 1.2. Four steps of the stage changed, each for a miss that the stage's own reports or a sign-off run showed on the new top (our working build of commits 6b0d175 to 837ffcd, and the clean build described in ``runs/closure.rst``):
+
+- Flavour kept. The product registers that the flag loads are mostly LVT on the new top (34 of the 45 with less than 40 ps of slack, against 5 of 27 on the 1.1 top). Release 1.2 gave every such register the RVT SDFHx4; on the new top that made the paths into the product registers miss by 23.3 ps at SS on the ECO's extraction. Each register now takes the SDFHx4 of its own flavour, and the paths into the changed registers are sized a second time, as the first sizing does for the admit register's paths.
+- Faster cells after routing. Before routing, the paths into the changed registers read up to 32 ps better than on the routed extraction: into ``t1_sum[16]`` +22.1 ps, then -9.8 ps, where the last full adder drives the larger D pin of SDFHx4 from its new place. After the stage's route and extraction, every path within 5 ps of failing has its combinational cells take SLVT in place (``flow/faster_cells.tcl``). SLVT cells have the footprint and pins of the RVT and LVT cells of the same name, so nothing moves and no wire changes, and the extraction stands.
+- The crosstalk bound. On our working build of 6b0d175, the first of release 1.3, the flat crosstalk bound met every path of the top except the ECO's own: 15 endpoints, the admit register at -37.8 ps and the product registers' inputs down to -35.3 ps. The stage therefore reads its extraction at the bound as the top's ECO stage does, and the cells of the paths within 10 ps of the bound take SLVT in place, in up to eight rounds.
+- Scan enable slew. The incremental route moves neighbours of the new wires, and on the new top it lengthened the scan_en leaf net of ``u_config`` and ``u_ingress``, which runs through the ECO's region: 45 SE pins over the slew limit at SS (345 ps against 320) in the stage's report. The electrical repair then runs with scan_en free and a margin of 20%, as in the top's route and ECO stages, with every start cell locked and kept from changing, so that only its new buffers are legalized.
+
+Figures of ``make eco-admission`` at commit f283298, in the clean build of ``runs/closure.rst``, from the extraction after the ECO:
+
+=================================  ==========  =========
+top of release 1.3                 before ECO  after ECO
+=================================  ==========  =========
+setup at the admit register, SS    \-          +42.4 ps
+hold at the admit register, FF     \-          +72.2 ps
+top setup WNS, SS                  +25.1 ps    +25.1 ps
+top hold WNS, FF                   +6.5 ps     +6.5 ps
+crosstalk bound, ECO's own timing  \-          +10.1 ps
+=================================  ==========  =========
+
+=========================================================  =====
+cells added (90 flag gates, one OR2, 7 scan_en buffers)    98
+start cells resized (45 registers to SDFHx4, the OR2)      46
+start cells moved (registers)                              43
+start cells to SLVT in place after routing                 206
+nets routed again (200 for the flag, 10 for the buffers)   210
+SE pins over the slew limit with scan_en free, SS/TT/FF    60, then 0
+=========================================================  =====
+
+The 206 cells in SLVT are 64 in the nominal step (worst -19.5 ps, then +12.3 ps) and 142 at the bound in four rounds (worst -46.9 ps, then +10.1 ps); the lists are ``build/eco_admission/reports/faster_cells.txt`` and ``build/eco_admission/crosstalk/faster.txt``. They keep their places, so the frozen check does not list them. It lists the 43 registers that the legalizer moved, in place of release 1.2's 27 (``signoff/fac.toml``); a first run of ``make eco-frozen`` with the old list failed on 18 unlisted moves and on 2 listed names that no longer moved, and passed with the new list (``frozen 6 of 6 items passed``, ``frozen.except allows 43 changes``). The same 43 registers moved in the clean build of f283298.

@@ -87,6 +87,19 @@ make signoff f8e0eb3, PASS      fac_slice  sign-off     +23.5    0         +9.7 
 make signoff f8e0eb3, PASS      fac        sign-off     +7.1     0         +10.5    -      0     4,420   closure
 release make ea9c897, PASS      fac_slice  sign-off     +23.5    0         +9.7     -      0     4,300   closure
 release make ea9c897, PASS      fac        sign-off     +7.1     0         +10.5    -      0     4,420   closure
+xtalk trial F, flat bound       fac        routed       -32.7    -         -        -      -     -       crosstalk
+xtalk trial G, flat bound       fac        routed       -44.4    -         -        -      -     -       crosstalk
+xtalk trial I, flat bound       fac        routed       -23.2    -         -        -      -     -       crosstalk
+xtalk trial J, own bound        fac        ECO stage    -51.4    -         -        -      -     -       crosstalk
+1.3 slice, record, PASS         fac_slice  sign-off     +23.4    0         +9.7     -      0     4,300   closure
+1.3 top ECO stage, 837ffcd      fac        ECO          +25.5    0         +6.2     -      0     4,343   eco_admission
+1.3 admission ECO, 837ffcd      fac        ECO          +25.7    0         +6.4     -      0     4,356   eco_admission
+1.3 flat bound, 837ffcd         fac        routed       +0.8     -         -        -      -     -       crosstalk
+1.3 top, record, elec. FAIL     fac        sign-off     +28.3    0         +9.9     -      0     4,356   closure
+1.3 top ECO stage, f283298      fac        ECO          +25.8    0         +6.8     -      0     4,346   closure
+1.3 admission ECO, f283298      fac        ECO          +25.1    0         +6.5     -      0     4,360   eco_admission
+1.3 top, record, PASS           fac        sign-off     +26.5    0         +9.9     -      0     4,360   closure
+1.3 flat bound, f283298         fac        routed       +0.8     -         -        -      -     -       crosstalk
 =============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
 
 ``release make`` is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout, whose whole sign-offs are release runs. The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed pictures are made by ``make fac-route-picture`` and ``make slice-route-picture`` and reduced to 64 colours for this folder by ``make run-pictures``.
