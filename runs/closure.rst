@@ -8,7 +8,7 @@ Release 1.3 rebuilds both layouts with the crosstalk fixes (``runs/crosstalk.rst
 
 - At commit 6b0d175: the slice from synthesis to GDS and its record sign-off, ``make slice-signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS ``fac_slice`` (28 checks). The top was built through its route stage at the same time.
 - At commit 837ffcd (the admission ECO's paths at the crosstalk bound; no file of the slice changed): the top's ECO stages and ``make fac-signoff SIGNOFF_ARGS=--record``, which failed electrical on 201 SE pins at SS (388 ps against 320), every other check passing. The top's ECO stage and the admission ECO now repair the scan_en tree's slew after their routes.
-- At commit f283298: the top's ECO stages again and ``make fac-signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS ``fac`` (30 checks, the frozen check against the routed top before the admission ECO among them). The own checks of ``make signoff`` ran beside it, the crosstalk bound two sessions at a time and the others one at a time: every own check passed and every bad case failed as it must, with the exceptions said here. The crosstalk bound's bad case was ended by the kernel for memory in its first try (``Out of memory: Killed process ... (sta)``, its session marked first for that), and passed on its own afterwards. The first make of the own checks was stopped after its hand-off step, to run its remaining targets three at a time in a further make. The model check (``make model-check`` and its bad case) and the flat comparisons of ``make handoff-check`` (whose eight port-budget checks had read at most 0.05 ps) had not finished when this record was written, so they are not reported for release 1.3..
+- At commit f283298: the top's ECO stages again and ``make fac-signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS ``fac`` (30 checks, the frozen check against the routed top before the admission ECO among them). The own checks of ``make signoff`` ran beside it, the crosstalk bound two sessions at a time and the others one at a time: every own check passed and every bad case failed as it must, with the exceptions said here. The crosstalk bound's bad case was ended by the kernel for memory in its first try (``Out of memory: Killed process ... (sta)``, its session marked first for that), and passed on its own afterwards. The first make of the own checks was stopped after its hand-off step, to run its remaining targets three at a time in a further make; every target of the list ran. The model check passed at SS, TT and FF on both levels (largest group difference 1.0 ps in the slice, broadcast setup, and 3.8 ps at the top, ``rst_n`` setup at TT), and the hand-off check passed (port budgets within 0.05 ps of flat timing)..
 
 The final DEF and netlist of the top from the ECO stages of 837ffcd in our working build were byte for byte those of the clean build at the same commit.
 
@@ -28,7 +28,7 @@ flat timing, setup at SS / hold at FF        -            +35.6 / +9.7 ps
 crosstalk bound, setup at SS / hold at FF    -            +0.8 / +1.1 ps
 ``scan_en`` in ``shift``, setup / hold       -            +3,183.7 / +71.9 ps
 ``scan_en`` settling, SS / FF                -            2,627.9 / 1,480.5 ps
-model check, largest group difference        not finished not finished
+model check, largest group difference        1.0 ps       3.8 ps
 hand-off SDC against flat timing             0.05 ps      0.04 ps
 clock insertion / skew, SS                   -            588.9 / 66.6 ps
 static IR drop, worst rail                   0.85%        1.67%
