@@ -83,7 +83,6 @@ package fac_model_pkg;
     longint     pending_merged [SLICES][MAX_PENDING];
 
     // SWEEPERS
-    bit         packet_before [SLICES]; // the previous slot held a packet
     bit         sweeping [SLICES];
     int         sweep_index [SLICES];
     bit [3:0]   sweep_epoch [SLICES];
@@ -155,7 +154,6 @@ package fac_model_pkg;
         valid_count[s] = 0;
         pending_entries[s] = 0;
         pending_total[s] = 0;
-        packet_before[s] = 0;
         sweeping[s] = 0;
         sweep_index[s] = 0;
         for (int k = 0; k < 4; k++) begin
@@ -519,7 +517,7 @@ package fac_model_pkg;
       pipe_length[index] = length;
       pipe_bucket_a[index] = hash[5:0];
       pipe_bucket_b[index] = hash_b_of(key);
-      pipe_admit[index] = lfsr[23:0] < threshold || threshold == 24'hFF_FFFF;
+      pipe_admit[index] = lfsr[23:0] < threshold || product > 32'h00FF_FFFF;
 
       stat_packets_accepted++;
       stat_bytes_accepted += longint'(length);
@@ -570,17 +568,21 @@ package fac_model_pkg;
       else if (pending_entries[s] != 0 && pending_opened[s][0] <= slot - 2) begin
         write_key(s);
       end
-      else if (sweeping[s] && !packet_before[s] && pending_entries[s] == 0 && fifo_count[s] + in_flight < 4) begin
+      else if (sweeping[s] && sweep_sees_empty(s) && fifo_count[s] + in_flight < 4) begin
         sweep(s, phase);
       end
-
-      packet_before[s] = packet;
 
       if (tick) begin
         sweeping[s] = 1;
         sweep_index[s] = 0;
         sweep_epoch[s] = pipe_epoch[index];
       end
+    endfunction
+
+    // The buffer counts as empty to a sweep when its only entry was opened by the insert of
+    // the previous slot, which the slice forwards to the sweep instead.
+    function bit sweep_sees_empty(int s);
+      return pending_entries[s] == 0 || (pending_entries[s] == 1 && pending_opened[s][0] == slot - 1);
     endfunction
 
     function void update(int s, bit [127:0] key, bit [13:0] length, bit [5:0] bucket_a, bit [5:0] bucket_b, bit admit);

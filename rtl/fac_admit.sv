@@ -84,12 +84,13 @@ module fac_admit (
   );
 
   // SATURATION AND COMPARE
-  // A saturated threshold admits every draw, including the all-ones draw that the compare declines.
+  // A product of 2^24 or more admits every draw, including the all-ones draw that the
+  // compare declines. A product of exactly 2^24 - 1 is not saturated.
   logic [23:0] threshold;
   logic        saturated;
 
-  assign threshold = product[31:24] != '0 ? '1 : product[23:0];
-  assign saturated = threshold == '1;
+  assign saturated = product[31:24] != '0;
+  assign threshold = saturated ? '1 : product[23:0];
 
   always_ff @(posedge clk) begin
     admit <= t1_draw < threshold || saturated;

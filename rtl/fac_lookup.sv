@@ -25,7 +25,8 @@ module fac_lookup (
   output logic         insert,
   output logic         insert_sub,
   output logic [1:0]   insert_way,
-  output logic [127:0] selected_key,   // partner of the inserted way, or the swept key
+  output logic [127:0] selected_key,   // partner of the inserted way
+  output logic [127:0] swept_key,
   // result for the update stage
   output logic         update,
   output logic         fresh,
@@ -56,6 +57,8 @@ module fac_lookup (
   logic [3:0]       commit_here_b;
   logic [3:0]       stored_valid_a;
   logic [3:0]       stored_valid_b;
+  logic [3:0]       stored_seen_a;
+  logic [3:0]       stored_seen_b;
 
   logic [3:0]       valid_a;
   logic [3:0]       valid_b;
@@ -72,6 +75,7 @@ module fac_lookup (
   logic [3:0]       chosen_valid;
   logic             swept_valid;
   logic             swept_seen;
+  logic             swept_inserted;
   logic             evict;
   logic             carry;
   logic [2:0]       key_select;
@@ -88,18 +92,19 @@ module fac_lookup (
 
   // BUCKET BITS
   // The flops lag one operation behind, so the change of the operation ahead is applied
-  // to the valid bits read here. Only a sweep reads the seen bits, and the operation
-  // ahead of a sweep is never a packet or a sweep of the same entry.
+  // to the bits read here.
   assign stored_valid_a = valid_bits[{1'b0, bucket_a[5:3]}][{bucket_a[2:0], 2'b00} +: 4];
   assign stored_valid_b = valid_bits[{1'b1, bucket_b[5:3]}][{bucket_b[2:0], 2'b00} +: 4];
-  assign seen_a = seen_bits[{1'b0, bucket_a[5:3]}][{bucket_a[2:0], 2'b00} +: 4];
-  assign seen_b = seen_bits[{1'b1, bucket_b[5:3]}][{bucket_b[2:0], 2'b00} +: 4];
+  assign stored_seen_a = seen_bits[{1'b0, bucket_a[5:3]}][{bucket_a[2:0], 2'b00} +: 4];
+  assign stored_seen_b = seen_bits[{1'b1, bucket_b[5:3]}][{bucket_b[2:0], 2'b00} +: 4];
 
   for (genvar w = 0; w < 4; w++) begin : g_forward
     assign commit_here_a[w] = !commit_sub && commit_bucket == bucket_a && commit_way == 2'(w);
     assign commit_here_b[w] = commit_sub && commit_bucket == bucket_b && commit_way == 2'(w);
     assign valid_a[w] = (stored_valid_a[w] && !(commit_here_a[w] && commit_valid_clear)) || (commit_here_a[w] && commit_valid_set);
     assign valid_b[w] = (stored_valid_b[w] && !(commit_here_b[w] && commit_valid_clear)) || (commit_here_b[w] && commit_valid_set);
+    assign seen_a[w] = (stored_seen_a[w] && !(commit_here_a[w] && commit_seen_clear)) || (commit_here_a[w] && commit_seen_set);
+    assign seen_b[w] = (stored_seen_b[w] && !(commit_here_b[w] && commit_seen_clear)) || (commit_here_b[w] && commit_seen_set);
   end
 
   assign valid_ways = {valid_b, valid_a};
@@ -147,9 +152,15 @@ module fac_lookup (
   assign evict = sweep && swept_valid && !swept_seen;
   assign carry = sweep && swept_valid && swept_seen;
 
-  // SELECTED KEY
-  assign key_select = sweep ? {sweep_sub, sweep_way} : {insert_sub, insert_way[1], !insert_way[0]};
+  // PARTNER KEY
+  assign key_select = {insert_sub, insert_way[1], !insert_way[0]};
   assign selected_key = way_key[key_select];
+
+  // SWEPT KEY
+  // An insert decided just ahead of the sweep is still on its way to the pending buffer, so
+  // its key comes from the decision stage, which holds the last packet's key.
+  assign swept_inserted = commit_valid_set && (sweep_sub ? commit_here_b[sweep_way] : commit_here_a[sweep_way]);
+  assign swept_key = swept_inserted ? key : way_key[{sweep_sub, sweep_way}];
 
   // RESULT
   assign update = hit || insert || (sweep && swept_valid);

@@ -65,6 +65,7 @@ module fac_slice #(
   logic         insert_sub;
   logic [1:0]   insert_way;
   logic [127:0] selected_key;
+  logic [127:0] swept_key;
 
   logic         update;
   logic         fresh;
@@ -116,11 +117,11 @@ module fac_slice #(
   end
 
   // ISSUE
-  // A slot without a packet writes the oldest pending word, else sweeps. A sweep also
-  // needs a slot without a packet before it, so the insert of that slot cannot be missed.
+  // A slot without a packet writes the oldest pending word, else sweeps. An insert decided
+  // in this slot is not yet in the buffer, so the lookup forwards it to the sweep.
   assign issue_packet = s0_valid;
   assign issue_key_write = !s0_valid && !pending_empty;
-  assign issue_sweep = !s0_valid && pending_empty && !s1_packet && sweep_ready;
+  assign issue_sweep = !s0_valid && pending_empty && sweep_ready;
 
   // KEY MEMORY PORTS
   // Memories a0, a1, b0 and b1 by {subtable, half}
@@ -184,8 +185,13 @@ module fac_slice #(
     end
   end
 
+  // The key stays from the last packet, which a sweep right behind it may need.
   always_ff @(posedge clk) begin
-    s1_key <= s0_key;
+    if (issue_packet)
+      s1_key <= s0_key;
+  end
+
+  always_ff @(posedge clk) begin
     s1_len <= s0_len;
     s1_admit <= s0_admit;
     s1_bucket_a <= issue_sweep ? sweep_bucket : s0_bucket_a;
@@ -219,6 +225,7 @@ module fac_slice #(
     .insert_sub(insert_sub),
     .insert_way(insert_way),
     .selected_key(selected_key),
+    .swept_key(swept_key),
     .update(update),
     .fresh(fresh),
     .push(push),
@@ -347,7 +354,7 @@ module fac_slice #(
     .entry_bucket(entry_bucket),
     .entry_way(entry_way),
     .len(s1_len),
-    .key(selected_key),
+    .key(swept_key),
     .epoch(sweep_epoch),
     .read_data(count_read),
     .write_enable(count_write),

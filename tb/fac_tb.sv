@@ -1432,7 +1432,7 @@ module fac_tb;
 
     // products of exactly 2^24 - 1 and 2^24 - 2, with nothing above bit 23
     send_config(ADDR_RATE + 8'd5, 64'h0_1001);
-    admit_at_all_ones(4'd5, 14'd4095, 1'b1, "admitted at a product of 2^24 - 1");
+    admit_at_all_ones(4'd5, 14'd4095, 1'b0, "declined at a product of 2^24 - 1");
     send_config(ADDR_RATE + 8'd5, 64'h2_B931);
     admit_at_all_ones(4'd5, 14'd94, 1'b0, "declined at a product of 2^24 - 2");
 
