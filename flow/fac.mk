@@ -377,31 +377,37 @@ check-floorplan-fac: $(FAC_BUILD)/place/fac.odb scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(SLICE_BUILD)/place/fac_slice.odb scripts/check_floorplan.tcl tests/cases/floorplan_check/move_pin.tcl
 	mkdir -p build/floorplan_check
-	tclsh tests/cases/floorplan_check/move_pin.tcl $(SLICE_BUILD)/place/fac_slice.def build/floorplan_check/bad_pin.def bc_valid
-	LEVEL=fac_slice DEF=build/floorplan_check/bad_pin.def $(FLOORPLAN_CHECK) > build/floorplan_check/bad_pin.log 2>&1; \
-		status=$$?; grep -E '^(PASS|FAIL|SKIP)' build/floorplan_check/bad_pin.log; \
-		if [ $$status -eq 1 ] && grep -q '^FAIL pin_sides: bc_valid ' build/floorplan_check/bad_pin.log; then \
-			echo "floorplan check failed on the moved pin, as it must"; \
+	for pin in bc_valid ex_sweep_done; do \
+		tclsh tests/cases/floorplan_check/move_pin.tcl $(SLICE_BUILD)/place/fac_slice.def build/floorplan_check/bad_$$pin.def $$pin || exit 1; \
+		LEVEL=fac_slice DEF=build/floorplan_check/bad_$$pin.def $(FLOORPLAN_CHECK) > build/floorplan_check/bad_$$pin.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|SKIP)' build/floorplan_check/bad_$$pin.log; \
+		if [ $$status -eq 1 ] && grep -q "^FAIL pin_sides: $$pin " build/floorplan_check/bad_$$pin.log; then \
+			echo "floorplan check failed on $$pin moved south, as it must"; \
 		else \
-			echo "floorplan check did not fail on the moved pin (exit $$status)"; exit 1; \
-		fi
+			echo "floorplan check did not fail on $$pin moved south (exit $$status)"; exit 1; \
+		fi; \
+	done
 
 clean-fac:
 	rm -rf $(FAC_BUILD) build/floorplan_check
 
-# RELEASE 1.2 CONTRACT
-# The top's pins are those of release 1.2, which the chip is routed to, and the slice keeps
-# that release's abstract. The pin table, the floorplan of the frozen check and the abstract
-# are written once from a build of ea9c897 (RELEASED_BUILD names its build folder) and
-# committed.
-.PHONY: pin-table
+# RELEASE CONTRACT
+# The top's pins are those of release 1.2, which the chip is routed to. The pin table and the
+# floorplan of the frozen check are written once from a build of ea9c897 (RELEASED_BUILD names
+# its build folder) and committed. The slice's abstract is that of release 1.4, which moved
+# ex_sweep_done to the north edge. make slice-abstract copies it from a build of that release
+# (ABSTRACT_BUILD names its build folder), and the top's sign-off holds every build to it.
+.PHONY: pin-table slice-abstract
 PIN_RELEASE := 1.2 (ea9c897)
 
 pin-table:
 	test -f "$(RELEASED_BUILD)/fac/final/fac.def" || { echo "RELEASED_BUILD holds no routed top"; exit 1; }
 	python3 scripts/pin_table.py $(RELEASED_BUILD)/fac/final/fac.def --release "$(PIN_RELEASE)" \
 		--table flow/fac/pin_table.txt --floorplan flow/fac/release_pins.def
-	cp $(RELEASED_BUILD)/fac/views/fac_slice.lef flow/fac/release_slice.lef
+
+slice-abstract:
+	test -f "$(ABSTRACT_BUILD)/fac_slice/views/fac_slice.lef" || { echo "ABSTRACT_BUILD holds no slice abstract"; exit 1; }
+	cp $(ABSTRACT_BUILD)/fac_slice/views/fac_slice.lef flow/fac/release_slice.lef
 
 # CLOCK COUPLING
 # The share of coupling in the clock nets' wire capacitance at each level, from the routed

@@ -175,7 +175,7 @@ foreach bterm [$block getBTerms] {
         }
     } else {
         switch -glob -- $name {
-            bc_* - clk { set want north; set inside 1; set where "north edge" }
+            bc_* - clk - ex_sweep_done { set want north; set inside 1; set where "north edge" }
             ex_* { set want south; set inside 1; set where "south edge" }
             rst_n - scan_* { set want north; set inside [expr {$x < $bc_west}]; set where "north edge west of the broadcast pins" }
             default { lappend faults "$name has no rule"; continue }
@@ -238,11 +238,12 @@ if {$level eq "fac_slice"} {
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             set pin_box [$iterm getBBox]
-            if {[string match bc_* $pin] && [$pin_box yMax] < [$box yMax]} { lappend faults "[$inst getName]/$pin is not on its north edge" }
-            if {[string match ex_* $pin] && [$pin_box yMin] > [$box yMin]} { lappend faults "[$inst getName]/$pin is not on its south edge" }
+            set north [expr {[string match bc_* $pin] || $pin eq "ex_sweep_done"}]
+            if {$north && [$pin_box yMax] < [$box yMax]} { lappend faults "[$inst getName]/$pin is not on its north edge" }
+            if {!$north && [string match ex_* $pin] && [$pin_box yMin] > [$box yMin]} { lappend faults "[$inst getName]/$pin is not on its south edge" }
         }
     }
-    verdict macro_orientation $faults "[llength $macros] slices with broadcast pins north and export pins south"
+    verdict macro_orientation $faults "[llength $macros] slices with broadcast pins and ex_sweep_done north and export pins south"
 }
 
 # ROUTING LAYERS

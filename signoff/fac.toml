@@ -1,17 +1,16 @@
 include = ["signoff/fac.limits.toml", "signoff/fac_bumps.toml"]
 design = "designs/fac.json"
 
-# RELEASE 1.3
-# The top is laid out from the RTL with the admission rule of release 1.2, which that release
-# applied as an ECO on the routed top of release 1.1 (runs/eco_admission.rst).
+# LAYOUT
 [files]
 synth = "build/fac/synth/fac.v"
 def = "build/fac/final/fac.def"
 gds = "build/fac/final/fac.gds"
 
 # PINS, OUTLINE AND THE SLICE'S ABSTRACT
-# The chip is routed to the abstracts of release 1.2, so the top keeps that release's die, rows,
-# slice places and pins, and the slice that release's abstract (written by make pin-table).
+# The chip is routed to the abstract of release 1.2, so the top keeps that release's die, rows,
+# slice places and pins (written by make pin-table). The slice keeps the abstract of release 1.4,
+# with ex_sweep_done on its north edge (written by make slice-abstract).
 [frozen]
 start = "flow/fac/release_pins.def"
 keep = ["pins", "pin_order", "outline"]

@@ -12,10 +12,11 @@ place_pin -pin_name clk -layer M5 -location [list $clk_x [microns [$die yMax]]] 
 set_io_pin_constraint -pin_names [port_names {rst_n scan_en scan_in[*] scan_out[*]}] \
     -region top:[expr {0.02 * $die_width}]-[expr {0.15 * $die_width}]
 
-# Broadcast inputs over the north edge, export pins over the south edge.
-set_io_pin_constraint -pin_names [port_names {bc_*}] \
+# Broadcast inputs over the north edge, export pins over the south edge. The sweep's done flag
+# goes north with the broadcast, because the epoch timer is in the top's north band.
+set_io_pin_constraint -pin_names [port_names {bc_* ex_sweep_done}] \
     -region top:[expr {0.18 * $die_width}]-[expr {0.96 * $die_width}]
-set_io_pin_constraint -pin_names [port_names {ex_*}] \
+set_io_pin_constraint -pin_names [port_names {ex_valid ex_ready ex_data[*]}] \
     -region bottom:[expr {0.04 * $die_width}]-[expr {0.96 * $die_width}]
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
