@@ -72,7 +72,8 @@ address             name         bits  function                                 
 0x00 + 2j + h       HASH_A[j]    64    bits 64h+63 to 64h of column j, j = 0..8  bit i of column j set when i mod 9 = j
 0x20 + 2j + h       HASH_B[j]    64    bits 64h+63 to 64h of column j, j = 0..5  bit i of column j set when i mod 6 = j
 0x40 + p            RATE[p]      18    admission rate of port p, data[17:0]      0x3FFFF
-0x50                PERIOD       32    epoch period in slots, 0 stops the timer  0
+0x50                PERIOD       32    epoch period in slots, data[31:0]         0
+                                       (0 stops the timer)
 0x51                SEED         63    loads the draw generator, data[62:0]      see draw generator
 =================== ============ ===== ========================================= ==============================
 
@@ -96,16 +97,14 @@ The draw generator is a 63-bit Fibonacci LFSR with the polynomial x^63 + x^62 + 
 
 The reset state is 0x0123_4567_89AB_CDEF. A write to SEED loads ``data[62:0]`` as the state, and a zero seed is loaded as 1, because the all-zero state would never leave zero.
 
-The threshold is ``T = min(length * RATE[port], 2^24 - 1)``, with the full 32-bit product. The packet is admitted when ``draw < T`` or when ``T = 2^24 - 1``. A saturated threshold therefore admits every draw, the all-ones draw included, so a port at its reset RATE admits every packet of 65 bytes or more. A RATE of 0 gives ``T = 0`` and admits nothing. The admit bit is computed for every packet. It is used only when the packet misses in its slice.
-
-Releases before 1.2 admit only when ``draw < T``, so they decline a packet with a saturated threshold when its draw is all ones, once in 2^24 draws.
+The threshold is ``T = min(length * RATE[port], 2^24 - 1)``, with the full 32-bit product. The packet is admitted when ``draw < T`` or when ``length * RATE[port] >= 2^24``. A saturated product therefore admits every draw, the all-ones draw included, so a port at its reset RATE admits every packet of 65 bytes or more. A product of exactly 2^24 - 1 is not saturated and declines the all-ones draw. A RATE of 0 gives ``T = 0`` and admits nothing. The admit bit is computed for every packet. It is used only when the packet misses in its slice.
 
 Slices and entries
 ------------------
 
 Each of the eight slices holds 512 entries, in two subtables (A and B) of 64 buckets of four ways. An entry holds a valid bit, a 128-bit key, a 37-bit byte count, a 27-bit packet count and a seen bit. The seen bit records that the entry has counted a packet in the current epoch. After reset every entry is invalid.
 
-A slice runs exactly one operation in each slot: a packet update, a key write, a sweep operation or nothing. Operations take effect in slot order, and each operation sees the effect of every older one. The only exceptions are the eligibility rules of key writes and sweep operations below, which depend on the previous two slots.
+A slice runs exactly one operation in each slot: a packet update, a key write, a sweep operation or nothing. Operations take effect in slot order, and each operation sees the effect of every older one. The only exceptions are the eligibility rules of key writes and sweep operations below, which depend on the previous slots.
 
 Lookup
 ~~~~~~
@@ -123,7 +122,7 @@ The key memories are written only in slots without a packet, so an inserted key 
 
 - The pending buffer holds key words. A key word is the pair of ways 0 and 1, or 2 and 3, of one bucket.
 - An insert into a word that already has a pending entry merges into that entry. Otherwise it opens a new entry, which is the youngest.
-- Every inserted key counts once against PENDING_DEPTH, whether it merged or not, from its insert until its key write. PENDING_DEPTH is 12.
+- Every inserted key counts once against PENDING_DEPTH, whether it merged or not, from its insert until its entry leaves the buffer. PENDING_DEPTH is 12.
 - A slot without a packet is a key write slot if the buffer holds an entry that was opened in the slot two or more before it. The oldest such entry is written. If an insert in the previous slot merged into that entry, the entry stays pending and is written again in a later key write slot. Otherwise it leaves the buffer, and its keys stop counting from the next slot on.
 
 Sweep
@@ -132,7 +131,7 @@ Sweep
 A tick arrives at every slice in one slot (see Epoch timer) and carries the number E of the epoch that closes. From the next slot on, the slice sweeps its 512 entries in index order, where index = subtable * 256 + bucket * 4 + way. A sweep operation runs in slot t only if all of these hold:
 
 - slot t holds no packet and is not a key write slot,
-- slot t-1 held no packet, and the pending buffer is empty,
+- the pending buffer is empty. An entry that left it at the key write of slot t-1 does not count. An entry opened by the insert of the packet of slot t-1 does not count either, and the sweep operation sees that insert like any older operation,
 - the export queue has room: the records in the queue after the edge of slot t, plus the sweep operations of slots t-3 to t-1, are fewer than 4.
 
 A sweep operation on a valid entry sends the record {E, subtable, bucket, way, packets, bytes, key}. If the entry's seen bit is set, the entry is carried: bytes = 0, packets = 0, seen = 0. Otherwise it is evicted: valid = 0. A sweep operation on an invalid entry does nothing but still counts towards the room. A packet older than the sweep operation of its entry is in the record, and a younger one counts in the next epoch. A packet younger than an eviction misses.
@@ -203,6 +202,7 @@ packet and sweep operation of one entry                         slot order decid
 packet after an eviction of its entry                           misses, and is a new flow
 configuration write and a later descriptor                      the later descriptor sees the new value
 tick and a packet of the same slot                              the packet is counted before the sweep
+insert in the slot before the sweep operation of its entry      the record carries the new key and one packet, the entry is carried
 two hits after a matrix rewrite                                 the first in the order A0 to A3, B0 to B3
 records of different slices                                     order set by the merge tree as specified
 counter memory read and write of one address in one cycle       never relied upon; the bypass supplies the value
@@ -222,7 +222,8 @@ Partition ports (fac_slice)
 port           dir   width meaning
 ============== ===== ===== ===================================================
 clk            in    1     clock
-rst_n          in    1     synchronous reset from the top, active low
+rst_n          in    1     synchronous reset from the top, active low, low for
+                           at least 16 rising edges
 bc_valid       in    1     packet for this slice in this slot
 bc_key         in    128   flow key
 bc_len         in    14    length in bytes
@@ -232,12 +233,15 @@ bc_admit       in    1     packet admitted
 bc_tick        in    1     tick in this slot
 bc_epoch       in    4     number of the epoch that closes
 ex_valid       out   1     record offered
-ex_ready       in    1     record taken at this edge
-ex_data        out   205   record without the slice number
+ex_ready       in    1     a record is taken at an edge where ``ex_valid`` and
+                           ``ex_ready`` are both high
+ex_data        out   205   the export record without its slice field: epoch
+                           204:201, subtable 200, bucket 199:194, way 193:192,
+                           packets 191:165, bytes 164:128, key 127:0
 ex_sweep_done  out   1     the sweep of the current epoch is done
 scan_en        in    1     scan shift enable
 scan_in        in    2     scan chain inputs
 scan_out       out   2     scan chain outputs
 ============== ===== ===== ===================================================
 
-Every input is registered at the slice edge and every output comes from a register, except ``ex_ready``, which the merge leaf computes from its own count and the two slices' ``ex_valid``. ``ex_sweep_done`` is high after reset, falls at the edge of the slot that holds the tick, and rises at the edge after the slot of the 512th sweep operation.
+Every input is registered at the slice edge and every output comes from a register, except ``ex_ready``, which the merge leaf computes from its own count and the two slices' ``ex_valid``. The slice registers ``rst_n`` like every other input. Its first slot is therefore the second edge at which it samples ``rst_n`` high, and ``bc_valid`` and ``bc_tick`` at the first such edge are ignored. ``ex_sweep_done`` is high after reset, falls at the edge of the slot that holds the tick, and rises at the edge after the slot of the 512th sweep operation.

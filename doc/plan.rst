@@ -167,7 +167,7 @@ Between an insert and its key write the way is valid but its key memory still ho
 Declines
 ~~~~~~~~
 
-With no free way in either bucket, or with ``PENDING_DEPTH`` keys pending, the packet is declined and counted nowhere. Every inserted key counts once against ``PENDING_DEPTH`` whether it merged or not, from its insert up to its key write, and inserts in flight count too. An insert is declined when the buffer is at its depth even if it could merge.
+With no free way in either bucket, or with ``PENDING_DEPTH`` keys pending, the packet is declined and counted nowhere. Every inserted key counts once against ``PENDING_DEPTH`` whether it merged or not, from its insert until its entry leaves the buffer, and inserts in flight count too. An insert is declined when the buffer is at its depth even if it could merge.
 
 ``PENDING_DEPTH`` is the burst of new flows that one slice absorbs while it has no free slot for key writes. It was planned at 8, with 4 to 12 allowed after trial synthesis, and we set it to 12. At 8 the slice synthesized to 17,804 cells and placed at 20,435, well under the planned 26,000, and 12 entries brought synthesis to 21,592. Each entry costs about 270 flops (a 256-bit word, its word number and flags) and two 128-bit key compares, so the twelve entries are the largest register bank of the slice after the valid and seen bits.
 
@@ -176,7 +176,7 @@ Sweep against update
 
 A sweep operation runs through the same stages as a packet. It reads the key at S1 and the counts at S2, forms the record at S4 with the bypass applied, and writes zero counts (carry) or clears the valid bit (eviction). The forwarding and the bypass then give the rule of the interface specification. A packet older than the sweep operation is in the record, a younger one counts in the next epoch, and one younger than an eviction misses and is handled as a new flow.
 
-A sweep operation also needs an empty pending buffer and no packet in the previous slot. The record must carry the key from the memory, and an insert of the previous slot would register its pending entry only at the edge at which the sweep reads that memory.
+A sweep operation also needs an empty pending buffer, because the record carries the key from the memory. The insert decided from the previous slot's packet registers its pending entry only at the edge at which the sweep reads that memory, so it does not count against the empty buffer. The decision stage forwards it instead. The valid and seen bits of the operation ahead are applied to the bits that the sweep reads, and when that operation inserted the swept entry, its key comes from the decision stage's key register, which keeps the last packet's key through slots without a packet.
 
 Export room
 ~~~~~~~~~~~
@@ -441,17 +441,17 @@ The processor's grid feeds the block at supply points on M9, which we place here
    * - array
      - 40 columns x 4 rows, 160 points
    * - pitch
-     - 26.193 um along the strip, 57.578 um across it (the outline divided by 40 and by 4)
+     - 27.220 um along the strip, 58.118 um across it (the outline divided by 40 and by 4)
    * - first point
-     - x = 13.096 um, y = 28.789 um from the south-west corner
+     - x = 13.610 um, y = 29.059 um from the south-west corner
    * - rows
-     - y = 28.789, 86.367, 143.945 and 201.523 um
+     - y = 29.059, 87.176, 145.294 and 203.411 um
    * - nets
      - VDD where row + column is even, VSS where it is odd (80 points each)
    * - size
      - 16 x 16 um pad on M9, across the straps under it
 
-Each rail's points are then 52.4 um apart along a row, with a point of the same rail in the next row 26.2 um off. M9 is thin, so a point the width of one strap would concentrate the current, and we take a pad for each. The M9 straps run in a VDD and VSS pair of 3.2 um under each column of points, because a plain 21.6 um strap pitch left 32 of the 160 pads on no strap of their own net.
+Each rail's points are then 54.4 um apart along a row, with a point of the same rail in the next row 27.2 um off. M9 is thin, so a point the width of one strap would concentrate the current, and we take a pad for each. The M9 straps run in a VDD and VSS pair of 3.2 um under each column of points, because a plain 21.6 um strap pitch left 32 of the 160 pads on no strap of their own net.
 
 Budgets
 -------
