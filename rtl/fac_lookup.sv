@@ -25,7 +25,7 @@ module fac_lookup (
   output logic         insert,
   output logic         insert_sub,
   output logic [1:0]   insert_way,
-  output logic [127:0] selected_key,   // partner of the inserted way
+  output logic [127:0] selected_key,   // partner of the inserted way, or the swept way's stored key
   output logic [127:0] swept_key,
   // result for the update stage
   output logic         update,
@@ -152,15 +152,16 @@ module fac_lookup (
   assign evict = sweep && swept_valid && !swept_seen;
   assign carry = sweep && swept_valid && swept_seen;
 
-  // PARTNER KEY
-  assign key_select = {insert_sub, insert_way[1], !insert_way[0]};
+  // SELECTED KEY
+  // One select for both uses keeps a single load on each key memory output.
+  assign key_select = sweep ? {sweep_sub, sweep_way} : {insert_sub, insert_way[1], !insert_way[0]};
   assign selected_key = way_key[key_select];
 
   // SWEPT KEY
   // An insert decided just ahead of the sweep is still on its way to the pending buffer, so
   // its key comes from the decision stage, which holds the last packet's key.
   assign swept_inserted = commit_valid_set && (sweep_sub ? commit_here_b[sweep_way] : commit_here_a[sweep_way]);
-  assign swept_key = swept_inserted ? key : way_key[{sweep_sub, sweep_way}];
+  assign swept_key = swept_inserted ? key : selected_key;
 
   // RESULT
   assign update = hit || insert || (sweep && swept_valid);
