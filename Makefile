@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all ci ci-signoff signoff fourstate fourstate-bad saturation saturation-bad admit-bench-bad slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-check \
+.PHONY: all ci ci-signoff signoff fourstate fourstate-bad saturation saturation-bad admit-bench-bad slice-sweep slice-sweep-bad slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-check \
         slice-equiv slice-equiv-cts slice-early slice-floorplan-check slice-picture ci-slice clean-slice \
         slice-cts slice-route slice-final slice-views slice-signoff slice-route-picture slice-gds slice-handoff
 
@@ -13,7 +13,7 @@ all: slice
 # ordered again, and the routed utilization; the top placed on the routed
 # slice's views with its early sign-off; the floorplan check on both levels and on a bad input.
 # Top targets are in flow/fac.mk.
-ci: ci-signoff fourstate fourstate-bad saturation saturation-bad ci-slice check-floorplan-bad slice-scan-sim slice-scan-sim-bad \
+ci: ci-signoff fourstate fourstate-bad saturation saturation-bad slice-sweep slice-sweep-bad ci-slice check-floorplan-bad slice-scan-sim slice-scan-sim-bad \
     slice-equiv-cts check-floorplan-slice-routed fac-early check-floorplan-fac
 
 ci-signoff:
@@ -33,7 +33,7 @@ ci-signoff:
 SIGNOFF_CHECKS := flat-timing flat-timing-bad crosstalk-bound crosstalk-bound-bad clock-table clock-table-bad clock-coupling \
                   cell-targets cell-targets-bad handoff handoff-check handoff-check-bad model-check model-check-bad hold-classes \
                   hold-classes-bad check-floorplan-slice-routed check-floorplan-fac slice-scan-sim fac-scan-sim fourstate \
-                  saturation saturation-bad admit-bench-bad fac-equiv fac-equiv-bad
+                  saturation saturation-bad slice-sweep slice-sweep-bad admit-bench-bad fac-equiv fac-equiv-bad
 SIGNOFF_JOBS   ?= 2
 
 signoff:
@@ -97,6 +97,33 @@ saturation-bad: $(SATURATION_RTL) tb/fac_saturation_tb.sv $(SATURATION_BAD)
 		echo "saturation check passed on counters that wrap"; exit 1; fi
 	grep -m1 'mismatch in case' $(SATURATION_BUILD)/bad.log
 	@echo "saturation check failed on counters that wrap, as it must"
+
+# SWEEP BESIDE A BUSY SLICE
+# One slice driven at its ports with a packet in every other slot, at PENDING_DEPTH 12 and 4,
+# against the reference model. The bad case holds every sweep operation back behind a slot
+# with a packet again, so the sweep never ends and must fail.
+SLICE_SWEEP_BUILD := build/slice_sweep
+SLICE_SWEEP_BENCH := model/fac_model_pkg.sv tb/fac_slice_sweep_tb.sv
+SLICE_SWEEP_BAD   := tests/cases/slice_sweep/sweep_after_packet.sed
+
+slice-sweep: $(SLICE_SWEEP_BENCH)
+	mkdir -p $(SLICE_SWEEP_BUILD)
+	printf '%s\n' macros/*.sv $(SLICE_RTL) $(FOURSTATE_CELLS) $(SLICE_SWEEP_BENCH) > $(SLICE_SWEEP_BUILD)/files.f
+	$(call fourstate,$(SLICE_SWEEP_BUILD)/files.f,fac_slice_sweep_tb,$(SLICE_SWEEP_BUILD)/good.log) \
+		|| { tail -20 $(SLICE_SWEEP_BUILD)/good.log; exit 1; }
+	grep '^SLICE SWEEP PASS' $(SLICE_SWEEP_BUILD)/good.log
+
+slice-sweep-bad: $(SLICE_SWEEP_BENCH) $(SLICE_SWEEP_BAD)
+	rm -rf $(SLICE_SWEEP_BUILD)/bad && mkdir -p $(SLICE_SWEEP_BUILD)/bad/rtl
+	cp $(SLICE_RTL) $(SLICE_SWEEP_BUILD)/bad/rtl/
+	sed -i -f $(SLICE_SWEEP_BAD) $(SLICE_SWEEP_BUILD)/bad/rtl/fac_slice.sv
+	test $$(diff rtl/fac_slice.sv $(SLICE_SWEEP_BUILD)/bad/rtl/fac_slice.sv | grep -c '^>') -eq 1
+	printf '%s\n' macros/*.sv $(addprefix $(SLICE_SWEEP_BUILD)/bad/,$(SLICE_RTL)) $(FOURSTATE_CELLS) $(SLICE_SWEEP_BENCH) \
+		> $(SLICE_SWEEP_BUILD)/bad/files.f
+	if $(call fourstate,$(SLICE_SWEEP_BUILD)/bad/files.f,fac_slice_sweep_tb,$(SLICE_SWEEP_BUILD)/bad.log); then \
+		echo "slice sweep check passed with every sweep operation held behind a packet"; exit 1; fi
+	grep -m1 'ex_sweep_done still low' $(SLICE_SWEEP_BUILD)/bad.log
+	@echo "slice sweep check failed with every sweep operation held behind a packet, as it must"
 
 # ADMISSION AT A SATURATED THRESHOLD
 # The bench's admission run on a copy of the RTL in which a saturated threshold declines the

@@ -57,7 +57,7 @@
    "+test=epoch +seed=6",
    "+test=config +seed=7",
    "+test=reset +seed=8",
-   "+test=reset +seed=9",
+   "+test=sweep_busy +seed=14",
    "+test=random +seed=10",
    "+test=admit +seed=13",
    "+test=pending +seed=12"

@@ -60,7 +60,7 @@
    "+test=reset +seed=8",
    "+test=reset +seed=9",
    "+test=random +seed=10",
-   "+test=random +seed=11",
+   "+test=sweep_busy +seed=14",
    "+test=pending +seed=12"
   ]
  },

@@ -111,6 +111,27 @@ module fac_tb;
   int last_record_epoch;
   int epoch_wraps;
   bit hash_stable;                  // no matrix write since the reset
+  logic [207:0] taken [$];          // records taken since the last reset
+  logic [127:0] watched_key;
+  longint watched_slot;             // slot of the last record of the watched key
+  int watched_records;
+
+  // sweeps right behind a packet of their own entry, counted from the model
+  typedef enum int {NO_PACKET, HIT, INSERT, DECLINE} outcome_t;
+  int insert_forwards;              // insert of the slot before
+  int unseen_forwards;              // hit of the slot before on an entry not yet seen in the epoch
+  int hit_forwards;                 // any hit of the slot before
+  int sweep_before [8];
+  bit sweeping_before [8];
+  int packet_slice;                 // slice of the packet in this slice slot, or -1
+  int packet_entry;
+  bit packet_seen;
+  logic [127:0] packet_key;
+  logic [5:0] packet_bucket_a;
+  logic [5:0] packet_bucket_b;
+  outcome_t previous_outcome [8];
+  int previous_entry [8];
+  bit previous_seen [8];
 
   // key search
   bit basis_stale;
@@ -353,6 +374,15 @@ module fac_tb;
     exported.delete();
     last_record_epoch = -1;
     hash_stable = 1'b1;
+    taken.delete();
+    watched_key = '0;
+    watched_slot = 0;
+    watched_records = 0;
+    for (int s = 0; s < 8; s++) begin
+      previous_outcome[s] = NO_PACKET;
+      previous_entry[s] = -1;
+      previous_seen[s] = 1'b0;
+    end
     basis_stale = 1'b1;
     for (int s = 0; s < 8; s++) begin
       for (int b = 0; b < 64; b++) begin
@@ -376,6 +406,11 @@ module fac_tb;
     if (exported.exists(record[207:192]))
       error($sformatf("entry exported twice in one epoch: %s", record_text(record)));
     exported[record[207:192]] = 1'b1;
+    taken.push_back(record);
+    if (key == watched_key) begin
+      watched_slot = slot;
+      watched_records++;
+    end
     if (last_record_epoch == 15 && epoch == 4'd0)
       epoch_wraps++;
     last_record_epoch = int'(epoch);
@@ -404,6 +439,67 @@ module fac_tb;
       end
       default: ;
     endcase
+  endfunction
+
+  // FORWARDING CASES
+  // The slice slot of this edge is read from the model before and after its clock: the sweep
+  // position of every slice, and the entry of the packet before and after its lookup.
+  function automatic int entry_of(int s, logic [127:0] key, logic [5:0] bucket_a, logic [5:0] bucket_b);
+    int entry;
+    for (int sub = 0; sub < 2; sub++) begin
+      for (int way = 0; way < 4; way++) begin
+        entry = 256 * sub + 4 * int'(sub == 0 ? bucket_a : bucket_b) + way;
+        if (model.entry_valid[s][entry] && model.entry_key[s][entry] == key)
+          return entry;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void watch_before();
+    int index;
+    index = int'((model.slot_number() + 3) % 8);
+    packet_slice = model.pipe_packet[index] ? int'(model.pipe_slice[index]) : -1;
+    packet_entry = -1;
+    packet_seen = 1'b0;
+    if (packet_slice >= 0) begin
+      packet_key = model.pipe_key[index];
+      packet_bucket_a = model.pipe_bucket_a[index];
+      packet_bucket_b = model.pipe_bucket_b[index];
+      packet_entry = entry_of(packet_slice, packet_key, packet_bucket_a, packet_bucket_b);
+      packet_seen = packet_entry >= 0 && model.entry_seen[packet_slice][packet_entry];
+    end
+    for (int s = 0; s < 8; s++) begin
+      sweep_before[s] = model.sweep_index[s];
+      sweeping_before[s] = model.sweeping[s];
+    end
+  endfunction
+
+  function automatic void watch_after();
+    bit swept;
+    int entry;
+    for (int s = 0; s < 8; s++) begin
+      swept = sweeping_before[s] && (!model.sweeping[s] || model.sweep_index[s] != sweep_before[s]);
+      if (swept && previous_entry[s] == sweep_before[s]) begin
+        insert_forwards += int'(previous_outcome[s] == INSERT);
+        hit_forwards += int'(previous_outcome[s] == HIT);
+        unseen_forwards += int'(previous_outcome[s] == HIT && !previous_seen[s]);
+      end
+      previous_outcome[s] = NO_PACKET;
+      previous_entry[s] = -1;
+      previous_seen[s] = 1'b0;
+    end
+    if (packet_slice >= 0) begin
+      entry = packet_entry;
+      if (entry >= 0)
+        previous_outcome[packet_slice] = HIT;
+      else begin
+        entry = entry_of(packet_slice, packet_key, packet_bucket_a, packet_bucket_b);
+        previous_outcome[packet_slice] = entry >= 0 ? INSERT : DECLINE;
+      end
+      previous_entry[packet_slice] = entry;
+      previous_seen[packet_slice] = packet_seen;
+    end
   endfunction
 
   // The model's ticks are held to the timer rule as an independent check.
@@ -453,7 +549,9 @@ module fac_tb;
       take_record(exp_data);
 
     period_before = period_now;
+    watch_before();
     model.clock(accepted, desc_data, exp_ready === 1'b1);
+    watch_after();
     note_tick(period_before);
     slot++;
   endfunction
@@ -858,8 +956,8 @@ module fac_tb;
       send_packet(random_port(), random_length(), first[s]);
     tick_prepare();
     tick_slot = slot;
-    send_packet(random_port(), random_length(), first[0]);   // tick slot, sweep 2 later
-    send_packet(random_port(), random_length(), first[1]);   // sweep 2 later
+    send_packet(random_port(), random_length(), first[0]);   // tick slot, sweep 1 later
+    send_packet(random_port(), random_length(), first[1]);   // sweep 1 later
     send_packet(random_port(), random_length(), first[2]);   // sweep 1 earlier
     send_packet(random_port(), random_length(), first[3]);   // sweep 2 earlier
     send_packet(random_port(), random_length(), first[4]);   // sweep 3 earlier
@@ -871,9 +969,9 @@ module fac_tb;
     tick_prepare();
     tick_slot = slot;
     send_packet(random_port(), random_length(), first[6]);   // tick slot
-    send_packet(random_port(), random_length(), first[5]);   // sweep 3 later
+    send_packet(random_port(), random_length(), first[5]);   // sweep 2 later
     send_packet(random_port(), random_length(), second[5]);
-    send_packet(random_port(), random_length(), first[6]);   // sweep 1 earlier
+    send_packet(random_port(), random_length(), first[6]);   // sweep 2 earlier
     send_packet(random_port(), random_length(), first[7]);   // sweep 3 earlier
     send_packet(random_port(), random_length(), first[7]);
     send_config(ADDR_PERIOD, 64'd0);
@@ -886,7 +984,7 @@ module fac_tb;
     tick_prepare();
     tick_slot = slot;
     send_packet(random_port(), random_length(), first[4]);   // tick slot
-    send_packet(random_port(), random_length(), first[5]);   // sweep 2 later
+    send_packet(random_port(), random_length(), first[5]);   // sweep 1 later
     send_packet(PORT_OPEN, open_length(), first[0]);         // eviction 1 earlier, inserts again
     send_packet(PORT_OPEN, open_length(), first[1]);         // eviction 2 earlier
     send_packet(PORT_OPEN, open_length(), first[2]);         // eviction 3 earlier
@@ -1441,6 +1539,147 @@ module fac_tb;
     admit_at_all_ones(4'd5, 14'd1518, 1'b1, "admitted after RATE 0x3FFFF is written");
     send_config(ADDR_RATE + 8'd5, 64'd0);
     admit_at_all_ones(4'd5, 14'd1518, 1'b0, "declined after RATE 0 is written");
+
+    admit_edges();
+  endtask
+
+  // PRODUCTS NEXT TO 2^24, JUDGED AT THE PORTS
+  // A product of exactly 2^24 - 1 is below saturation, so the all-ones draw is declined there
+  // and 0xFFFFFE admitted. Products of 2^24 and above admit the all-ones draw. Each new flow
+  // must leave in the next epoch's records exactly when admitted.
+  localparam logic [24:0] SEED_ALL_ONES = 25'h155_5555;   // seed bits 62 to 38
+  localparam logic [24:0] SEED_LOW_ZERO = 25'h155_5554;   // bit 38 equals bit 39, so draw bit 0 is 0
+
+  task automatic admit_edge(logic [3:0] port, logic [13:0] length, logic [24:0] seed_top, bit admitted,
+                            output logic [127:0] key);
+    logic [23:0] draw;
+    key = fresh_key($urandom_range(0, 7));
+    send_config(ADDR_SEED, {1'b0, seed_top, 38'({$urandom(), $urandom()})});
+    draw = model.next_draw();
+    if (draw != {23'h7F_FFFF, seed_top[0]})
+      error($sformatf("the seed gives the draw %h", draw));
+    send_packet(port, length, key);
+    $display("length %0d on port %0d, draw %h: %s expected", length, port, draw, admitted ? "admitted" : "declined");
+  endtask
+
+  task automatic admit_edges();
+    logic [127:0] keys [7];
+    logic [13:0] lengths [7];
+    bit admitted [7];
+    int found;
+
+    ready_mode = READY_HIGH;
+    send_config(ADDR_RATE + 8'd6, 64'd4097);
+    send_config(ADDR_RATE + 8'd7, 64'd65793);
+    send_config(ADDR_RATE + 8'd8, 64'h2_0000);
+    lengths = '{14'd4095, 14'd4095, 14'd4096, 14'd255, 14'd255, 14'd256, 14'd128};
+    admitted = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1};
+    admit_edge(4'd6, lengths[0], SEED_ALL_ONES, admitted[0], keys[0]);
+    admit_edge(4'd6, lengths[1], SEED_LOW_ZERO, admitted[1], keys[1]);
+    admit_edge(4'd6, lengths[2], SEED_ALL_ONES, admitted[2], keys[2]);
+    admit_edge(4'd7, lengths[3], SEED_ALL_ONES, admitted[3], keys[3]);
+    admit_edge(4'd7, lengths[4], SEED_LOW_ZERO, admitted[4], keys[4]);
+    admit_edge(4'd7, lengths[5], SEED_ALL_ONES, admitted[5], keys[5]);
+    admit_edge(4'd8, lengths[6], SEED_ALL_ONES, admitted[6], keys[6]);
+    force_tick();
+    wait_quiet(20000);
+
+    foreach (keys[i]) begin
+      found = 0;
+      foreach (taken[j]) begin
+        if (taken[j][127:0] == keys[i]) begin
+          found++;
+          if (taken[j][191:165] != 27'd1 || taken[j][164:128] != 37'(lengths[i]))
+            error($sformatf("record of the flow of length %0d: %s", lengths[i], record_text(taken[j])));
+        end
+      end
+      if (found != int'(admitted[i]))
+        error($sformatf("flow of length %0d on RATE %0d with draw %s: %0d records, expected %0d", lengths[i],
+                        i < 3 ? 4097 : i < 6 ? 65793 : 131072, i == 1 || i == 4 ? "0xFFFFFE" : "0xFFFFFF",
+                        found, admitted[i]));
+    end
+    check_case(1'b1, "products of 2^24 - 1, 2^24 and above at the all-ones draw, judged in the records");
+  endtask
+
+  // TEST: SWEEPS BESIDE A PACKET IN EVERY OTHER SLOT
+  // A sweep operation may follow a packet of its own slice. Two ticks first put a packet of
+  // one flow of slice 0 into the slot of the tick, so that the first sweep operation, entry A0
+  // way 0, follows it directly: an insert on the empty table, whose key the record must carry,
+  // and then a hit on the entry that the first sweep carried and left unseen. Busy slices then
+  // hold each tick back by a whole sweep. The ticks are judged at exp_data by the records of
+  // the busy flow, one an epoch. Two of them are at most one tick gap apart, plus the spread of
+  // the export latency. TICK_BOUND covers 512 sweep operations in every other slot, 5 slots to
+  // reach the slices and 2 for the done flag, with margin.
+  localparam longint TICK_BOUND = 1100;
+  localparam longint RECORD_BOUND = TICK_BOUND + 64;
+  localparam int BUSY_TICKS = 3;
+
+  task automatic tick_with(logic [127:0] key, logic [13:0] length, int insert_count, int unseen_count,
+                           string name);
+    longint tick_slot;
+    tick_prepare();
+    tick_slot = slot;
+    send_packet(PORT_OPEN, length, key);
+    send_config(ADDR_PERIOD, 64'd0);
+    expect_tick(tick_slot);
+    wait_sweeps(2000);
+    check_case(insert_forwards == insert_count && unseen_forwards == unseen_count, name);
+  endtask
+
+  task automatic busy_slots(string name, logic [127:0] first_key, logic [127:0] second_key, bit every_slot);
+    int ticks_before;
+    int hits_before;
+
+    ticks_before = ticks;
+    hits_before = hit_forwards;
+    watched_key = first_key;
+    watched_slot = slot;
+    watched_records = 0;
+    while (ticks < ticks_before + BUSY_TICKS || watched_records < BUSY_TICKS) begin
+      send_packet(random_port(), random_length(), first_key);
+      if (every_slot)
+        send_packet(random_port(), random_length(), second_key);
+      else
+        idle(1);
+      if (slot - watched_slot > RECORD_BOUND) begin
+        error($sformatf("%s: no record of the busy flow on exp_data for %0d slots", name, slot - watched_slot));
+        stop_run();
+      end
+    end
+    $display("%s: %0d ticks, %0d records of the busy flow, %0d sweeps right behind a hit", name,
+             ticks - ticks_before, watched_records, hit_forwards - hits_before);
+    check_case(hit_forwards - hits_before >= BUSY_TICKS, $sformatf("%s: sweeps right behind a hit", name));
+    watched_key = '0;
+  endtask
+
+  task automatic test_sweep_busy();
+    logic [127:0] first;
+    logic [127:0] busy;
+    logic [127:0] partner;
+    int other;
+
+    ready_mode = READY_HIGH;
+    used_a[0][0] = 1'b1;
+    first = key_for(0, 0, -1);
+    tick_with(first, 14'd1000, 1, 0, "insert in the slot before the sweep operation of its entry");
+    tick_with(first, 14'd1001, 1, 1, "hit on an unseen entry in the slot before its sweep operation");
+
+    // a few hundred flows, and the busy flows in empty buckets
+    for (int i = 0; i < 300; i++) begin
+      pool.push_back(random_key());
+      send_packet(PORT_OPEN, open_length(), pool[i]);
+    end
+    other = $urandom_range(1, 7);
+    busy = fresh_key(0);
+    partner = fresh_key(other);
+    send_packet(PORT_OPEN, open_length(), busy);
+    send_packet(PORT_OPEN, open_length(), partner);
+    idle(16);
+
+    send_config(ADDR_PERIOD, 64'd16);
+    busy_slots("one flow in every other slot", busy, busy, 1'b0);
+    busy_slots($sformatf("flows of slices 0 and %0d in turn", other), busy, partner, 1'b1);
+    send_config(ADDR_PERIOD, 64'd0);
   endtask
 
   // TEST: RESETS
@@ -1960,6 +2199,9 @@ module fac_tb;
     random_starts = 0;
     ticks = 0;
     epoch_wraps = 0;
+    insert_forwards = 0;
+    unseen_forwards = 0;
+    hit_forwards = 0;
     phase = PHASE_START;
     ready_mode = READY_HIGH;
     model = new(DEPTH);
@@ -1990,6 +2232,7 @@ module fac_tb;
       "reset":    test_reset();
       "random":   test_random();
       "pending":  test_pending();
+      "sweep_busy": test_sweep_busy();
       default: begin
         error($sformatf("unknown test %s", test_name));
         stop_run();
