@@ -25,8 +25,8 @@ module fac_lookup (
   output logic         insert,
   output logic         insert_sub,
   output logic [1:0]   insert_way,
-  output logic [127:0] selected_key,   // partner of the inserted way, or the swept way's stored key
-  output logic [127:0] swept_key,
+  output logic [127:0] selected_key,   // partner of the inserted way, or the swept key
+  output logic         swept_inserted, // the operation ahead inserted the swept entry
   // result for the update stage
   output logic         update,
   output logic         fresh,
@@ -75,7 +75,6 @@ module fac_lookup (
   logic [3:0]       chosen_valid;
   logic             swept_valid;
   logic             swept_seen;
-  logic             swept_inserted;
   logic             evict;
   logic             carry;
   logic [2:0]       key_select;
@@ -153,15 +152,12 @@ module fac_lookup (
   assign carry = sweep && swept_valid && swept_seen;
 
   // SELECTED KEY
-  // One select for both uses keeps a single load on each key memory output.
   assign key_select = sweep ? {sweep_sub, sweep_way} : {insert_sub, insert_way[1], !insert_way[0]};
   assign selected_key = way_key[key_select];
 
-  // SWEPT KEY
-  // An insert decided just ahead of the sweep is still on its way to the pending buffer, so
-  // its key comes from the decision stage, which holds the last packet's key.
-  assign swept_inserted = commit_valid_set && (sweep_sub ? commit_here_b[sweep_way] : commit_here_a[sweep_way]);
-  assign swept_key = swept_inserted ? key : selected_key;
+  // An insert decided just ahead of the sweep has not reached the key memory, so the update
+  // stage takes the swept key from that insert instead.
+  assign swept_inserted = sweep && commit_valid_set && (sweep_sub ? commit_here_b[sweep_way] : commit_here_a[sweep_way]);
 
   // RESULT
   assign update = hit || insert || (sweep && swept_valid);

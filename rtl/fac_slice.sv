@@ -65,7 +65,7 @@ module fac_slice #(
   logic         insert_sub;
   logic [1:0]   insert_way;
   logic [127:0] selected_key;
-  logic [127:0] swept_key;
+  logic         swept_inserted;
 
   logic         update;
   logic         fresh;
@@ -185,13 +185,8 @@ module fac_slice #(
     end
   end
 
-  // The key stays from the last packet, which a sweep right behind it may need.
   always_ff @(posedge clk) begin
-    if (issue_packet)
-      s1_key <= s0_key;
-  end
-
-  always_ff @(posedge clk) begin
+    s1_key <= s0_key;
     s1_len <= s0_len;
     s1_admit <= s0_admit;
     s1_bucket_a <= issue_sweep ? sweep_bucket : s0_bucket_a;
@@ -225,7 +220,7 @@ module fac_slice #(
     .insert_sub(insert_sub),
     .insert_way(insert_way),
     .selected_key(selected_key),
-    .swept_key(swept_key),
+    .swept_inserted(swept_inserted),
     .update(update),
     .fresh(fresh),
     .push(push),
@@ -354,7 +349,9 @@ module fac_slice #(
     .entry_bucket(entry_bucket),
     .entry_way(entry_way),
     .len(s1_len),
-    .key(swept_key),
+    .key(selected_key),
+    .packet_key(s1_key),
+    .swept_inserted(swept_inserted),
     .epoch(sweep_epoch),
     .read_data(count_read),
     .write_enable(count_write),

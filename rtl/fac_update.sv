@@ -11,7 +11,9 @@ module fac_update (
   input  logic [5:0]       entry_bucket,
   input  logic [1:0]       entry_way,
   input  logic [13:0]      len,
-  input  logic [127:0]     key,
+  input  logic [127:0]     key,            // swept key from the key memory
+  input  logic [127:0]     packet_key,
+  input  logic             swept_inserted,
   input  logic [3:0]       epoch,
   // counter memories, subtable A ways 0 to 3 then B
   input  logic [7:0][63:0] read_data,
@@ -34,6 +36,7 @@ module fac_update (
   logic [8:0]   s2_entry;    // {subtable, bucket, way}
   logic [13:0]  s2_len;
   logic [127:0] s2_key;
+  logic         s2_forward;
 
   logic         s3_update;
   logic         s3_push;
@@ -74,10 +77,13 @@ module fac_update (
     end
   end
 
+  // A packet carries its own key, which the sweep operation right behind it takes when the
+  // packet inserted the swept entry.
   always_ff @(posedge clk) begin
     s2_entry <= {entry_sub, entry_bucket, entry_way};
     s2_len <= len;
-    s2_key <= key;
+    s2_key <= sweep ? key : packet_key;
+    s2_forward <= swept_inserted;
   end
 
   // BYPASS MATCH
@@ -106,7 +112,7 @@ module fac_update (
     s3_take_memory <= !s2_fresh && !match_newer && !match_older;
     s3_entry <= s2_entry;
     s3_len <= s2_len;
-    s3_key <= s2_key;
+    s3_key <= s2_forward ? s3_key : s2_key;
     s3_count <= read_data[{s2_entry[8], s2_entry[1:0]}];
   end
 
