@@ -204,12 +204,13 @@ slice-route: $(SLICE_BUILD)/route/fac_slice.odb
 slice-final: $(SLICE_BUILD)/final/fac_slice.def
 slice-gds: $(SLICE_BUILD)/final/fac_slice.gds
 
-$(SLICE_BUILD)/cts/fac_slice.odb: $(SLICE_BUILD)/place/fac_slice.odb $(SLICE_LATE_FLOW) flow/cts.tcl flow/fac_slice/clock.tcl flow/scan_order.tcl
+$(SLICE_BUILD)/cts/fac_slice.odb: $(SLICE_BUILD)/place/fac_slice.odb $(SLICE_LATE_FLOW) flow/cts.tcl flow/fac_slice/clock.tcl flow/fac_slice/export_valid.tcl \
+                                   flow/scan_order.tcl
 	$(call layout_stage,cts,$(SLICE_BUILD)/logs/cts.log,$(SLICE_VARS))
 	@cat $(SLICE_BUILD)/cts/reports/summary.txt
 
 $(SLICE_BUILD)/route/fac_slice.odb: $(SLICE_BUILD)/cts/fac_slice.odb $(SLICE_LATE_FLOW) flow/route.tcl flow/clock_ndr.tcl flow/crosstalk_space.tcl \
-		flow/crosstalk_drive.tcl flow/faster_cells.tcl scripts/crosstalk_spef.py
+		flow/crosstalk_drive.tcl flow/faster_cells.tcl flow/fac_slice/export_valid.tcl scripts/crosstalk_spef.py
 	$(call layout_stage,route,$(SLICE_BUILD)/logs/route.log,$(SLICE_VARS))
 	@cat $(SLICE_BUILD)/route/reports/summary.txt
 

@@ -23,9 +23,14 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Setup and hold at SS and FF together. The hold margin covers the few ps that flat timing
-# across both levels reads worse than the slice alone.
+# across both levels reads worse than the slice alone. The ex_valid path has no room for a
+# hold buffer, which cost it 27 ps at SS where the estimate read its hold under the margin.
+# Its early register leaves it about 14 ps of routed hold at FF, so hold repair leaves it alone.
+source flow/$design/export_valid.tcl
 repair_timing -setup -setup_margin 10
+set_dont_touch [export_valid_nets]
 repair_timing -hold -hold_margin 10
+unset_dont_touch [export_valid_nets]
 detailed_placement
 
 # CLOCK ARRIVAL

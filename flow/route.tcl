@@ -28,7 +28,10 @@ file rename -force $reports/summary.txt $reports/global_before_repair.txt
 # nets that change are updated at the end.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
+source flow/$design/export_valid.tcl
+set_dont_touch [export_valid_nets]
 repair_timing -hold -hold_margin 10
+unset_dont_touch [export_valid_nets]
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
