@@ -128,7 +128,7 @@ The key memories are written only in slots without a packet, so an inserted key 
 Sweep
 ~~~~~
 
-A tick arrives at every slice in one slot (see Epoch timer) and carries the number E of the epoch that closes. From the next slot on, the slice sweeps its 512 entries in index order, where index = subtable * 256 + bucket * 4 + way. A sweep operation runs in slot t only if all of these hold:
+A tick arrives at every slice in one slot (see Epoch timer) and carries the number E of the epoch that closes. From the next slot on, the slice sweeps its 512 entries in index order, where index = subtable * 256 + bucket * 4 + way. It runs one sweep operation in every slot t in which all of these hold, until the 512th:
 
 - slot t holds no packet and is not a key write slot,
 - the pending buffer is empty. An entry that left it at the key write of slot t-1 does not count. An entry opened by the insert of the packet of slot t-1 does not count either, and the sweep operation sees that insert like any older operation,
@@ -244,4 +244,4 @@ scan_in        in    2     scan chain inputs
 scan_out       out   2     scan chain outputs
 ============== ===== ===== ===================================================
 
-Every input is registered at the slice edge and every output comes from a register, except ``ex_ready``, which the merge leaf computes from its own count and the two slices' ``ex_valid``. The slice registers ``rst_n`` like every other input. Its first slot is therefore the second edge at which it samples ``rst_n`` high, and ``bc_valid`` and ``bc_tick`` at the first such edge are ignored. ``ex_sweep_done`` is high after reset, falls at the edge of the slot that holds the tick, and rises at the edge after the slot of the 512th sweep operation.
+Every input is registered at the slice edge and every output comes from a register, except ``ex_ready``, which the merge leaf computes from its own count and the two slices' ``ex_valid``. The slice registers ``rst_n`` like every other input. Its first slot is therefore the second edge at which it samples ``rst_n`` high, and ``bc_valid`` and ``bc_tick`` at the first such edge are ignored. ``ex_sweep_done`` is high after reset, falls at the edge at which the slice samples ``bc_tick`` high (the edge of the slot that holds the tick), and rises at the edge after the slot of the 512th sweep operation.

@@ -37,7 +37,7 @@ The top, ``fac``, has about 15,000 cells.
 
 The draw generator is a 63-bit LFSR (x^63 + x^62 + 1) that advances 24 steps for every packet. Because the taps are bits 62 and 61, each of the 24 new bits is the XOR of two bits of the old state, so the whole advance is 24 XOR gates in one cycle. Successive draws share no bits.
 
-The admission product is 14 x 18 bits. We form the 14 partial-product rows in T1 and reduce them to two rows with a tree of 4:2 compressors, then add the two rows with a prefix adder in T2 and saturate the 32-bit sum to 24 bits. The compressor and adder choices follow "Performance Evaluation of High Speed Compressors for High Speed Multipliers Using 90nm Technology" (section II, Wallace tree) and "Design and Implementation of 32-bit Wallace Multiplier using Compressors and Various Adders" (sections 2 and 3, compressors and the Kogge-Stone and Brent-Kung adders). The 37-bit counter adds in the slice are prefix adders of the same kind.
+The admission product is 14 x 18 bits. We form the 14 partial-product rows in T1 and reduce them to two rows with a tree of 4:2 compressors, then add the two rows with a prefix adder in T2. A packet is admitted when its draw is below bits 23:0 of the product or when any of bits 31:24 is set, so a product of 2^24 or more admits the all-ones draw too. The compressor and adder choices follow "Performance Evaluation of High Speed Compressors for High Speed Multipliers Using 90nm Technology" (section II, Wallace tree) and "Design and Implementation of 32-bit Wallace Multiplier using Compressors and Various Adders" (sections 2 and 3, compressors and the Kogge-Stone and Brent-Kung adders). The 37-bit counter adds in the slice are prefix adders of the same kind.
 
 The slice, ``fac_slice``, has about 26,000 cells and is placed eight times.
 
@@ -140,7 +140,7 @@ The rule is that every operation sees the effect of every older one, whether tha
 Forwarding into the lookup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lookup registers the valid and seen bits of its two buckets at S1 and decides in the following cycle. At that time the three older operations sit in S2, S3 and S4, and their effects may not have reached the flops and the pending buffer. Each carries its entry number and what it did to it (reserved a way, evicted, carried, set the seen bit, opened or merged a pending entry). The lookup compares these with its own buckets and applies them over what it read, nearest first. Operations older than S4 have landed.
+The lookup registers the valid and seen bits of its two buckets at S1 and decides in the following cycle. At that time the three older operations sit in S2, S3 and S4, and their effects may not have reached the flops and the pending buffer. Each carries its entry number and what it did to it (reserved a way, evicted, carried, set the seen bit, opened or merged a pending entry). The lookup compares these with its own buckets and applies them over what it read, nearest first. Operations older than S4 have landed. The valid and seen flops take an operation's change in the cycle after its decision, so for them only the operation just ahead has to be applied, and a sweep gets the same forwarding as a packet.
 
 Counter bypass
 ~~~~~~~~~~~~~~
@@ -176,7 +176,7 @@ Sweep against update
 
 A sweep operation runs through the same stages as a packet. It reads the key at S1 and the counts at S2, forms the record at S4 with the bypass applied, and writes zero counts (carry) or clears the valid bit (eviction). The forwarding and the bypass then give the rule of the interface specification. A packet older than the sweep operation is in the record, a younger one counts in the next epoch, and one younger than an eviction misses and is handled as a new flow.
 
-A sweep operation also needs an empty pending buffer, because the record carries the key from the memory. The insert decided from the previous slot's packet registers its pending entry only at the edge at which the sweep reads that memory, so it does not count against the empty buffer. The decision stage forwards it instead. The valid and seen bits of the operation ahead are applied to the bits that the sweep reads, and when that operation inserted the swept entry, its key comes from the decision stage's key register, which keeps the last packet's key through slots without a packet.
+A sweep operation also needs an empty pending buffer, because the record carries the key from the memory. The insert decided from the previous slot's packet registers its pending entry only at the edge at which the sweep reads that memory, so it does not count against the empty buffer. The pipeline forwards it instead. The valid and seen bits of the operation ahead are applied to the bits that the sweep reads, as for a packet. Every packet carries its own key through S2 and S3. When the operation ahead inserted the swept entry, that packet is in S3 while the sweep is in S2, and its key stays in the S3 key register for the sweep's record in place of the key read from the memory, in the same way as the counts take the bypass.
 
 Export room
 ~~~~~~~~~~~
@@ -186,7 +186,7 @@ The export queue holds four records, and a sweep record enters it four edges aft
 Epoch ticks
 ~~~~~~~~~~~
 
-Each slice raises ``ex_sweep_done`` after its 512th sweep operation, and the epoch timer holds the next tick until all eight have done so. With every entry valid, the merge passes one record a cycle for the whole block, so a sweep of 4,096 records takes at least 4,096 cycles (3.4 us) and a shorter period is stretched. The counters saturate at all ones, which the record shows, so a flow that outlasts a stretched epoch is never wrapped.
+Each slice raises ``ex_sweep_done`` after its 512th sweep operation, and the epoch timer registers the eight flags and holds the next tick until all eight have done so. With every entry valid, the merge passes one record a cycle for the whole block, so a sweep of 4,096 records takes at least 4,096 cycles (3.4 us) and a shorter period is stretched. The counters saturate at all ones, which the record shows, so a flow that outlasts a stretched epoch is never wrapped.
 
 Hash matrix rewrite
 ~~~~~~~~~~~~~~~~~~~
@@ -327,7 +327,7 @@ The block is a strip of eight slices in a row, ``u_slice0`` at the west end and 
    | slice | | slice | |  ...  | |   3   | |   4   | |  ...  | | slice |
    |   0   | |   1   | |       | |       | |       | |       | |   7   |
    +-------+-+-------+-+-------+-+-------+-+-------+-+-------+-+-------+
-   | south band 30 um: merge nodes at the channels, output stage        |
+   | south band 32 um: merge nodes at the channels, output stage        |
    +--------------------------------------------------------------------+
 
 Slice outline
@@ -385,7 +385,7 @@ Slice arrangement
 
 .. code-block:: text
 
-                 north edge: reset, scan, clock, broadcast
+                 north edge: reset, scan, clock, broadcast, ex_sweep_done
    +-----------+---------------------------------+-----------+
    | key a0    |                                 |    key b0 |
    |        >> |       lookup, valid and seen,   | <<        |
@@ -413,13 +413,13 @@ The slice has 169 pins on its north edge and 207 on its south edge. The clock pi
 Strip and bands
 ~~~~~~~~~~~~~~~
 
-The strip width is 8 x 130.8 + 7 x 6 = 1,088.8 um, with channels of 6 um against the specification's 10 um. The channels hold rows for the top's repeaters and keep the slices' edges apart. The 4 um left in each channel under the limit lets the channels widen by up to 28 um in all without a change to the slice.
+The step from slice to slice is 136.848 um, a multiple of the M5 pitch, so the strip width is 8 x 130.84 + 7 x 6.008 = 1,088.8 um, with channels of 6 um against the specification's 10 um. The channels hold rows for the top's repeaters and keep the slices' edges apart. The 4 um left in each channel under the limit lets the channels widen by up to 28 um in all without a change to the slice.
 
 We first sized the south band at 20 um. Its worst point is above slice 2, just east of the second-level node at channel 1|2. There it carries slice 2's record to the leaf at 2|3, that leaf's record back to the node at 1|2, and the node's record on to the root at 3|4, three buses of about 210 wires each. The horizontal layers M2, M4 and M6 have 64 tracks per um, of which about two thirds are usable after rails, cell pins and vias. 20 um then gives about 880 usable tracks for about 630 wires, where 14 um gave 615. That count leaves out the two records that each node holds and the wires from the slices' export pins down into the nodes. The first global route of the placed top at 20 um overflowed on 3,387 gcell edges, all horizontal, around the leaves at 2|3 and 4|5. At 28 um 172 edges remained, and at 30 um none. On the strip of the wider slice (see Slice outline) 30 um overflowed again, on 39 edges just west of the leaf at 2|3, so the band is now 32 um high. Taking the 2 um from the north band instead crowded the clock trunk at the middle of the strip, where 24 clock nets lost their routing rule and detailed routing did not converge, so the strip grew by 2 um.
 
-The north band is 18 um high. Its middle third (363 x 18 = 6,530 um2) holds the ingress, configuration, hash and admission logic. The configuration registers have 9 x 128 + 6 x 128 + 16 x 18 + 32 + 63 = 2,303 bits, and with the input register and the T1 and T2 registers this makes about 2,900 flops, about 1,050 um2 as scan flops. With about 500 um2 of hash and multiplier gates the middle third is about a quarter full, which leaves room for the broadcast repeaters and the clock trunk. The band carries at most about 210 wires lengthwise (one broadcast bus, the reset and the scan wires), well under its tracks.
+The north band is 18 um high. Its middle third (363 x 18 = 6,530 um2) holds the ingress, configuration, hash and admission logic. The configuration registers have 9 x 128 + 6 x 128 + 16 x 18 + 32 + 63 = 2,303 bits, and with the input register and the T1 and T2 registers this makes about 2,900 flops, about 1,050 um2 as scan flops. With about 500 um2 of hash and multiplier gates the middle third is about a quarter full, which leaves room for the broadcast repeaters and the clock trunk. Between a T4 register and the nearer slices the band carries two broadcast buses of 161 wires, the T4 register's input and its output, and with the reset, the scan wires and the eight ``ex_sweep_done`` wires that is about 350 wires lengthwise, against about 770 usable tracks.
 
-The strip height is 18 + 182.25 + 32, about 232.5 um. With the slice of 130.8 x 182.3 um and the step from slice to slice rounded to the M5 pitch (136.848 um), the outline is 1,088.8 x 232.5 um (0.253 mm2, under the specification's goal of 0.255 mm2) and the aspect ratio is 4.68:1. An exact 5:1 would need a slice height of about 175 um, which leaves too little below the memory columns.
+The strip height is 18 + 182.25 + 32 = 232.25 um, which a whole number of 0.27 um rows takes to 232.47 um. With the slice of 130.8 x 182.3 um and the step from slice to slice rounded to the M5 pitch (136.848 um), the outline is 1,088.8 x 232.5 um (0.253 mm2, under the specification's goal of 0.255 mm2) and the aspect ratio is 4.68:1. An exact 5:1 would need a slice height of about 175 um, which leaves too little below the memory columns.
 
 The merge nodes sit in the south band at the channels 0|1, 2|3, 4|5 and 6|7 (leaves), 1|2 and 5|6 (second level) and 3|4 (root), with the output stage under the export pins. The longest hop is 274 um, from a second-level node to the root.
 
