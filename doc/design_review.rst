@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by reading and arithmetic alone. The review took one kind of fault at a time across the whole design: ordinary traffic, limits with errors and mode changes, and budgets. For each kind, concrete cases were worked through the plan step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock plan and the design's own hazards), and the plan's budgets were computed again. A fault was kept only where a case could be shown to fail, and each was checked against the plan and the kit's files before the plan was fixed (DR-01 to DR-14). A second pass of the same kind found three more faults (SR-1 to SR-3), which the specification now settles.
 
-The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Later work that changes the architecture is reviewed in the same way.
+The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Later work that changes the architecture is reviewed in the same way. Three faults found in the built design after release 1.3 (SR-4 to SR-6) changed the sweep rule, the admission rule and a slice pin, and the changed plan was reviewed again in the same way (CR-1 to CR-4).
 
 .. list-table::
    :header-rows: 1
@@ -99,5 +99,40 @@ The table gives each failing case, its severity, the fix or the reason for none,
      - moderate
      - Every inserted key counts against ``PENDING_DEPTH``, merged or not. An insert is declined when ``PENDING_DEPTH`` keys are pending.
      - +test=heavy, +test=insert, +test=pending
+   * - SR-4
+     - A slice with a packet in every other slot. A sweep operation also needed a slot without a packet before it, so it never ran, ``ex_sweep_done`` stayed low and the epoch timer gave no further tick, for the whole block.
+     - serious
+     - A sweep operation runs in every slot without a packet once the pending buffer is empty, where the insert of the previous slot's packet does not count. That insert reaches the sweep by forwarding: the valid and seen bits of the operation ahead, and the inserted key held at S3.
+     - +test=sweep_busy, ``make slice-sweep`` and its bad case
+   * - SR-5
+     - Length 4095 and RATE 4097 give a product of exactly 2^24 - 1, which was taken as saturated, so the all-ones draw was admitted although it does not fall below the product.
+     - moderate
+     - Saturated means a product of 2^24 or more, in the RTL, the model and the specification.
+     - +test=admit (products of 2^24 - 1, 2^24 and above, at the draws 0xFFFFFF and 0xFFFFFE)
+   * - SR-6
+     - ``ex_sweep_done`` was placed on the slice's south edge with the export pins, so each slice's flag climbed the whole slice before it ran along the north band to the epoch timer.
+     - minor
+     - The pin is on the north edge with the broadcast pins, and the floorplan check holds it there.
+     - ``make check-floorplan-slice-routed``, ``make check-floorplan-fac``, ``make check-floorplan-bad``
+   * - CR-1
+     - Insert of X in slot t-1, sweep operation of X in slot t, key write in slot t+1. The plan had the packet's key reach S2 only, so the inserted key had left the pipeline and the buffer before the sweep's record was formed.
+     - moderate
+     - The plan now says that the key travels through S3, where it waits for the sweep's record. The design already did so.
+     - +test=sweep_busy (insert just ahead of the sweep operation of its entry), ``make slice-sweep``
+   * - CR-2
+     - "A sweep operation runs in slot t only if" let a model skip eligible slots, so record timing, merge order and the tick slot were undefined.
+     - serious
+     - The specification gives one sweep operation in every eligible slot, until the 512th.
+     - the bench's model comparison of every record, ``make slice-sweep`` (``ex_sweep_done`` at an exact slot)
+   * - CR-3
+     - The plan's admission datapath compared the draw with a product clamped to 2^24 - 1, which declines the all-ones draw at a product of exactly 2^24.
+     - minor
+     - The plan states the rule as built: below bits 23:0 of the product, or any of bits 31:24 set.
+     - +test=admit (128 x 0x20000 with the all-ones draw)
+   * - CR-4
+     - The plan did not say when the valid and seen flops take a change, so the reach of the forwarding to a sweep was open, and ``ex_sweep_done``'s falling edge and the timer's capture of it were stated loosely.
+     - minor
+     - The plan and the specification state the one-operation lag, the falling edge of ``ex_sweep_done`` and the timer's register.
+     - +test=sweep_busy (hit on an unseen entry just ahead of its sweep operation), ``make slice-sweep``
 
 One budget check also put the counter loop at about 754 ps with the counter memory's 218 ps clock to output inside it, closing only with SLVT cells. The selected counters are now registered at S3, so the loop in S4 starts from flops. The 218 ps is an estimate from the macro's typical-only view, and sign-off timing of fac_slice covers the loop.
