@@ -62,6 +62,8 @@ module fac_slice_sweep_check #(
   int insert_forwards;                // insert in the slot before the sweep operation of its entry
   int unseen_forwards;                // hit on an entry not seen this epoch, in the slot before its sweep operation
   int hit_forwards;                   // any hit in the slot before the sweep operation of its entry
+  int insert_forwards_b;              // the first two in subtable B
+  int unseen_forwards_b;
   outcome_t previous_outcome;
   int previous_entry;
   bit previous_seen;
@@ -75,6 +77,8 @@ module fac_slice_sweep_check #(
     insert_forwards = 0;
     unseen_forwards = 0;
     hit_forwards = 0;
+    insert_forwards_b = 0;
+    unseen_forwards_b = 0;
     previous_outcome = NO_PACKET;
     previous_entry = -1;
     previous_seen = 1'b0;
@@ -169,6 +173,10 @@ module fac_slice_sweep_check #(
         hit_forwards++;
       if (previous_outcome == HIT && !previous_seen)
         unseen_forwards++;
+      if (swept >= 256 && previous_outcome == INSERT)
+        insert_forwards_b++;
+      if (swept >= 256 && previous_outcome == HIT && !previous_seen)
+        unseen_forwards_b++;
     end
     if (!bc_valid)
       outcome = NO_PACKET;
@@ -416,16 +424,24 @@ module fac_slice_sweep_tb;
     flow_t first;
     flow_t busy;
     flow_t late;
+    flow_t carried_b;
+    flow_t inserted_b;
     flow_t burst [6];
     logic [3:0] first_epochs [$];
     logic [3:0] busy_epochs [$];
     logic [3:0] late_epochs [$];
+    logic [3:0] carried_b_epochs [$];
+    logic [3:0] inserted_b_epochs [$];
     longint first_packets [$];
     longint first_bytes [$];
     longint busy_packets [$];
     longint busy_bytes [$];
     longint late_packets [$];
     longint late_bytes [$];
+    longint carried_b_packets [$];
+    longint carried_b_bytes [$];
+    longint inserted_b_packets [$];
+    longint inserted_b_bytes [$];
     longint sweep_of_busy [$];
     longint previous_sweep;
     longint bound;
@@ -486,26 +502,35 @@ module fac_slice_sweep_tb;
                "hit on an unseen entry in the slot before its sweep operation");
 
     // BUSY FLOW
-    // Entry 148, bucket A 37 way 0, written in idle slots.
+    // Entry 148, bucket A 37 way 0, written in idle slots. A flow that shares its bucket A
+    // goes to entry 416, bucket B 40 way 0, because bucket A then holds more valid ways.
     busy = make_flow(37, 21);
     length = $urandom_range(64, 1518);
     send(busy, length);
     send_slot.push_back(last_slot);
     send_length.push_back(length);
+    carried_b = make_flow(37, 40);
+    send(carried_b, 800);
     previous_sweep = -1;
     idle(8);
 
     // A PACKET IN EVERY OTHER SLOT
     // The busy flow takes the odd slots after each tick. In the first epoch a new flow
     // replaces the packet just before the sweep operation of entry 200 (bucket A 50 way 0),
-    // and in the second it hits there again with its seen bit clear.
+    // and in the second it hits there again with its seen bit clear. Subtable B gets the
+    // same two cases from two flows that share bucket A 37 with the busy flow: an insert
+    // into entry 336 (bucket B 20 way 0) in the first epoch, and in the second a hit on
+    // entry 416, which the first sweep carried. Each is exported with zero counts in the
+    // epoch after. In the first epoch the key write of the insert into entry 200 delays
+    // the later operations by two slots.
     late = make_flow(50, 7);
     late_length = 700;
+    inserted_b = make_flow(37, 20);
     for (int round = 0; round < BUSY_EPOCHS; round++) begin
       longint offset;
       tick_alone();
       busy_epochs.push_back(epoch - 4'd1);
-      bound = round == 0 ? 2 * ENTRIES + 3 : 2 * ENTRIES + 1;
+      bound = round == 0 ? 2 * ENTRIES + 5 : 2 * ENTRIES + 1;
       sweep_of_busy.push_back(tick_slot + 2 + 2 * 148);
       offset = 1;
       while (!sweeps_done() || offset % 2 == 1) begin
@@ -513,6 +538,10 @@ module fac_slice_sweep_tb;
           idle(1);
         else if (offset == 2 * 200 + 1 && round < 2)
           send(late, late_length + round);
+        else if (offset == 2 * 336 + 3 && round == 0)
+          send(inserted_b, 900);
+        else if (offset == 2 * 416 + 1 && round == 1)
+          send(carried_b, 801);
         else begin
           length = $urandom_range(64, 1518);
           send(busy, length);
@@ -532,12 +561,21 @@ module fac_slice_sweep_tb;
     late_epochs.push_back(busy_epochs[2]);
     late_packets.push_back(0);
     late_bytes.push_back(0);
+    inserted_b_epochs = '{busy_epochs[0], busy_epochs[1]};
+    inserted_b_packets = '{1, 0};
+    inserted_b_bytes = '{900, 0};
+    carried_b_epochs = '{busy_epochs[0], busy_epochs[1], busy_epochs[2]};
+    carried_b_packets = '{1, 1, 0};
+    carried_b_bytes = '{800, 801, 0};
     first_epochs.push_back(busy_epochs[0]);
     first_packets.push_back(0);
     first_bytes.push_back(0);
-    check_case(depth_12.insert_forwards == 2 && depth_12.unseen_forwards == 2 && depth_4.insert_forwards == 2
-               && depth_4.unseen_forwards == 2,
+    check_case(depth_12.insert_forwards == 3 && depth_12.unseen_forwards == 3 && depth_4.insert_forwards == 3
+               && depth_4.unseen_forwards == 3,
                "insert and unseen hit before their sweep operations under a packet in every other slot");
+    check_case(depth_12.insert_forwards_b == 1 && depth_12.unseen_forwards_b == 1 && depth_4.insert_forwards_b == 1
+               && depth_4.unseen_forwards_b == 1,
+               "insert and unseen hit before their sweep operations in subtable B");
     check_case(depth_12.hit_forwards >= 2 + BUSY_EPOCHS && depth_4.hit_forwards >= 2 + BUSY_EPOCHS,
                "busy flow hit in the slot before its sweep operation");
 
@@ -567,6 +605,10 @@ module fac_slice_sweep_tb;
     expect_records("busy flow", busy, 148, busy_epochs, busy_packets, busy_bytes);
     expect_records("flow of the first forwarding cases", first, 0, first_epochs, first_packets, first_bytes);
     expect_records("flow inserted and hit before its sweep operation", late, 200, late_epochs, late_packets, late_bytes);
+    expect_records("flow inserted into subtable B before its sweep operation", inserted_b, 336, inserted_b_epochs,
+                   inserted_b_packets, inserted_b_bytes);
+    expect_records("flow hit in subtable B before its sweep operation", carried_b, 416, carried_b_epochs,
+                   carried_b_packets, carried_b_bytes);
 
     // BURST OF NEW FLOWS AT THE TICK
     // Six inserts from the slot of the tick on. At depth 4 the last two are declined. The

@@ -121,6 +121,8 @@ module fac_tb;
   int insert_forwards;              // insert of the slot before
   int unseen_forwards;              // hit of the slot before on an entry not yet seen in the epoch
   int hit_forwards;                 // any hit of the slot before
+  int insert_forwards_b;            // the first two in subtable B
+  int unseen_forwards_b;
   int sweep_before [8];
   bit sweeping_before [8];
   int packet_slice;                 // slice of the packet in this slice slot, or -1
@@ -484,6 +486,8 @@ module fac_tb;
         insert_forwards += int'(previous_outcome[s] == INSERT);
         hit_forwards += int'(previous_outcome[s] == HIT);
         unseen_forwards += int'(previous_outcome[s] == HIT && !previous_seen[s]);
+        insert_forwards_b += int'(previous_entry[s] >= 256 && previous_outcome[s] == INSERT);
+        unseen_forwards_b += int'(previous_entry[s] >= 256 && previous_outcome[s] == HIT && !previous_seen[s]);
       end
       previous_outcome[s] = NO_PACKET;
       previous_entry[s] = -1;
@@ -1602,14 +1606,15 @@ module fac_tb;
   endtask
 
   // TEST: SWEEPS BESIDE A PACKET IN EVERY OTHER SLOT
-  // A sweep operation may follow a packet of its own slice. Two ticks first put a packet of
-  // one flow of slice 0 into the slot of the tick, so that the first sweep operation, entry A0
-  // way 0, follows it directly: an insert on the empty table, whose key the record must carry,
-  // and then a hit on the entry that the first sweep carried and left unseen. Busy slices then
-  // hold each tick back by a whole sweep. The ticks are judged at exp_data by the records of
-  // the busy flow, one an epoch. Two of them are at most one tick gap apart, plus the spread of
-  // the export latency. TICK_BOUND covers 512 sweep operations in every other slot, 5 slots to
-  // reach the slices and 2 for the done flag, with margin.
+  // A sweep operation may follow a packet of its own slice. Two ticks first put a packet of one flow
+  // of slice 0 into the slot of the tick, so that the first sweep operation, entry A0 way 0, follows
+  // it directly: an insert on the empty table, whose key the record must carry, and then a hit on
+  // the entry that the first sweep carried and left unseen. Flows of subtable B meet the same two
+  // cases at their own sweep operations. Busy slices then hold each tick back by a whole sweep. The
+  // ticks are judged at exp_data by the records of the busy flow, one an epoch. Two of them are at
+  // most one tick gap apart, plus the spread of the export latency. TICK_BOUND covers 512 sweep
+  // operations in every other slot, 5 slots to reach the slices and 2 for the done flag, with
+  // margin.
   localparam longint TICK_BOUND = 1100;
   localparam longint RECORD_BOUND = TICK_BOUND + 64;
   localparam int BUSY_TICKS = 3;
@@ -1624,6 +1629,19 @@ module fac_tb;
     expect_tick(tick_slot);
     wait_sweeps(2000);
     check_case(insert_forwards == insert_count && unseen_forwards == unseen_count, name);
+  endtask
+
+  // An entry of subtable B is swept long after the tick, so its packet is placed from the
+  // model's sweep position. Once slice 0 has no record and no key write in flight, its
+  // operations take one slot each, and a packet sent now reaches the slice five slots later.
+  task automatic send_before_sweep(logic [127:0] key, logic [13:0] length, int entry);
+    while (!model.sweeping[0] || model.sweep_index[0] < entry - 16 || model.records_in_flight() != 0
+           || model.pending_entries[0] != 0)
+      idle(1);
+    if (entry - model.sweep_index[0] < 6)
+      error($sformatf("sweep of slice 0 already at entry %0d, too late for entry %0d", model.sweep_index[0], entry));
+    idle(entry - model.sweep_index[0] - 5);
+    send_packet(PORT_OPEN, length, key);
   endtask
 
   task automatic busy_slots(string name, logic [127:0] first_key, logic [127:0] second_key, bit every_slot);
@@ -1656,13 +1674,57 @@ module fac_tb;
     logic [127:0] first;
     logic [127:0] busy;
     logic [127:0] partner;
+    logic [127:0] carried;
+    logic [127:0] inserted;
+    int bucket;
     int other;
 
     ready_mode = READY_HIGH;
     used_a[0][0] = 1'b1;
     first = key_for(0, 0, -1);
+    // A carried entry leaves once more at the next tick with nothing counted. Had the sweep
+    // evicted it, a later packet would insert it afresh with the same counts, so only that
+    // record tells the two apart.
     tick_with(first, 14'd1000, 1, 0, "insert in the slot before the sweep operation of its entry");
-    tick_with(first, 14'd1001, 1, 1, "hit on an unseen entry in the slot before its sweep operation");
+    force_tick();
+    wait_sweeps(2000);
+    tick_with(first, 14'd999, 2, 0, "insert again on the entry evicted empty");
+    tick_with(first, 14'd1001, 2, 1, "hit on an unseen entry in the slot before its sweep operation");
+    force_tick();
+    wait_sweeps(2000);
+
+    // SUBTABLE B
+    // Flows that share bucket A 0 with the first flow go to empty buckets B while it is
+    // valid. One is carried by a sweep and then hit in the slot before its next sweep
+    // operation, and the other is inserted in that slot. Each must leave once more with zero
+    // counts at the tick after.
+    carried = key_for(0, 0, spare_b_for(0, 0));
+    bucket = spare_b_for(0, 0);
+    inserted = key_for(0, 0, bucket);
+    send_packet(PORT_OPEN, 14'd500, first);
+    send_packet(PORT_OPEN, 14'd501, carried);
+    idle(8);
+    if (model.entry_index(0, carried) < 256)
+      error("flow for subtable B went to subtable A");
+
+    // carried, then hit before its sweep operation
+    force_tick();
+    wait_sweeps(2000);
+    force_tick();
+    send_before_sweep(carried, 14'd502, model.entry_index(0, carried));
+    wait_sweeps(2000);
+    check_case(unseen_forwards_b == 1, "hit on an unseen entry of subtable B in the slot before its sweep operation");
+
+    // inserted before its sweep operation
+    // The first flow is sent again, so that bucket A 0 is still valid when the insert comes.
+    send_packet(PORT_OPEN, 14'd503, first);
+    idle(8);
+    force_tick();
+    send_before_sweep(inserted, 14'd504, 256 + 4 * bucket);
+    wait_sweeps(2000);
+    check_case(insert_forwards_b == 1, "insert into subtable B in the slot before the sweep operation of its entry");
+    force_tick();
+    wait_sweeps(2000);
 
     // a few hundred flows, and the busy flows in empty buckets
     for (int i = 0; i < 300; i++) begin
@@ -2202,6 +2264,8 @@ module fac_tb;
     insert_forwards = 0;
     unseen_forwards = 0;
     hit_forwards = 0;
+    insert_forwards_b = 0;
+    unseen_forwards_b = 0;
     phase = PHASE_START;
     ready_mode = READY_HIGH;
     model = new(DEPTH);
