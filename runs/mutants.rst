@@ -73,12 +73,11 @@ Survivor 103 keeps the seen bits of group 9 of slice 1 through a reset. The inte
 
 The mutant still survives, and it cannot be caught, because the seen bit of an invalid entry never reaches an output. Only the sweep reads seen bits, and both the carry and the eviction also need the valid bit. An entry becomes valid only through an insert, and the insert's commit sets the seen bit at the same edge as the valid bit. Reset clears every valid bit through the valid gates, which keep their reset term, so after a reset every seen bit is written again before it is read. The copy with the mutant planted passes every run of the new bench, including both reset runs above.
 
-Survivor 21 is in the merge of entry 3 of the slice: it sets bit 1 of the waiting bits whenever a key merges into that entry. It differs from the RTL only for a merge into half 0 of an entry whose bit 1 is clear, that is an entry opened by a key in half 0 that takes a second key in half 0. That cannot happen. The way of a waiting half became valid with its insert and stays valid until the key write, because only a sweep clears a valid bit and a sweep runs only with the pending buffer empty, and an insert takes only an invalid way. So every merge goes into the half that is not yet waiting, and both bits are set afterwards in either design. The copy with it planted passes every run.
+Survivor 21 is in the merge of entry 3 of the slice: it sets bit 1 of the waiting bits whenever a key merges into that entry. It differs from the RTL only for a merge into half 0 of an entry whose bit 1 is clear, that is an entry opened by a key in half 0 that takes a second key in half 0. That cannot happen. The way of a waiting half became valid with its insert and stays valid until the key write, because only a sweep clears a valid bit, a sweep runs only with the pending buffer empty but for the entry of the previous slot's insert, whose way it finds valid and seen and carries, and an insert takes only an invalid way. So every merge goes into the half that is not yet waiting, and both bits are set afterwards in either design. The copy with it planted passes every run.
 
 Survivors 15 and 6 invert the clock pin of one valid-bit gate (group 9 of slice 0, at the top) and one seen-bit gate (group 5, at the slice). No output can change in a simulation without delays. The gate's enable and the group's next value depend only on registers of the same clock (``reset_n``, the commit flags and the committed entry) and on the group's own flops, so with the pin inverted the gate latches the same enable and the flops load the same value on the falling edge, half a cycle early, and still once a cycle. Their only readers are the decision stage's bucket bits, sampled at the next rising edge, and the early value differs there only in the bit of the committed entry:
 
-- For the valid bits the decision stage forwards that commit onto its read, and ``(stored && !(here && clear)) || (here && set)`` gives the same result whether ``stored`` is the old or the new bit.
-- The seen bits have no forward. Only a sweep reads them, and the operation ahead of a sweep is never a packet (a sweep needs a slot without a packet before it) or a sweep of the same entry, so the committed bit is never the one read.
+- For the valid and the seen bits the decision stage forwards that commit onto its read, and ``(stored && !(here && clear)) || (here && set)`` gives the same result whether ``stored`` is the old or the new bit.
 - In the first cycle in which the slice is in reset the group clears half a cycle early. What the decision stage computes in that cycle goes only into control registers that reset clears at the same edge, or into data registers (committed entry, pending key words, counter read address) that are loaded again before they are read.
 
 Both copies pass every run of the old and the new bench.
@@ -101,6 +100,22 @@ fac        release 1.3, admission rule in the RTL 29 of 30       19 of 20 (1 equ
 The release 1.3 row is ``signoff run signoff/fac.toml --only coverage,mutants`` at 8707b7b, on the RTL with the admission rule of release 1.2 and the bench list with ``+test=admit +seed=13`` in place of ``+test=random +seed=11``. The survivors are 15 and 103, as before, and no mutant was drawn on the new ``saturated`` term.
 
 The partner rounds and the reset starts add 18 us of simulated time to the twelve runs (78 to 96 us), almost all in the pending run (9 to 25 us). On the RTL the twelve runs take 2.6 s instead of 2.1 s, so the bench group in CI, whose time is mostly the build, grows by about half a second. At sign-off's gate-level speed of about 2 us a second the added time is about 9 s for each of the eight gate-level passes.
+
+Sweep right behind a packet
+---------------------------
+
+Once a sweep operation may follow a packet directly, the seen bits and the key of the operation ahead are forwarded to it. The sign-off draw of CI at 64f6dea (``--only lock,design,bench,coverage,mutants``) caught 29 of 30 and 19 of 20 (1 equivalent), with survivors 15 and 103 as before, and drew no mutant on the new logic. We therefore planted four faults by hand in scratch copies of the RTL, which were never committed:
+
+============================================== ======================================================================
+fault                                          first run of the bench that failed
+============================================== ======================================================================
+sweep held behind a packet, as before          +test=sweep_busy, ``make slice-sweep-bad`` (its own bad case)
+inserted key not kept at S3 (forward flag 0)   +test=sweep_busy (``exp_data mismatch`` at slot 31)
+no seen-bit forwarding in subtable A           +test=sweep_busy, workload, epoch, ``make slice-sweep``
+no seen-bit forwarding in subtable B           +test=sweep_busy, ``make slice-sweep``
+============================================== ======================================================================
+
+The first version of the sweep_busy run missed both seen-bit faults. A sweep that evicted the entry just inserted or hit left its seen bit set, and the next packet inserted the flow again into the same way with the same counts, so no record differed. A tick with no packet of the flow now follows each directed case, where a carried entry must leave a zero-count record and an evicted one leaves none, and two flows in subtable B take the same cases there.
 
 Known weaknesses
 ----------------
