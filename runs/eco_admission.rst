@@ -3,7 +3,7 @@ Admission ECO of release 1.2: bench run
 
 At its reset value of 0x3FFFF, ``RATE[p]`` gives every packet of 65 bytes or more a saturated threshold ``T = 2^24 - 1``. Such a rate is meant to cache every new flow, but the released rule admitted a packet only when ``draw < T``, so a packet whose draw was all ones was declined, once in 2^24 draws. From release 1.2 the interface specification (section Draw generator and admission) admits a packet when ``draw < T`` or when ``T = 2^24 - 1``. A RATE of 0 still admits nothing.
 
-From release 1.3 the change is part of ``rtl/``, ``model/`` and ``tb/``, the top is synthesized and laid out from it, and the patches, the ECO's stage and its make rules have left the tree. Release 1.2's ECO stays reproducible from its commit, ea9c897, and this record describes it as it ran there and in the first build of release 1.3.
+From release 1.3 the change is part of ``rtl/``, ``model/`` and ``tb/``, and the top is synthesized and laid out from it. The ECO's patches (``eco/``), its stage script (``flow/fac_eco_admission.tcl``), its make rules (``flow/eco.mk`` and ``tools/eco.mk``) and its design file (``designs/fac_eco.json``) stay in the tree, outside the build and CI, and run at release 1.2's commit, ea9c897. This record describes the ECO as it ran there and in the first build of release 1.3. Release 1.4 changed the rule again: a product of exactly 2^24 - 1 is no longer saturated (``runs/sweep_repair.rst``).
 
 In release 1.2 the released RTL, model and bench stayed as they were, so that make still rebuilt the released layout. The change was made in two patches, which make applied to copies under ``build/eco``:
 
