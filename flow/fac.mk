@@ -395,8 +395,9 @@ clean-fac:
 # The top's pins are those of release 1.2, which the chip is routed to. The pin table and the
 # floorplan of the frozen check are written once from a build of ea9c897 (RELEASED_BUILD names
 # its build folder) and committed. The slice's abstract is that of release 1.4, which moved
-# ex_sweep_done to the north edge. make slice-abstract copies it from a build of that release
-# (ABSTRACT_BUILD names its build folder), and the top's sign-off holds every build to it.
+# ex_sweep_done to the north edge. make slice-abstract copies the top's copy of it, clipped to
+# the outline, from a build of that release (ABSTRACT_BUILD names its build folder), and the
+# top's sign-off holds every build to it.
 .PHONY: pin-table slice-abstract
 PIN_RELEASE := 1.2 (ea9c897)
 
@@ -406,8 +407,8 @@ pin-table:
 		--table flow/fac/pin_table.txt --floorplan flow/fac/release_pins.def
 
 slice-abstract:
-	test -f "$(ABSTRACT_BUILD)/fac_slice/views/fac_slice.lef" || { echo "ABSTRACT_BUILD holds no slice abstract"; exit 1; }
-	cp $(ABSTRACT_BUILD)/fac_slice/views/fac_slice.lef flow/fac/release_slice.lef
+	test -f "$(ABSTRACT_BUILD)/fac/views/fac_slice.lef" || { echo "ABSTRACT_BUILD holds no top copy of the slice abstract"; exit 1; }
+	cp $(ABSTRACT_BUILD)/fac/views/fac_slice.lef flow/fac/release_slice.lef
 
 # CLOCK COUPLING
 # The share of coupling in the clock nets' wire capacitance at each level, from the routed
