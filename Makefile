@@ -274,7 +274,7 @@ slice-early: $(SLICE_BUILD)/place/fac_slice.odb
 slice-floorplan-check: $(SLICE_BUILD)/place/fac_slice.odb scripts/check_floorplan.tcl
 	LEVEL=fac_slice DEF=$(SLICE_BUILD)/place/fac_slice.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
 		> $(SLICE_BUILD)/logs/floorplan_check.log 2>&1 || { grep -E '^(FAIL|Error)' $(SLICE_BUILD)/logs/floorplan_check.log; exit 1; }
-	@grep -E '^(PASS|FAIL|SKIP)' $(SLICE_BUILD)/logs/floorplan_check.log
+	@grep -E '^(PASS|FAIL|OPEN|SKIP)' $(SLICE_BUILD)/logs/floorplan_check.log
 
 slice-picture: $(SLICE_BUILD)/fac_slice_place.png
 

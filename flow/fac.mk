@@ -326,9 +326,11 @@ $(FAC_HANDOFF)/fac.lef: $(FAC_HANDOFF)/fac_SS.lib
 
 # PICTURES FOR THE RECORDS
 # The routed pictures of both levels, reduced for runs/.
-run-pictures: $(FAC_BUILD)/fac_route.png $(SLICE_BUILD)/fac_slice_route.png
+run-pictures: $(FAC_BUILD)/fac_route.png $(SLICE_BUILD)/fac_slice_route.png $(FAC_BUILD)/fac_place.png $(SLICE_BUILD)/fac_slice_place.png
 	convert $(FAC_BUILD)/fac_route.png -resize 1200x -colors 64 runs/fac_route.png
 	convert $(SLICE_BUILD)/fac_slice_route.png -resize 500x -colors 64 runs/fac_slice_route.png
+	convert $(FAC_BUILD)/fac_place.png -resize 1200x -colors 64 runs/fac_place.png
+	convert $(SLICE_BUILD)/fac_slice_place.png -resize 500x -colors 64 runs/fac_slice_place.png
 
 # SIGN-OFF OF THE ROUTED TOP
 # The slice's own run must have passed on the same GDS, or the levels check stays open.
@@ -361,26 +363,26 @@ FLOORPLAN_CHECK = $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 check-floorplan-slice: $(SLICE_BUILD)/place/fac_slice.odb scripts/check_floorplan.tcl
 	mkdir -p build/floorplan_check
 	LEVEL=fac_slice DEF=$(SLICE_BUILD)/place/fac_slice.def $(FLOORPLAN_CHECK) > build/floorplan_check/fac_slice.log 2>&1; \
-		status=$$?; grep -E '^(PASS|FAIL|SKIP)|passed' build/floorplan_check/fac_slice.log; exit $$status
+		status=$$?; grep -E '^(PASS|FAIL|OPEN|SKIP)|passed' build/floorplan_check/fac_slice.log; exit $$status
 
 # The routed slice, on which its utilization is judged.
 check-floorplan-slice-routed: $(SLICE_BUILD)/final/fac_slice.def scripts/check_floorplan.tcl
 	mkdir -p build/floorplan_check
 	LEVEL=fac_slice DEF=$< $(FLOORPLAN_CHECK) > build/floorplan_check/fac_slice_routed.log 2>&1; \
-		status=$$?; grep -E '^(PASS|FAIL|SKIP)|passed' build/floorplan_check/fac_slice_routed.log; exit $$status
+		status=$$?; grep -E '^(PASS|FAIL|OPEN|SKIP)|passed' build/floorplan_check/fac_slice_routed.log; exit $$status
 
 check-floorplan-fac: $(FAC_BUILD)/place/fac.odb scripts/check_floorplan.tcl
 	mkdir -p build/floorplan_check
 	LEVEL=fac DEF=$(FAC_BUILD)/place/fac.def SLICE_LEF=$(FAC_VIEWS)/fac_slice.lef $(FLOORPLAN_CHECK) \
 		> build/floorplan_check/fac.log 2>&1; \
-		status=$$?; grep -E '^(PASS|FAIL|SKIP)|passed' build/floorplan_check/fac.log; exit $$status
+		status=$$?; grep -E '^(PASS|FAIL|OPEN|SKIP)|passed' build/floorplan_check/fac.log; exit $$status
 
 check-floorplan-bad: $(SLICE_BUILD)/place/fac_slice.odb scripts/check_floorplan.tcl tests/cases/floorplan_check/move_pin.tcl
 	mkdir -p build/floorplan_check
 	for pin in bc_valid ex_sweep_done; do \
 		tclsh tests/cases/floorplan_check/move_pin.tcl $(SLICE_BUILD)/place/fac_slice.def build/floorplan_check/bad_$$pin.def $$pin || exit 1; \
 		LEVEL=fac_slice DEF=build/floorplan_check/bad_$$pin.def $(FLOORPLAN_CHECK) > build/floorplan_check/bad_$$pin.log 2>&1; \
-		status=$$?; grep -E '^(PASS|FAIL|SKIP)' build/floorplan_check/bad_$$pin.log; \
+		status=$$?; grep -E '^(PASS|FAIL|OPEN|SKIP)' build/floorplan_check/bad_$$pin.log; \
 		if [ $$status -eq 1 ] && grep -q "^FAIL pin_sides: $$pin " build/floorplan_check/bad_$$pin.log; then \
 			echo "floorplan check failed on $$pin moved south, as it must"; \
 		else \

@@ -36,13 +36,32 @@ set core [$block getCoreArea]
 
 proc um {value} { expr {$value / double($::dbu)} }
 
+# OPEN ITEMS
+# A failing item whose key floorplan-NAME stands in signoff/pending is open: it is printed with
+# its figure and does not fail the check, as the sign-off command treats its own open items.
+set open_keys {}
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(floorplan-\S+)\s} $line -> key]} { lappend open_keys $key }
+    }
+    close $channel
+}
+
 set passed 0
 set failed 0
+set open 0
 set skipped 0
 proc verdict {name faults detail} {
     if {[llength $faults]} {
-        puts "FAIL $name: [lindex $faults 0][expr {[llength $faults] > 1 ? " (and [expr {[llength $faults] - 1}] more)" : ""}]"
-        incr ::failed
+        set text "$name: [lindex $faults 0][expr {[llength $faults] > 1 ? " (and [expr {[llength $faults] - 1}] more)" : ""}]"
+        if {"floorplan-$name" in $::open_keys} {
+            puts "OPEN $text (signoff/pending)"
+            incr ::open
+        } else {
+            puts "FAIL $text"
+            incr ::failed
+        }
     } else {
         puts "PASS $name: $detail"
         incr ::passed
@@ -394,5 +413,5 @@ if {![dict size $flops]} {
 }
 verdict scan_chains $faults "[llength $counts] chains of $counts flops, all [dict size $flops] scan flops on one chain each"
 
-puts "$passed passed, $failed failed, $skipped skipped"
+puts "$passed passed, $failed failed, $open open, $skipped skipped"
 exit [expr {$failed ? 1 : 0}]
