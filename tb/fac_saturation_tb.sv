@@ -60,6 +60,8 @@ module fac_saturation_tb;
     .entry_way(entry_way),
     .len(len),
     .key(key),
+    .packet_key(key),
+    .swept_inserted(1'b0),
     .epoch(epoch),
     .read_data(read_data),
     .write_enable(write_enable),
