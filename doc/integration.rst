@@ -1,29 +1,16 @@
 Integration notes
 =================
 
-BAMBERG-FAC (``fac``) is the flow-accounting cache of one port group. The processor carries two identical instances, each placed between the packet parser on its north side and the statistics export engine on its south side. It runs on one clock at 1.20 GHz and takes one descriptor in every cycle. Its behaviour at the ports is given in the interface specification, and its floorplan, clocking and budgets in the plan. Every figure marked as measured comes from the run named beside it. Where no run is named, it comes from the routed design of the ``make signoff`` run of release 1.0 recorded in ``runs/`` (commit c3fa5c1).
+BAMBERG-FAC (``fac``) is the flow-accounting cache of one port group. The processor carries two identical instances, each placed between the packet parser on its north side and the statistics export engine on its south side. It runs on one clock at 1.20 GHz and takes one descriptor in every cycle. Its behaviour at the ports is given in the interface specification, and its floorplan, clocking and budgets in the plan. Every figure marked as measured comes from the run named beside it. Where no run is named, it comes from release 1.4's ``make signoff`` run on a clean checkout of bface5a, whose layout is the one handed off (``runs/sweep_repair.rst``, section Release run).
 
-Changes in release 1.3
+Changes in release 1.4
 ----------------------
 
-Release 1.3 lays both levels out again and keeps the function of release 1.2. The admission rule of release 1.2 is now part of the RTL, the reference model and the testbench, and the top is synthesized from it, so the admission ECO that release 1.2 applied to the routed top is no longer needed (``runs/eco_admission.rst``). The slice's route stage and the top's ECO stage space the nets of the paths that missed the crosstalk bound, the top's ECO stage sizes what is left and gives the cells of the last paths within 10 ps of the bound SLVT in place, and the clock nets above the leaf level of both levels are routed with a non-default rule of double width and double spacing.
+Release 1.4 lays both levels out again with three changes of the design. Its top keeps the pins, their order and the outline of release 1.2, so a chip routed to that abstract needs no change.
 
-- No port was added, removed or renamed, and no pin moved. The top's pins, their order along each edge and the outline are those of release 1.2, because the floorplan places every pin from a table taken from that release's routed top, and sign-off's frozen check holds the layout to it. The slice's abstract (``fac_slice.lef``) is that of release 1.2 byte for byte, which sign-off's rebuilt check holds.
-- The slice's and the top's timing models, abstracts and hand-off SDC are written again from the new layouts by ``make handoff``.
-- The path into the admit register, the top's worst in release 1.2 (+7.1 ps at SS), has +40.5 ps at SS on the routed top (runs/closure.rst, section Release 1.3). It lies inside the block, and no port budget depends on it.
-- The crosstalk bound fails on the released layout and is open (section What is signed off). The bound that also counts the clock nets' own coupling misses by up to 223.6 ps on setup at SS and 147.8 ps on hold at FF, on paths between the slices and the top, and the bound on the data nets misses by 1.9 ps on two paths inside each slice.
-
-Changes in release 1.2
-----------------------
-
-Release 1.2 changes one rule of admission, by an ECO on the routed top of release 1.1: a packet is now admitted when its draw is below its threshold or when the threshold is saturated (all ones), as the interface specification's Draw generator and admission section gives it. With ``RATE`` at its reset value 0x3FFFF, every new flow of a packet of 65 bytes or more is now cached; before, such a packet was declined when its draw was all ones, once in 2^24 draws. A rate of 0 still admits nothing. Nothing else changes at the ports:
-
-- No port was added, removed or renamed, and the abstract (``fac.lef``) is byte for byte that of release 1.1. Sign-off's frozen check held the pins, their order, the outline, the placement and the clock tree to the 1.1 layout.
-- The slices did not change, and their views are those of release 1.1.
-- The top's timing models and hand-off SDC were written again from the ECO'd layout. The port budgets in the hand-off SDC moved by 0.7 ps at most (SS) and 0.1 ps (FF), because the ECO resized 27 registers and rerouted four clock leaf nets, which moves the mean clock arrival that the budgets count from.
-- The top's worst setup path is now the one into the admit register, with +7.1 ps at SS (runs/eco_admission.rst). It lies inside the block, and no port budget depends on it.
-
-Figures below that were measured on release 1.1 hold for 1.2 unless the section says otherwise.
+- A slice now sweeps in every slot without a packet once its pending buffer is empty, and no longer waits for a slot without a packet before it. Before, a slice with a packet in every other slot never finished its sweep, and the epoch timer stopped for the whole block (interface specification, Sweep).
+- A packet is admitted when its draw is below the threshold or when ``length * RATE`` is 2^24 or more. A product of exactly 2^24 - 1 now declines the all-ones draw (interface specification, Draw generator and admission).
+- The slice's ``ex_sweep_done`` pin is on its north edge. The pin placer laid out the slice's other pins again with it, so the slice's abstract (``fac_slice.lef``) differs from that of release 1.2 in its pin shapes, within the same stretches of the two edges. The block's own abstract does not change.
 
 Outline and pins
 ----------------
@@ -77,21 +64,21 @@ Port delays count from the mean clock arrival at the block's own registers, not 
      - port registers, farthest from the mean
      - limit on that spread
    * - SS (0.63 V, 100 C)
-     - 524.0 ps
-     - 18.8 ps
+     - 524.3 ps
+     - 28.1 ps
      - 41.7 ps
    * - TT (0.70 V, 25 C)
-     - 403.0 ps
+     - 410.0 ps
      - not reported
      - 41.7 ps
    * - FF (0.77 V, 0 C)
-     - 337.0 ps
+     - 348.9 ps
      - not reported
      - 41.7 ps
 
 Any difference between a neighbour's arrival and these figures comes off the setup or hold margin of its ports. The hand-off SDC of each mode and corner states the arrival it counts from beside its port delays (see Views).
 
-Over all 54,585 sinks, timed flat with the extracted parasitics of both levels, the latest late arrival at SS is 574.9 ps and the spread 47.6 ps, against the specification's 600 ps and 100 ps. The slice clock pins arrive at 294.7 to 307.7 ps against the plan's 300 ps. The routed design is extracted by OpenROAD with the same rules and cut resistances as sign-off, so these figures hold on sign-off's parasitics as well.
+Over all 54,593 sinks, timed flat with the extracted parasitics of both levels (``make clock-table``), the latest late arrival at SS is 595.6 ps and the spread 64.1 ps, against the specification's 600 ps and 100 ps. The slice clock pins arrive at 290.5 to 307.1 ps against the plan's 300 ps, and every group lies within 9.5 ps of its budget. The routed design is extracted by OpenROAD with the same rules and cut resistances as sign-off, so these figures hold on sign-off's parasitics as well.
 
 Ports and budgets
 -----------------
@@ -168,12 +155,7 @@ The block has 16 scan chains, all on ``clk``. Chain *i* runs from ``scan_in[i]``
      - slice flops
      - length
      - data at ``scan_out``
-   * - 0, 2, 4 ... 14
-     - 423
-     - 2,978
-     - 3,401
-     - inverted
-   * - 1, 3, 5 ... 13
+   * - 0 to 14
      - 423
      - 2,979
      - 3,402
@@ -188,7 +170,7 @@ The chains keep these lengths when the clock tree stage orders them again by clo
 
 Shift runs at 10 ns (100 MHz). ``scan_in`` and ``scan_out`` each have 4,000 ps outside the block, counted like the functional ports. Capture cycles, with ``scan_en`` low, are timed by the functional mode at 833 ps, and ``scan_en`` must be low in functional operation.
 
-The tester switches ``scan_en`` between shift and capture with the timing of the scan inputs, so ``shift`` gives it the same budget of 4,000 ps from the clock edge, and times it from the port to every pin that it reaches, with setup and hold. It must settle at every scan flop's SE pin and every clock gate's test enable within the shift period. Its tree reaches 54,984 pins across both levels: the top's spine and leaves to the eight slice pins, then each slice's own tree. In flat timing of our own build of the release 1.1 layout, the last pin settles 2,538.4 ps after the budget at SS (1,354.3 ps at FF), of which 1,512.6 ps at SS is the top's tree up to the latest slice pin. That leaves +3,268.7 ps of setup at SS and at least +64.4 ps of hold at FF on ``scan_en``. On the ECO'd layout of release 1.2, whose stage rerouted one leaf net of ``scan_en``, the last pin settles 2,541.1 ps after the budget at SS (1,355.8 ps at FF), with +3,266.0 ps of setup and +64.4 ps of hold (``make flat-timing``, clean run of ea9c897). Each slice's own shift constraints give its ``scan_en`` pin 6,000 ps, the tester's 40% and 20% for the top's tree. The hand-off SDC of ``shift`` carries the budget, and the models carry ``scan_en``'s setup and hold arcs.
+The tester switches ``scan_en`` between shift and capture with the timing of the scan inputs, so ``shift`` gives it the same budget of 4,000 ps from the clock edge, and times it from the port to every pin that it reaches, with setup and hold. It must settle at every scan flop's SE pin and every clock gate's test enable within the shift period. Its tree reaches 54,992 pins across both levels: the top's spine and leaves to the eight slice pins, then each slice's own tree. In flat timing (``make flat-timing``), the last pin settles 2,565.0 ps after the budget at SS (1,389.8 ps at FF). That leaves +3,199.7 ps of setup at SS and at least +42.1 ps of hold at FF on ``scan_en``. Each slice's own shift constraints give its ``scan_en`` pin 6,000 ps, the tester's 40% and 20% for the top's tree. The hand-off SDC of ``shift`` carries the budget, and the models carry ``scan_en``'s setup and hold arcs.
 
 Supply
 ------
@@ -248,9 +230,9 @@ All power figures are estimates. They rest on the memories' typical-only views a
 
 - Memory power is the specification's: 3.0 mW for each 64x256 key memory and 1.5 mW for each 64x64 counter memory, 24 mW per slice and 192 mW for the 96 memories. The grid and the IR drop figures are designed for these.
 - Each slice counts 35 mW at the top: 11 mW of its own logic and 24 mW of memory.
-- The whole block is estimated at 302.2 mW: 8 x 35 mW for the slices and 22.2 mW for the top's own logic, of which 2.7 mW is clock power.
+- The whole block is estimated at 302.7 mW: 8 x 35 mW for the slices and 22.7 mW for the top's own logic, of which 3.0 mW is clock power.
 
-The memories' views also carry an internal power of their own, about 66 mW per slice on the same workload. The slice's own sign-off adds it to the specification's figures and reports 101.2 mW per slice. Counted that way the block would draw about 832 mW, and the grid has not been checked at that figure. The estimate takes leakage at TT, and leakage at SS is several times higher.
+The memories' views also carry an internal power of their own, about 66 mW per slice on the same workload. The slice's own sign-off adds it to the specification's figures and reports 101.8 mW per slice. Counted that way the block would draw about 837 mW, and the grid has not been checked at that figure. The estimate takes leakage at TT, and leakage at SS is several times higher.
 
 Views
 -----
@@ -301,21 +283,21 @@ Notes on the views:
 
 - The kit gives one set of extraction rules, with no corners, so ``fac_SS.spef`` and ``fac_FF.spef`` hold the same extraction. Sign-off uses it at both corners in the same way. The corners differ only in the cell and memory views.
 - Each SDC stands alone and sources no other file. Its port budgets count from the mean clock arrival at the block's own registers, and since that arrival differs by corner, each corner has its own file. The file states the arrival and the register that the delays count from, and its delays are numbers from the clock edge at ``clk`` with the clock propagated. Use the SS file with the SS views and the FF file with the FF views.
-- The timing models are to be derated like any other cell, 5% early and late. Their setup and hold arcs already hold the derated clock and data paths inside the block, and their clock-to-output arcs are nominal, so the processor's own derate on the instance completes them. Without it the clock-to-output times read 36 to 42 ps short at SS.
-- The models' clock tree delays are nominal: 481 to 548 ps at SS and 319 to 362 ps at FF from the ``clk`` pin. The timer applies no derate to them.
+- The timing models are to be derated like any other cell, 5% early and late. Their setup and hold arcs already hold the derated clock and data paths inside the block, and their clock-to-output arcs are nominal, so the processor's own derate on the instance completes them. Without it the clock-to-output times read short by about the derate of the block's own clock tree.
+- The models' clock tree delays are nominal, and the timer applies no derate to them. The model check compares them with flat timing (``runs/model_check.rst``).
 - The models carry the scan ports' checks and arcs, which the processor needs in shift mode, ``scan_en``'s included. ``rst_n`` has a setup check and no hold check, since it is asynchronous and synchronized inside.
 
 What is signed off
 ------------------
 
-Release 1.3 is signed off. ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit d6c53cf built both levels from the RTL and passed both levels' whole sign-off as release runs against the figures recorded in ``runs/signoff.csv`` (SIGNOFF PASS, 29 checks for ``fac_slice`` and 33 for ``fac``, whose frozen check held the top's pins, their order and the outline to release 1.2, and whose rebuilt check held the slice's abstract to release 1.2's). ``make handoff`` then wrote the views below in the same checkout. The crosstalk bound, now judged with the clock nets' own coupling, fails on that layout and is open (``signoff/pending``). The figures of ``runs/closure.rst`` (section Release 1.3) and the README's table are those of that run.
+Release 1.4 is not signed off. The design counts as signed off only when one ``make signoff`` run gives SIGNOFF PASS at every level and every project check passes. ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of bface5a built both levels from the RTL and passed both levels' whole sign-off as release runs against the figures recorded in ``runs/signoff.csv`` (SIGNOFF PASS, 29 checks for ``fac_slice`` and 33 for ``fac``, whose frozen check held the top's pins, their order and the outline to release 1.2, and whose rebuilt check held the committed slice abstract to the one that the top was laid out on). Two project checks fail or have no verdict on this layout and are open in ``signoff/pending``: the top's cell count against its derived plan (24,137 against 20,722, 16.5% over, where 10% is allowed), and the crosstalk bound, whose run had not finished when the release was landed. The routed slice's utilization, 54.13% against the floorplan check's 53.5% to 54.0%, is open as well. ``make handoff`` wrote the views below in the same checkout.
 
 What each check leaves out:
 
 - Timing into and out of the memories, power and IR drop rest on the memories' typical-only views and are estimates.
-- Sign-off's DRC judges a sample of each die's windows in a run. Five draws of the slice found no marker beyond the stock rules (54 of 266 windows each), and so did five draws of the top on this layout (524 of 2,616 windows each, see ``runs/closure.rst``).
+- Sign-off's DRC judges a sample of each die's windows in a run: 54 of the slice's 266 windows and 524 of the top's 2,616 in the run above, with no marker beyond the stock rules. No further draws were made on this layout.
 - The kit has no antenna rules and no LVS deck. LVS traced the metal and vias to the cells' pins and extracted no devices, and at the top it traced to the slices' pins without checking inside them.
 - The top's own sign-off times the slices by their timing models. Timing across both levels comes from the project's flat timing, and the block's timing model is compared with the flat design in ``runs/model_check.rst``.
-- Crosstalk is not analyzed by sign-off, and the router's crosstalk repair is off. ``make crosstalk-bound`` stands in: flat timing with each data net's coupling counted twice for setup at SS and as nothing for hold at FF, and a second bound that also counts each clock net's coupling late on one branch and early on the other. On the released layout the clock and data bound misses by up to 223.6 ps on setup and 147.8 ps on hold, on paths between the slices and the top, whose clock branches part at ``clk``, and the data bound misses by 1.9 ps on two paths inside each slice (``runs/crosstalk.rst``). Glitches are not analyzed.
+- Crosstalk is not analyzed by sign-off, and the router's crosstalk repair is off. ``make crosstalk-bound`` stands in: flat timing with each data net's coupling counted twice for setup at SS and as nothing for hold at FF, and a second bound that also counts each clock net's coupling late on one branch and early on the other. On release 1.3 the bound that also counts the clock nets' own coupling missed by up to 223.6 ps on setup at SS and 147.8 ps on hold at FF, on paths between the slices and the top, whose clock branches part at the ``clk`` port, and release 1.4 does not change the clock trunk that causes it. Release 1.4's own run of the bound had finished one of its eight bound sessions (``shift`` at SS: +2,487.4 ps of setup, +26.8 ps of hold) when the release was landed, so the release has no verdict of its own on it. The bound's run is in ``runs/sweep_repair.rst``. Glitches are not analyzed.
 - Power was estimated at TT only, from an activity run without cell delays.
-- In release 1.0 the slice's timing models read the inputs of a gate that share a signal as switching together, which gives more hold at the slice pins than sign-off's timer. Release 1.1 times them one by one at both levels, and the slice's models agree with its own routed layout within 1.4 ps (``runs/model_check.rst``).
+- The timing models of both levels time the inputs of a gate that share a signal one by one, as sign-off's timer does. On the release 1.4 layout the models agree with the flat routed design within 0.8 ps by group for the slice and 3.4 ps for the top, at SS, TT and FF (``runs/sweep_repair.rst``, section Release run).

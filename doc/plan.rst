@@ -463,38 +463,31 @@ The budget is set at SS and counted from the ``clk`` pin of ``fac``. A sink's ar
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 14 26
+   :widths: 60 20 20
 
    * - group
      - budget
      - tolerance
-     - measured (routed design)
    * - each slice clock pin, from the top's trunk
      - 300 ps
      - 25 ps
-     - 294.7 to 307.7 ps
    * - slice flops, from the slice clock pin
      - 230 ps
      - 10 ps
-     - 220.6 to 220.9 ps
    * - slice memory clock pins, from the slice clock pin
      - 210 ps
      - 10 ps
-     - 201.7 to 202.0 ps
    * - slice flops of each instance, from ``clk``
      - 530 ps
      - 25 ps
-     - 515.3 to 528.5 ps
    * - slice memory clock pins of each instance, from ``clk``
      - 510 ps
      - 25 ps
-     - 496.4 to 509.6 ps
    * - top flops
      - 522 ps
      - 25 ps
-     - 524.0 ps
 
-Over all sinks the latest late arrival must stay within 600 ps and the spread of the arrivals within 100 ps, the specification's limits. The routed design of commit c3fa5c1 measured 574.9 ps and 47.6 ps (``make signoff``). Inside each slice the figures are the flat design's less the arrival at the first cell on the slice's clock net, which stands for its clock pin. The table at the end of this section is generated from the same run.
+Over all sinks the latest late arrival must stay within 600 ps and the spread of the arrivals within 100 ps, the specification's limits. The measured arrivals of every group of each instance are in the generated tables under Measured latency by instance. ``make clock-table`` judges the groups counted from ``clk``, the insertion and the spread.
 
 The figures follow from what the two trees can reach and from the specification's limits:
 
@@ -515,7 +508,7 @@ The port budgets of ``fac`` count from the mean clock arrival at the top's own r
 Measured latency by instance
 ''''''''''''''''''''''''''''
 
-The tables below are generated: ``make clock-table`` times the flat routed design at SS and at FF with the extracted parasitics of both levels, and ``make clock-table-record`` writes its tables to ``runs/clock_table.rst``. A group's offset is its mean less its budget.
+The tables below are generated: ``make clock-table`` times the flat routed design at SS and at FF with the extracted parasitics of both levels, and ``make clock-table-record`` writes its tables to ``runs/clock_table.rst``. The tables below are those of the handed-off layout of release 1.4 (``make signoff`` on a clean checkout of bface5a). A group's offset is its mean less its budget.
 
 .. include:: ../runs/clock_table.rst
 

@@ -1,6 +1,11 @@
 Whole sign-off with the ECO stage and the planned repeaters
 ===========================================================
 
+Release 1.4
+-----------
+
+Release 1.4 mends the sweep rule, the admission boundary and the slice's ``ex_sweep_done`` pin, and lays both levels out again (``runs/sweep_repair.rst``, where its working builds, the clean run and its figures are recorded).
+
 Release 1.3
 -----------
 

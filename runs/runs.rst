@@ -119,6 +119,19 @@ slice SLVT, slice sign-off      fac_slice  sign-off     +26.1    0         +8.6 
 slice SLVT, top sign-off        fac        sign-off     +45.1    0         +11.6    -      0     4,422   crosstalk
 slice SLVT, data bound          fac        routed       +2.4     -         +7.1     -      -     -       crosstalk
 slice SLVT, clock and data      fac        routed       -223.6   -         -147.8   -      -     -       crosstalk
+1.4 slice, held key, 2nd select fac_slice  final        +20.2    0         +6.3     -      -     4,377   sweep_repair
+1.4 slice, held key, one select fac_slice  final        +3.2     0         +6.2     -      -     4,333   sweep_repair
+1.4 slice, key kept at S3       fac_slice  final        -2.2     -         +9.9     -      -     -       sweep_repair
+1.4 slice, ex_valid hold free   fac_slice  final        +23.4    0         +3.5     -      -     -       sweep_repair
+1.4 top, placer's slice pins    fac        final        +32.1    0         +9.8     -      -     4,541   sweep_repair
+1.4 slice, pins of 1.2          fac_slice  final        +25.9    0         +5.6     -      -     -       sweep_repair
+1.4 top, slice pins of 1.2      fac        global route -103.6   -3,000.4  -40.3    -      -     4,240   sweep_repair
+1.4 make signoff da027b7, PASS  fac_slice  sign-off     +42.0    0         +8.8     -      0     4,383   sweep_repair
+1.4 top da027b7, rebuilt FAIL   fac        sign-off     +32.1    0         +9.7     -      0     4,541   sweep_repair
+1.4 flat, da027b7               fac        routed       +31.2    0         +9.6     -      -     -       sweep_repair
+1.4 release make bface5a, PASS fac_slice  sign-off     +42.0    0         +8.8     -      0     4,383   sweep_repair
+1.4 release make bface5a, PASS fac        sign-off     +32.1    0         +9.7     -      0     4,541   sweep_repair
+1.4 flat, bface5a               fac        routed       +31.2    0         +9.6     -      -     -       sweep_repair
 =============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
 
-``release make`` is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout, whose whole sign-offs are release runs. The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed pictures are made by ``make fac-route-picture`` and ``make slice-route-picture`` and reduced to 64 colours for this folder by ``make run-pictures``.
+``release make`` is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout, whose whole sign-offs are release runs. The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed and placed pictures are made by ``make fac-route-picture``, ``make slice-route-picture``, ``make fac-picture`` and ``make slice-picture`` and reduced to 64 colours for this folder by ``make run-pictures``. Those here are of release 1.4's release run of bface5a.
