@@ -104,7 +104,7 @@ The project's own checks of the release run:
 - Hold buffer classes: 1,654 buffers (131.7 um2) at the top, 66.6% of them on data inputs of flops, and 361 (33.4 um2) in the slice; the bad case, a buffer cut off, failed as it must.
 - Hand-off constraints: every port slack of the shipped SDC within 0.05 ps of the flow's over 394 ports of ``fac`` and 375 of ``fac_slice``, in both modes at SS and FF; the bad case, a moved ``ex_ready`` budget, failed as it must.
 
-When release 1.4 was landed the run was still in the crosstalk bound: one of its eight bound sessions had finished (``shift`` at SS: +2,487.4 ps of setup and +26.8 ps of hold with the data nets' coupling counted twice), and the rest of the bound, its bad case, the equivalence's bad case, the clock nets' coupling, the model check and the scan shift simulations had not run. The session's time ran out before them, and the run ends with the session. ``make handoff`` had not run either. Its remaining steps copy the top's abstract and timing models into the hand-off folder, and we ran it by hand in the same checkout beside the run.
+When release 1.4 was landed the run was still in the crosstalk bound: one of its eight bound sessions had finished (``shift`` at SS: +2,487.4 ps of setup and +26.8 ps of hold with the data nets' coupling counted twice), and the rest of the bound, its bad case, the equivalence's bad case, the clock nets' coupling, the model check and the scan shift simulations had not run. The release was landed before they ran, and the run did not go on after it. ``make handoff`` had not run either. Its remaining steps copy the top's abstract and timing models into the hand-off folder, and we ran it by hand in the same checkout beside the run.
 
 Two of the missing checks were run by hand on the same build, with the commands that ``make`` gives them, into folders of their own so that the run's own steps were not disturbed:
 
