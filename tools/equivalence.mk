@@ -11,3 +11,11 @@ equivalence_top = BLACKBOX=fac_slice BLACKBOX_LIBERTY=$(FAC_VIEWS)/fac_slice_SS.
 # $(call equivalence_summary,WORK_DIR) prints the result (equal, different or open), the counts of
 # compare points and registers, the run time and each compare point that differs, as EQUIV lines.
 equivalence_summary = python3 tools/equivalence_summary.py $(1)/report.json
+
+# A proof that must end in a difference gets a longer budget. The routed top of release 1.4
+# differs from the old admission rule on a run of 34 frames from the reset. On the same build
+# eqcheck found it in 1,202 s and in 1,463 s, and once had not found it when the search's share
+# of 1,800 s ran out at 1,485 s (exit 2). The time to the difference varies from run to run, and
+# 3,600 s leaves it twice the longest seen.
+# $(call equivalence_top_difference,WORK_DIR,STAGE_DIR,RTL_FILES)
+equivalence_top_difference = BUDGET_WALL_S=3600 $(call equivalence_top,$(1),$(2),$(3))

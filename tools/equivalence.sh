@@ -3,8 +3,9 @@
 # tools/equivalence.sh TOP WORK_DIR STAGE_DIR SYNTH_DIR RTL_FILES..
 # Hardened blocks in the netlist are boxes compared at their pins: BLACKBOX names their modules
 # and BLACKBOX_LIBERTY their timing views. RESET (such as rst_n=0) starts the proof from that
-# reset held for RESET_CYCLES ticks. The exit code is eqcheck's: 0 equal, 1 different, other no
-# verdict. A step before the check that fails exits 5, as eqcheck does when it cannot run.
+# reset held for RESET_CYCLES ticks. BUDGET_WALL_S bounds the search in seconds (1800 unless
+# given). The exit code is eqcheck's: 0 equal, 1 different, other no verdict. A step before the
+# check that fails exits 5, as eqcheck does when it cannot run.
 set -e
 trap 'exit 5' EXIT
 top=$1
@@ -77,7 +78,7 @@ done
     fi
     echo "hints: ['in/stages']"
     echo "threads: 4"
-    echo "budget_wall_s: 1800"
+    echo "budget_wall_s: ${BUDGET_WALL_S:-1800}"
     echo "report_json: report.json"
     echo "trace_vcd: difference.vcd"
     echo "log_file: eqcheck.log"
