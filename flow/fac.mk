@@ -123,7 +123,7 @@ fac-equiv: $(FAC_EQUIV_INPUTS) $(FAC_RTL)
 
 fac-equiv-bad: $(FAC_EQUIV_INPUTS) $(ADMIT_BUILD)/old/rtl/fac_admit.sv
 	mkdir -p $(FAC_BUILD)/logs
-	$(call equivalence_top,$(FAC_BUILD)/equiv_bad,$(FAC_TOP),$(ADMIT_OLD)) > $(FAC_BUILD)/logs/equiv_bad.log 2>&1; \
+	$(call equivalence_top_difference,$(FAC_BUILD)/equiv_bad,$(FAC_TOP),$(ADMIT_OLD)) > $(FAC_BUILD)/logs/equiv_bad.log 2>&1; \
 		status=$$?; test $$status -eq 1 || { tail -5 $(FAC_BUILD)/logs/equiv_bad.log; \
 		echo "the routed top against the old admission rule ended with exit $$status, not a difference"; exit 1; }
 	$(call equivalence_summary,$(FAC_BUILD)/equiv_bad) > $(FAC_BUILD)/equiv_bad/summary.txt
