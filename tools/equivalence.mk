@@ -14,8 +14,8 @@ equivalence_summary = python3 tools/equivalence_summary.py $(1)/report.json
 
 # A proof that must end in a difference gets a longer budget. The routed top of release 1.4
 # differs from the old admission rule on a run of 34 frames from the reset. On the same build
-# eqcheck found it in 1,202 s, 1,463 s and 1,860 s, and once had not found it when the search's
-# share of 1,800 s ran out at 1,485 s (exit 2). The time to the difference varies from run to
-# run, and 5,400 s leaves it about three times the longest seen.
+# eqcheck found it in 1,202 s, 1,463 s, 1,860 s and 2,049 s, and once had not found it when the
+# search's share of 1,800 s ran out at 1,485 s (exit 2). The time to the difference varies from
+# run to run, and 5,400 s leaves it over two and a half times the longest seen.
 # $(call equivalence_top_difference,WORK_DIR,STAGE_DIR,RTL_FILES)
 equivalence_top_difference = BUDGET_WALL_S=5400 $(call equivalence_top,$(1),$(2),$(3))
