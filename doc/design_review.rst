@@ -112,7 +112,7 @@ The table gives each failing case, its severity, the fix or the reason for none,
    * - SR-6
      - ``ex_sweep_done`` was placed on the slice's south edge with the export pins, so each slice's flag climbed the whole slice before it ran along the north band to the epoch timer.
      - minor
-     - The pin is on the north edge with the broadcast pins, and the floorplan check holds it there.
+     - The pin is on the north edge with the broadcast pins, and the floorplan check holds it there. On release 1.4 the data nets' crosstalk bound still misses on the done paths of slices 6 and 7, whose pins lie 308 and 445 um east of the epoch timer's register (``runs/sweep_repair.rst``, section Crosstalk bound).
      - ``make check-floorplan-slice-routed``, ``make check-floorplan-fac``, ``make check-floorplan-bad``
    * - CR-1
      - Insert of X in slot t-1, sweep operation of X in slot t, key write in slot t+1. The plan had the packet's key reach S2 only, so the inserted key had left the pipeline and the buffer before the sweep's record was formed.

@@ -290,7 +290,7 @@ Notes on the views:
 What is signed off
 ------------------
 
-Release 1.4 is not signed off. The design counts as signed off only when one ``make signoff`` run gives SIGNOFF PASS at every level and every project check passes. ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of bface5a built both levels from the RTL and passed both levels' whole sign-off as release runs against the figures recorded in ``runs/signoff.csv`` (SIGNOFF PASS, 29 checks for ``fac_slice`` and 33 for ``fac``, whose frozen check held the top's pins, their order and the outline to release 1.2, and whose rebuilt check held the committed slice abstract to the one that the top was laid out on). Two project checks fail or have no verdict on this layout and are open in ``signoff/pending``: the top's cell count against its derived plan (24,137 against 20,722, 16.5% over, where 10% is allowed), and the crosstalk bound, whose run had not finished when the release was landed. The routed slice's utilization, 54.13% against the floorplan check's 53.5% to 54.0%, is open as well. ``make handoff`` wrote the views below in the same checkout.
+Release 1.4 is not signed off. The design counts as signed off only when one ``make signoff`` run gives SIGNOFF PASS at every level and every project check passes. ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of bface5a built both levels from the RTL and passed both levels' whole sign-off as release runs against the figures recorded in ``runs/signoff.csv`` (SIGNOFF PASS, 29 checks for ``fac_slice`` and 33 for ``fac``, whose frozen check held the top's pins, their order and the outline to release 1.2, and whose rebuilt check held the committed slice abstract to the one that the top was laid out on). Three project checks fail on this layout and are open in ``signoff/pending``: the top's cell count against its derived plan (24,137 against 20,722, 16.5% over, where 10% is allowed), the crosstalk bound, and the equivalence's bad case, a proof that must end in a difference and ended with no answer; the last two were finished in the same checkout after the machine's stop ended the run. The routed slice's utilization, 54.13% against the floorplan check's 53.5% to 54.0%, is open as well. ``make handoff`` wrote the views below in the same checkout.
 
 What each check leaves out:
 
@@ -298,6 +298,6 @@ What each check leaves out:
 - Sign-off's DRC judges a sample of each die's windows in a run: 54 of the slice's 266 windows and 524 of the top's 2,616 in the run above, with no marker beyond the stock rules. No further draws were made on this layout.
 - The kit has no antenna rules and no LVS deck. LVS traced the metal and vias to the cells' pins and extracted no devices, and at the top it traced to the slices' pins without checking inside them.
 - The top's own sign-off times the slices by their timing models. Timing across both levels comes from the project's flat timing, and the block's timing model is compared with the flat design in ``runs/model_check.rst``.
-- Crosstalk is not analyzed by sign-off, and the router's crosstalk repair is off. ``make crosstalk-bound`` stands in: flat timing with each data net's coupling counted twice for setup at SS and as nothing for hold at FF, and a second bound that also counts each clock net's coupling late on one branch and early on the other. On release 1.3 the bound that also counts the clock nets' own coupling missed by up to 223.6 ps on setup at SS and 147.8 ps on hold at FF, on paths between the slices and the top, whose clock branches part at the ``clk`` port, and release 1.4 does not change the clock trunk that causes it. Release 1.4's own run of the bound had finished one of its eight bound sessions (``shift`` at SS: +2,487.4 ps of setup, +26.8 ps of hold) when the release was landed, so the release has no verdict of its own on it. The bound's run is in ``runs/sweep_repair.rst``. Glitches are not analyzed.
+- Crosstalk is not analyzed by sign-off, and the router's crosstalk repair is off. ``make crosstalk-bound`` stands in: flat timing with each data net's coupling counted twice for setup at SS and as nothing for hold at FF, and a second bound that also counts each clock net's coupling late on one branch and early on the other. On release 1.4 the bound fails. The bound that also counts the clock nets' own coupling misses by up to 268.1 ps on setup at SS and 167.0 ps on hold at FF, on paths between the slices and the top, whose clock branches part at the ``clk`` port. The data nets' bound misses on four paths by up to 24.6 ps: ``ex_sweep_done`` of slices 6 and 7 into the epoch timer and two broadcast length bits. Where the processor's own analysis of crosstalk covers this block, these paths are the ones to look at first. The bound's run is in ``runs/sweep_repair.rst``, section Crosstalk bound. Glitches are not analyzed.
 - Power was estimated at TT only, from an activity run without cell delays.
 - The timing models of both levels time the inputs of a gate that share a signal one by one, as sign-off's timer does. On the release 1.4 layout the models agree with the flat routed design within 0.8 ps by group for the slice and 3.4 ps for the top, at SS, TT and FF (``runs/sweep_repair.rst``, section Release run).

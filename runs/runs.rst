@@ -129,9 +129,10 @@ slice SLVT, clock and data      fac        routed       -223.6   -         -147.
 1.4 make signoff da027b7, PASS  fac_slice  sign-off     +42.0    0         +8.8     -      0     4,383   sweep_repair
 1.4 top da027b7, rebuilt FAIL   fac        sign-off     +32.1    0         +9.7     -      0     4,541   sweep_repair
 1.4 flat, da027b7               fac        routed       +31.2    0         +9.6     -      -     -       sweep_repair
-1.4 release make bface5a, PASS fac_slice  sign-off     +42.0    0         +8.8     -      0     4,383   sweep_repair
-1.4 release make bface5a, PASS fac        sign-off     +32.1    0         +9.7     -      0     4,541   sweep_repair
+1.4 release make bface5a, PASS  fac_slice  sign-off     +42.0    0         +8.8     -      0     4,383   sweep_repair
+1.4 release make bface5a, PASS  fac        sign-off     +32.1    0         +9.7     -      0     4,541   sweep_repair
 1.4 flat, bface5a               fac        routed       +31.2    0         +9.6     -      -     -       sweep_repair
+1.4 crosstalk bound, bface5a    fac        routed       -268.1   -         -167.0   -      -     -       sweep_repair
 =============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
 
 ``release make`` is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout, whose whole sign-offs are release runs. The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed and placed pictures are made by ``make fac-route-picture``, ``make slice-route-picture``, ``make fac-picture`` and ``make slice-picture`` and reduced to 64 colours for this folder by ``make run-pictures``. Those here are of release 1.4's release run of bface5a.

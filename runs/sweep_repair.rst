@@ -104,14 +104,64 @@ The project's own checks of the release run:
 - Hold buffer classes: 1,654 buffers (131.7 um2) at the top, 66.6% of them on data inputs of flops, and 361 (33.4 um2) in the slice; the bad case, a buffer cut off, failed as it must.
 - Hand-off constraints: every port slack of the shipped SDC within 0.05 ps of the flow's over 394 ports of ``fac`` and 375 of ``fac_slice``, in both modes at SS and FF; the bad case, a moved ``ex_ready`` budget, failed as it must.
 
-When release 1.4 was landed the run was still in the crosstalk bound: one of its eight bound sessions had finished (``shift`` at SS: +2,487.4 ps of setup and +26.8 ps of hold with the data nets' coupling counted twice), and the rest of the bound, its bad case, the equivalence's bad case, the clock nets' coupling, the model check and the scan shift simulations had not run. The release was landed before they ran, and the run did not go on after it. ``make handoff`` had not run either. Its remaining steps copy the top's abstract and timing models into the hand-off folder, and we ran it by hand in the same checkout beside the run.
+When release 1.4 was landed the run was still in the crosstalk bound, and the machine's stop ended it there. Its log shows which of the own checks had finished by then: besides those above, the clock nets' coupling, the model check's bad cases, the scan shift simulations, the admission run on the old rule and the equivalence's bad case. The checkout and its build folder survived the stop. The steps left unfinished, four of the bound's twelve timing sessions with its report, the bound's bad cases and the model check's comparison, were then run there with the same make targets, one after another: ``make -k -j3 crosstalk-bound``, ``make -k -j2 crosstalk-bound-bad`` and ``make model-check``. The checkout's files kept their dates, so make rebuilt nothing before these steps. The results below are from the run and these steps together.
 
-Two of the missing checks were run by hand on the same build, with the commands that ``make`` gives them, into folders of their own so that the run's own steps were not disturbed:
-
-- Model check: the top's model against the flat routed design of both levels, and the slice's model against its own routed layout, at SS, TT and FF. Every corner gave MODEL CHECK PASS. By group the models agree within 0.8 ps for the slice (``scan_en`` setup at TT) and 3.4 ps for the top (``scan_out`` clock to output at SS), against the 10 ps allowed. The largest difference at a single port is 6.2 ps, a broadcast input of the slice at SS.
+- Crosstalk bound: CROSSTALK FAIL, with 15,882 paths below a bound (section Crosstalk bound below).
+- Crosstalk bound's bad cases: both failed as they must. 200 fF planted on the data net into ``bc_valid`` of ``u_slice3`` put the path from ``u_bcast_west`` at -3,444.7 ps on the data bound, and 100 fF planted on the clock net into the clock pin of ``u_slice3`` made a path launched there that meets the bound without the plant miss by 106.9 ps (``ex_valid`` into an enable of the merge's clock gates).
+- Model check: the top's model against the flat routed design of both levels, and the slice's model against its own routed layout, gave MODEL CHECK PASS at SS, TT and FF. By group the models agree within 0.8 ps for the slice (``scan_en`` setup at TT) and 3.4 ps for the top (``scan_out`` clock to output at SS), against the 10 ps allowed. The bad cases, a late ``exp_valid`` and a late ``ex_valid`` in the models, failed as they must.
 - Scan shift simulation: both slice chains and all 16 chains of the top carried 4,096 pattern bits intact (chains 0 to 14 of 3,402 flops, not inverting; chain 15 of 3,403 flops, inverting; the slice's two chains of 2,979 flops, inverting).
+- Clock nets' coupling (reported, not judged): coupling is 47.7% of the wire capacitance of the slice's branch nets and 37.1% of its leaf nets, 57.6% of the top's branch nets and 42.3% of its leaf nets.
+- Admission run on the old rule: failed as it must, with flows that the model caches missing from the export.
+- Equivalence's bad case: failed. The proof of the routed top against the copy of the RTL with the old admission rule ended with no answer (exit 2): the search used up its share of the 1,800 s budget at 1,485 s without finding the difference. It ran after the top's sign-off had ended, beside one timing session of the bound. Run again by the same target on the same build, beside three timing sessions, the same proof found the difference at ``u_slice0.bc_admit`` on a run of 34 frames from the reset in 1,202 s. The time to the difference varies from run to run, so a proof that must end in a difference got 3,600 s (commits 1b350ee and ce6b7d4), with which ``make fac-equiv-bad`` on the same build found the same difference in 1,463 s beside two timing sessions and in 1,860 s alone. Since bd26bae it has 5,400 s, and at that commit the target found the same difference in 2,049 s alone, which leaves it over two and a half times the longest seen. The whole sign-off has not run with the longer budget.
 
-The crosstalk bound, the clock nets' coupling and the bad cases of the equivalence and the model check have no result on this layout. The bound failed on every layout since release 1.3 because of the clock trunk, which release 1.4 does not change, and it stays open in ``signoff/pending``.
+``make handoff`` had not run in the release run either. Its remaining steps copy the top's abstract and timing models into the hand-off folder, and we ran it by hand in the same checkout beside the run, before the stop.
+
+Crosstalk bound
+---------------
+
+The bound fails on the release 1.4 layout, as on release 1.3. Worst slack of all classes in ps on the nominal extraction, the data bound and the clock and data bound, with the misses on the last (">30" means no path within the 30 ps listed). The report is ``build/fac/crosstalk/report.txt``, written by ``make crosstalk-bound``:
+
+========================= ========= ====== ========= ========================
+check                     nominal   data   clock     misses, clock and data
+========================= ========= ====== ========= ========================
+setup at SS, ``func``     >30       -24.6  -268.1    4,104
+setup at SS, ``shift``    >30       >30    >30       0
+hold at FF, ``func``      +9.6      +5.6   -167.0    5,719
+hold at FF, ``shift``     +9.6      +5.6   -167.0    6,055
+========================= ========= ====== ========= ========================
+
+The report's lines for ``func``, by class (nominal, data bound, clock and data bound):
+
+.. code-block:: text
+
+   CLASS func setup broadcast     >30    -8.6  -214.2 misses 839
+   CLASS func setup merge         >30   +14.3  -219.2 misses 2209
+   CLASS func setup export        >30   +12.7   -93.6 misses 38
+   CLASS func setup slice         >30    +8.8   -31.8 misses 976
+   CLASS func setup scan          >30     >30     >28 misses 0
+   CLASS func setup other         >30   -24.6  -268.1 misses 42
+   CLASS func hold broadcast   +24.9   +10.0  -167.0 misses 1502
+   CLASS func hold merge         >28   +20.1  -160.3 misses 3014
+   CLASS func hold export        >28   +22.2   -51.4 misses 211
+   CLASS func hold slice       +21.9   +16.0   -10.8 misses 16
+   CLASS func hold scan         +9.6    +5.6  -121.9 misses 804
+   CLASS func hold other       +23.7   +18.7  -114.7 misses 172
+   CROSSTALK FAIL
+
+On release 1.3 the clock and data bound missed by up to 223.6 ps on setup and 147.8 ps on hold, on 3,183, 4,817 and 4,899 endpoints. Its misses on release 1.4 are again between the slices and the top (broadcast, merge, export and ``ex_sweep_done``), whose clock branches part at the ``clk`` port. The trunk still carries 65.7% of its wire capacitance as coupling, and its stages and the top's first branches add the most to the deltas (up to 39.2 ps late at SS, on ``clknet_3_0_0_clk``). The worst path on setup runs from ``u_slice7``'s sweep done register into ``u_epoch`` (launch delta 148.9 ps, capture delta 89.3 ps); on hold, from ``u_bcast_west``'s valid register into ``u_slice2``.
+
+The data bound misses on four paths on setup at SS in ``func``, each with over 30 ps of slack on the nominal extraction:
+
+============================================================ ======== ================
+path                                                         slack    coupling on it
+============================================================ ======== ================
+``u_slice7`` ``ex_sweep_done`` into ``u_epoch.done[7]``      -24.6    89.2 fF
+``u_slice6`` ``ex_sweep_done`` into ``u_epoch.done[6]``      -15.6    36.1 fF
+``u_bcast_west`` length bit 8 into ``u_slice0``              -8.6     40.0 fF
+``u_bcast_east`` length bit 3 into ``u_slice7``              -1.0     40.3 fF
+============================================================ ======== ================
+
+The top's ECO stage judged its own bound at +11.2 ps at SS after its last round of faster cells, with the slices timed by their views. The flat check, which also bounds the nets inside the slices, finds these four paths below the bound. Why the two disagree on them was not analyzed. Moving ``ex_sweep_done`` to the north edge has not taken the done paths off the list of misses. ``u_epoch.done`` sits at x = 581 um in the north band, and the done pins of slices 6 and 7 lie 308 and 445 um east of it in the top's DEF; slice 0's lies 513 um west and meets the bound.
 
 Global routing and the top's clock
 ----------------------------------
