@@ -42,28 +42,25 @@ global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 
-# TIMING REPAIR ON GLOBAL ROUTES
-# Setup only. Before the extracted trim the top's flops read 87 ps of skew at FF here, against
-# 25 to 35 ps once trimmed, and a hold repair at this point added 900 to 1,600 buffers that the
-# extracted design does not need. Hold is repaired after the trim.
-global_route -start_incremental
-repair_failing_setup 5
-detailed_placement
-global_connect
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-estimate_parasitics -global_routing
-
+# TIMING ON GLOBAL ROUTES
+# No setup repair here: setup and hold are repaired on the extracted wires below. The global
+# routes read the top's register tree with about twice the skew that the extracted layout has
+# (98 ps against 51 to 57 ps at SS on release 1.4). A setup repair here put 1,919 buffers on
+# merge paths of release 1.4, chiefly into the root node, that the routed layout did not
+# need. Without it, the repair on the extracted wires of the same placement found 11 endpoints
+# under its 5 ps margin and resized 11 cells.
 write_db $build/route/${design}_global.odb
 report_stage route
 file rename -force $reports/summary.txt $reports/global.txt
 
-# Detailed routing starts only with setup within 6% of the period, since a larger miss is not
-# won back in the routed design. The global routes read the top's register tree with about
-# twice its extracted skew (77 ps against 36 ps), and a layout that missed by 35.7 ps here
-# met setup by 7.5 ps once routed and extracted. The global router itself stops on overflow.
+# Detailed routing starts only with setup within 6% of the period on the placement estimate
+# of the trimmed tree and the data wires, since a larger miss is not won back in the routed
+# design. The global router itself stops on overflow.
+estimate_parasitics -placement
 set worst [sta::worst_slack -max]
+puts [format "CLOCK setup on the placement estimate after the trim: %.1f ps" $worst]
 if {$worst < -0.06 * [get_property [get_clocks clk] period]} {
-    error "global route misses setup by [format %.1f [expr {-$worst}]] ps, so detailed routing is not started"
+    error "the placed and trimmed top misses setup by [format %.1f [expr {-$worst}]] ps, so detailed routing is not started"
 }
 
 # DETAILED ROUTE
@@ -122,7 +119,10 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 # checks slew with scan_en free, where the functional constraints hold it at 0, so the
 # electrical repair runs with it free as well, and with a margin of 20% below the limit.
 # The planned long wires stay out of it unless their edge is slower than that target, and
-# are freed for the hold repair after it.
+# are freed for the hold repair after it. That repair pads only the ends under its margin:
+# where it also kept slack in hand at the ends that met it, it put 1,235 buffers on a top of
+# release 1.5 for 76 ends under 10 ps (the worst at -3.1 ps), which took the top over its
+# cell plan before its ECO stage.
 write_def $build/route/${design}_repair.def
 extract_routed $build/route/${design}_repair.def $build/route/${design}_repair.spef
 set slew_margin 20
@@ -135,7 +135,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 free_kept_nets 0
-repair_timing -hold -hold_margin 10
+repair_missed_hold 10
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
