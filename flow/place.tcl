@@ -20,6 +20,52 @@ buffer_ports -buffer_cell BUFx3_ASAP7_75t_R
 set_case_analysis 0 [get_ports scan_en]
 repair_design_with_constants
 
+# TIES OF THE MEMORIES
+# Each memory's write mask is held high. The electrical repair gives every mask pin a tie cell
+# of its own, 511 in all and 22 um2 of a core that the frozen outline fixes. The ties of
+# neighbouring mask pins of one memory are merged, eight pins to a tie, the one nearest
+# their middle kept.
+proc share_memory_ties {pins_per_tie} {
+    set groups [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match TIE* [[$inst getMaster] getName]]} continue
+        set net NULL
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal]} { set net [$pin getNet] }
+        }
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal]} { lappend loads $pin }
+        }
+        if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
+        set load [lindex $loads 0]
+        if {![[[$load getInst] getMaster] isBlock]} continue
+        set key [[$load getInst] getName],[[$inst getMaster] getName]
+        lassign [$load getAvgXY] found x y
+        dict lappend groups $key [list $inst $net $load $x $y]
+    }
+    set removed 0
+    dict for {key ties} $groups {
+        set ties [lsort -real -index 4 [lsort -real -index 3 $ties]]
+        for {set first 0} {$first < [llength $ties]} {incr first $pins_per_tie} {
+            set group [lrange $ties $first [expr {$first + $pins_per_tie - 1}]]
+            lassign [lindex $group [expr {[llength $group] / 2}]] keep keep_net
+            foreach tie $group {
+                lassign $tie inst net load
+                if {$inst eq $keep} continue
+                $load disconnect
+                $load connect $keep_net
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr removed
+            }
+        }
+    }
+    puts "TIES $removed tie cells merged into those of neighbouring pins, [dict size $groups] memories"
+}
+share_memory_ties 8
+
 # New buffers join the supply nets.
 global_connect
 
