@@ -239,6 +239,30 @@ $(SLICE_VIEWS)/fac_slice_%.lib: $(SLICE_BUILD)/final/fac_slice.def $(SLICE_LATE_
 $(SLICE_VIEWS)/fac_slice.lef: $(SLICE_VIEWS)/fac_slice_SS.lib
 	@test -f $@ && touch -r $< $@
 
+# VIEW AT THE CROSSTALK BOUND
+# The slice at SS with its data nets' coupling counted twice and its clock nets' once, as the
+# data bound of make crosstalk-bound counts it. The top's ECO stage times the slices with it
+# where it judges that bound. The clock nets are those that the routed DEF marks as such, the
+# same nets that the flat sessions list for the slice.
+SLICE_BOUND := $(SLICE_BUILD)/bound
+
+$(SLICE_BOUND)/clock_nets.txt: $(SLICE_BUILD)/final/fac_slice.def
+	mkdir -p $(@D)
+	awk '/^NETS/ { nets = 1 } /^END NETS/ { nets = 0 } nets && $$1 == "-" { net = $$2 } nets && /USE CLOCK/ { print "slice", net }' $< > $@.new
+	test -s $@.new && mv $@.new $@
+
+# The route stage writes the extraction after its database.
+$(SLICE_BUILD)/route/fac_slice.spef: $(SLICE_BUILD)/route/fac_slice.odb
+	@test -f $@
+
+$(SLICE_BOUND)/fac_slice_late.spef: $(SLICE_BUILD)/route/fac_slice.spef $(SLICE_BOUND)/clock_nets.txt scripts/crosstalk_spef.py
+	python3 scripts/crosstalk_spef.py $< $@ --data 2 --clock 1 --clock-nets $(SLICE_BOUND)/clock_nets.txt \
+		--level slice --table $(SLICE_BOUND)/fac_slice_late.nets
+
+$(SLICE_VIEWS)/fac_slice_SS_bound.lib: $(SLICE_BUILD)/final/fac_slice.def $(SLICE_BOUND)/fac_slice_late.spef $(SLICE_LATE_FLOW) flow/views.tcl
+	$(call layout_stage,views,$(SLICE_BUILD)/logs/views_SS_bound.log,$(SLICE_VARS) CORNERS=slow VIEWS=$(SLICE_VIEWS) \
+		VIEW_SPEF=$(SLICE_BOUND)/fac_slice_late.spef VIEW_NAME=bound)
+
 # Hand-off of the routed slice: GDS, abstract, timing views and the routed picture. The
 # netlist and SPEF stand beside them in final/ and route/.
 slice-handoff: slice-gds slice-views slice-route-picture

@@ -50,11 +50,12 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 # make crosstalk-bound does (flow/crosstalk_space.tcl, flow/crosstalk_drive.tcl). A round of
 # spacing moves wires beside the spaced nets, so further rounds follow on the new extraction,
 # the last with triple spacing. Sizing, a strong buffer beside each weak driver of a coupled
-# net, and SLVT cells in place on the paths still within 10 ps take what is left. The slice
-# views carry the slices' own wires at their nominal coupling, and flat timing at the bound
-# read up to 61 ps less than this flow on the paths into the slices, so those keep 60 ps more
-# here.
-set_clock_uncertainty -setup 85 [get_pins u_slice*/clk]
+# net, and SLVT cells in place on the paths still within 10 ps take what is left. The slices
+# are timed with their view at the same bound, which counts their own data nets' coupling
+# twice as the flat check does. Their nominal view had kept it once: on release 1.4 this stage
+# read +11.2 ps at the bound where flat timing read -24.6 ps, on ex_sweep_done of slice 7
+# into the epoch timer, whose clock-to-output the bound view puts 36 to 51 ps later.
+read_corner_liberty slow $slice_views/fac_slice_SS_bound.lib
 foreach {round factor} {1 2 2 2 3 3} {
     write_def $build/eco/${design}_space$round.def
     extract_routed $build/eco/${design}_space$round.def $build/eco/${design}_space$round.spef
@@ -115,7 +116,7 @@ if {[sta::worst_slack -min -scene fast] < $hold_margin} {
 puts [format "CROSSTALK bound after the hold repair: hold at FF %.1f ps, setup at SS %.1f ps" \
     [sta::worst_slack -min -scene fast] [sta::worst_slack -max -scene slow]]
 unset_path_exceptions -hold -to [all_outputs]
-unset_clock_uncertainty -setup [get_pins u_slice*/clk]
+read_corner_liberty slow $slice_views/fac_slice_SS.lib
 
 # LAST SLEW REPAIR
 # The SLVT step and the hold repair at the bound route nets again after the slew repair above.

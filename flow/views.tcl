@@ -39,9 +39,13 @@ read_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$build/$r
 # The inputs of a gate that share a signal are timed one by one, as sign-off's timer does. The
 # router's own reading takes them as switching together, which gives the slice pins more hold.
 time_inputs_as_signoff
+# VIEW_NAME names a further view of the corner, such as the slice's at the crosstalk bound from
+# the parasitics that VIEW_SPEF gives. Its library and file take the name, and it comes
+# without an abstract.
+set name [expr {[info exists ::env(VIEW_NAME)] ? "_$::env(VIEW_NAME)" : ""}]
 file mkdir $views
-if {$kit eq "SS"} {
+if {$kit eq "SS" && $name eq ""} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
-write_timing_model -library_name ${design}_$kit $views/${design}_$kit.lib
-report_clock_latency > $views/${design}_$kit.latency.txt
+write_timing_model -library_name ${design}_$kit$name $views/${design}_$kit$name.lib
+report_clock_latency > $views/${design}_$kit$name.latency.txt
