@@ -205,7 +205,7 @@ slice-final: $(SLICE_BUILD)/final/fac_slice.def
 slice-gds: $(SLICE_BUILD)/final/fac_slice.gds
 
 $(SLICE_BUILD)/cts/fac_slice.odb: $(SLICE_BUILD)/place/fac_slice.odb $(SLICE_LATE_FLOW) flow/cts.tcl flow/fac_slice/clock.tcl flow/fac_slice/export_valid.tcl \
-                                   flow/scan_order.tcl
+                                   flow/scan_order.tcl flow/port_paths.tcl
 	$(call layout_stage,cts,$(SLICE_BUILD)/logs/cts.log,$(SLICE_VARS))
 	@cat $(SLICE_BUILD)/cts/reports/summary.txt
 

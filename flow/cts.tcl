@@ -30,10 +30,18 @@ source flow/$design/export_valid.tcl
 repair_timing -setup -setup_margin 10
 
 # AREA RECOVERY
-# Paths with over 30 ps of setup slack give it back for area and power. On the slice of
-# release 1.4 the routed core held 54.13% in cells, against 53.5% to 54.0%; with this step the
-# route stage's repair on the global routes starts from smaller cells and ends 31 um2 lower.
+# Paths with over 30 ps of setup slack give it back for area and power, except those between
+# the ports and their registers, whose slack the top's paths through the slice need. On the
+# slice of release 1.4 the routed core held 54.13% in cells, against 53.5% to 54.0%; with this
+# step the route stage's repair on the global routes starts from smaller cells and ends 31 um2
+# lower. Taken over the port paths too, it gave ex_sweep_done's long wire a BUFx2 in place of
+# a BUFx3 and the port 27 ps more clock-to-output, and saved no more area.
+source flow/port_paths.tcl
+set port_cells [port_path_cells]
+puts "PORT PATHS [llength $port_cells] cells kept out of the recovery"
+set_dont_touch $port_cells
 repair_timing -recover_power 100 -setup_margin 30
+unset_dont_touch $port_cells
 set_dont_touch [export_valid_nets]
 repair_timing -hold -hold_margin 10
 unset_dont_touch [export_valid_nets]
