@@ -37,6 +37,16 @@ proc repair_failing_setup {margin} {
     repair_timing -setup -setup_margin $margin -few_cells
 }
 
+# Setup repair of the failing paths by sizing alone, with the clock tree left as it is. At
+# the crosstalk bound, where the coupling counts twice, many nets break their slew and load
+# limits, and the repair's finish buffered them: in the top's ECO stage of release 1.5 it put
+# 1,128 buffers in after 25 sized cells had taken the worst path from -94.7 to -43.3 ps, and
+# left the misses' total worse (-2,653 against -624 ps). Without buffers the same repair sized
+# 44 cells and took the worst path to -31.2 ps.
+proc size_failing_paths {margin} {
+    repair_timing -setup -setup_margin $margin -few_cells -skip_last_gasp -skip_buffering
+}
+
 # Hold repair that pads only the ends that miss the margin. Left to itself, the router's repair
 # also keeps slack in hand at the ends that meet it: at the crosstalk bound of the top's ECO
 # stage, 3 ends under 5 ps took 319 buffers and 17 resized cells.
