@@ -86,10 +86,11 @@ proc size_crosstalk_misses {stage level spef top_layer} {
     # The misses left are few, so repair may spend ten times the place stage's area on each
     # ps: with that stage's weight it sized 29 cells and stopped 18.7 ps short. It changes the
     # cells of the failing paths alone, since a free repair once met a last 0.6 ps at a slice
-    # pin with 1,605 buffers across the top.
+    # pin with 1,605 buffers across the top. It sizes alone and leaves the clock tree as it is
+    # (tools/flow_hooks.tcl); the drivers and the SLVT step take what is left.
     global_route -start_incremental
     set_repair_area_weight 100
-    repair_failing_setup 0
+    size_failing_paths 0
     set_repair_area_weight 10
     puts [format "CROSSTALK bound after sizing, on estimated wires: %.1f ps" [sta::worst_slack -max -scene slow]]
     detailed_placement
