@@ -133,6 +133,15 @@ slice SLVT, clock and data      fac        routed       -223.6   -         -147.
 1.4 release make bface5a, PASS  fac        sign-off     +32.1    0         +9.7     -      0     4,541   sweep_repair
 1.4 flat, bface5a               fac        routed       +31.2    0         +9.6     -      -     -       sweep_repair
 1.4 crosstalk bound, bface5a    fac        routed       -268.1   -         -167.0   -      -     -       sweep_repair
+1.5 slice, GR repair few cells  fac_slice  detail route +41.2    0         -0.7     -      -     4,370   layout_1_5
+1.5 slice, ties shared          fac_slice  detail route +23.1    0         +7.2     -      -     4,375   layout_1_5
+1.5 slice, ties and recovery    fac_slice  detail route +23.2    0         +6.5     -      -     4,344   layout_1_5
+1.5 slice, recovery off ports   fac_slice  detail route +20.8    0         +7.7     -      -     4,345   layout_1_5
+1.5 top on 1.4 slice, no GR     fac        detail route +7.0     0         +7.5     -      -     4,317   layout_1_5
+1.5 top, clock spacing x3       fac        detail route +15.3    0         +9.5     -      -     4,309   layout_1_5
+1.5 top, hold kept in hand      fac        detail route +16.0    0         +11.4    -      -     4,358   layout_1_5
+1.5 top, missed hold only       fac        detail route +16.0    0         +10.0    -      -     4,267   layout_1_5
+1.5 top ECO, sizing finish      fac        ECO          +27.6    0         -4.9     -      -     4,405   layout_1_5
 =============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
 
 ``release make`` is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout, whose whole sign-offs are release runs. The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed and placed pictures are made by ``make fac-route-picture``, ``make slice-route-picture``, ``make fac-picture`` and ``make slice-picture`` and reduced to 64 colours for this folder by ``make run-pictures``. Those here are of release 1.4's release run of bface5a.

@@ -1,0 +1,92 @@
+Release 1.5 layout: the top's cell count, the slice's utilization and the crosstalk bound's judgement
+======================================================================================================
+
+Release 1.4 carried its three repairs (``runs/sweep_repair.rst``) on a layout that missed three figures which release 1.3 met or had stated: the top's cell count (24,137 cells, 16.5% over its derived plan of 20,722, against the 10% that ``make cell-targets`` allows), the routed slice's utilization (54.13% against the 53.5% to 54.0% that ``make check-floorplan-slice-routed`` holds), and the crosstalk bound (``make crosstalk-bound``), where the top's ECO stage read +11.2 ps on the paths that flat timing read at -24.6 ps. This record gives the cause of each, the trials, and the changes that the flow keeps. The RTL, the slice's pins and the top's frozen pins and outline are those of release 1.4.
+
+Unless a row says otherwise, the trials ran in our working build on copies of one stage's input database, with the flow of the commit named, and the figures are the stage's own reports: setup at SS and hold at FF on the extracted wires, and cell area without the memories or the slices.
+
+The top's cell count
+--------------------
+
+Cause. The top's route stage repaired setup on the global routes before it routed in detail. The global routes price the top's register tree with about twice the skew that the extracted layout has: 98.3 ps at SS over the top's flops on release 1.4, where its routed and extracted layout had 57.3 ps at the route stage and 51.1 ps at the ECO stage. 358 endpoints read setup misses of up to 132.8 ps there, most of them merge paths into the root node, and the repair put 1,919 buffers on them. The routed layout does not need them.
+
+Trials on the clock tree stage's database of release 1.4 (the same slice views):
+
+=========================================================== ========== ========= ======== ===========================================
+route stage                                                 cells      setup     hold     result
+=========================================================== ========== ========= ======== ===========================================
+release 1.4: setup repair on the global routes              24,071     +25.5     +10.3    1,919 buffers that the layout did not need
+A: the same repair with the clock ideal, each sink at its   -          -         -        stopped: the timer read -401.6 ps
+placement arrival                                                                         
+B: no setup repair on the global routes                     22,493     +7.0      +7.5     the extracted repair resized 11 cells
+C: B with triple spacing on the clock nets above the leaves 22,414     +15.3     +9.5     coupling of the clock nets unchanged
+=========================================================== ========== ========= ======== ===========================================
+
+- A times the clock as ideal during the repair, with every sink's latency set to the arrival that the placement estimate gave it. The timer left out the clock gates' clock pins, which ``all_registers`` does not list, and read the enables of the merge's clock gates 400 ps late; it took a slice clock pin's latency to include the slice's own tree, and the port budgets lost the arrival of their reference register. With the clock gates added, the slice pins set again by what the timer read there, and the top flops' mean arrival as the clock's source latency, the ideal timing of the first top on the new slice still read 40 to 90 ps more slack than the propagated clock on the same placement estimate (worst +53.1 ps against +10.1 ps), and the trial was given up.
+- B leaves setup and hold to the repairs on the extracted wires, which the stage ran already. It ended with 22,493 cells, and the extracted repair found 11 endpoints under its 5 ps margin and resized 11 cells. Detailed routing now starts only with setup within 6% of the period on the placement estimate after the clock trim, in place of the global routes' figure.
+- C is in section The crosstalk bound.
+
+On the new slice of this release the same stage (B) put 1,235 hold buffers into the top for 76 endpoints under its 10 ps margin at FF (the worst at -3.1 ps), since the hold repair also kept slack in hand at the endpoints that met it, and the stage ended with 22,843 cells. The hold repair on the extracted wires now pads only the endpoints under its margin (``repair_missed_hold``, as the ECO stage's hold repair at the bound does): 75 buffers, 21,683 cells, setup +16.0 ps and hold +10.0 ps.
+
+The slice's utilization
+-----------------------
+
+Cause. The sweep repair of release 1.4 added about 70 um2 of cells to a core that the frozen outline fixes. Of the routed slice's 4,382.6 um2 of cells, 22.4 um2 were 511 tie cells, one on each write-mask pin of the eight count memories, which the electrical repair split from the one tie of the netlist; 33.4 um2 were hold buffers and 5,583 cells were changed by the route stage's setup repair on the global routes, which sizes all cells together when ends fail (28 endpoints missed by up to 13.1 ps).
+
+Trials from the release 1.4 slice's placement (the first from its clock tree database):
+
+========================================================== ========== ========= ======== ======== ===========
+slice                                                      cell area  setup     hold     bound    utilization
+========================================================== ========== ========= ======== ======== ===========
+release 1.4                                                4,382.6    +24.2     +5.9     +8.8     54.13%
+S1: setup repair on global routes of failing paths alone   4,369.6    +41.2     -0.7     -3.4     -
+S2: ties shared, eight mask pins to a tie                  4,375.3    +23.1     +7.2     +11.7    54.10%
+S3: S2 and area recovery above 30 ps of setup slack        4,344.2    +23.2     +6.5     +8.9     53.97%
+S4: S3 without the port paths in the recovery              4,344.5    +20.8     +7.7     +8.0     53.97%
+========================================================== ========== ========= ======== ======== ===========
+
+Setup, hold and cell area are the route stage's; the bound is the route stage's own crosstalk bound after its SLVT rounds (setup at SS with the data nets' coupling counted twice); utilization is the floorplan check on the routed DEF.
+
+- S1 left ``ex_valid`` at -0.7 ps of hold at FF, a port path that hold repair leaves alone (``flow/fac_slice/export_valid.tcl``), and the crosstalk bound at -3.4 ps after four rounds of SLVT. The repair that sizes all cells gives these paths the slack they need, and it stays.
+- S2 merges the ties of neighbouring mask pins of one memory, eight to a tie, keeping the one nearest their middle (448 tie cells fewer, ``flow/place.tcl``). It saved 23.7 um2 at the clock tree stage, but the route stage's repair took back most of it.
+- S3 adds ``repair_timing -recover_power 100 -setup_margin 30`` after the clock tree stage's setup repair: paths with over 30 ps of setup slack give it back for area and power. It saved 6.7 um2 at that stage, and the route stage's repair then ended 31 um2 lower than in S2. It also gave ``ex_sweep_done``'s long internal wire a BUFx2 in place of a BUFx3, which put 27.5 ps more clock-to-output into the slice's view at SS.
+- S4 keeps the 6,879 cells between the ports and their registers out of the recovery (``flow/port_paths.tcl``) and saves the same area. The slice of this release is S4.
+
+The crosstalk bound
+-------------------
+
+Cause of the disagreement. The top's ECO stage times the slices with their timing views, which carry the slices' own wires at nominal coupling, where the flat check counts the slices' data nets' coupling twice as well. Up to release 1.4 the stage kept 60 ps more at the slices' clock pins for the paths into the slices, and nothing for the paths out of them. ``ex_sweep_done`` leaves the sweep register through a long wire inside the slice to its north pin, and at the bound its clock-to-output grows by 36 ps (rise) to 51 ps (fall). The flow now writes a further timing view of the slice at SS from its extraction with the data nets' coupling counted twice and the clock nets' once (``fac_slice_SS_bound.lib``, with the clock nets that the slice's routed DEF marks), and the ECO stage's crosstalk rounds time the slices with it in place of the 60 ps.
+
+The router, timing release 1.4's final top with this view and the top's own extraction at the bound, read what the flat check read:
+
+================================================ ============= ===========
+worst path at the bound, setup at SS              router, view  flat check
+================================================ ============= ===========
+into ``u_epoch.done[7]`` (``ex_sweep_done``)      -25.1         -24.6
+into the merge                                    +14.1         +14.3
+into ``bc_len[8]`` of ``u_slice0``                -11.1         -8.6
+================================================ ============= ===========
+
+C above gave the clock nets above the leaves triple spacing in place of double on the top, to lower the clock and data bound's deltas. The extracted coupling of those nets barely moved (trunk 269.1 to 262.7 fF, other branch nets 964.9 to 956.6 fF, leaf nets 670.4 to 719.4 fF), and the global routes read the slice pins 120.8 ps over the placement estimate where they read 75.1 ps before. The clock nets' coupling does not come from their neighbours on the same layer, and the change was not kept.
+
+The ECO stage's cost at the bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without the 1,919 buffers of the old repair on the global routes, the top's long wires keep only their planned repeaters, and the ECO stage, now judging the bound as the flat check does, finds more to mend there. On the first top on the new slice (route stage B with the hold repair of the missed ends only: 21,683 cells, setup +16.0 ps, hold +10.0 ps), three rounds of spacing left 52 endpoints below the bound, the worst at -94.7 ps: ``ex_sweep_done`` of slices 1, 5 and 0 into the epoch timer, whose wires run from a slice output BUFx2 through a BUFx4 repeater with 42 fF to an OR2 (-94.7 to -81.0 ps), hash paths from ``u_ingress`` (-64.9 to -7.5 ps) and the merge root's count into its held entries (-27.3 ps and less).
+
+The stage's sizing step then put 1,128 buffers in. Its table shows 25 sized cells taking the worst path from -94.7 to -43.3 ps, and the repair's finish adding the buffers for the slew and load limits that many nets break only with their coupling counted twice (1,790 lines of violations at the bound before the step), which left the worst path at -38.3 ps and the misses' total at -2,653 ps against -624 ps. The area weight (100, 10 or 3) and leaving out the finish's clock changes (``-skip_last_gasp``) gave the same 1,128 buffers. The stage ended with 23,357 cells (12.7% over the plan), its own bound met (+5.1 ps after the SLVT step) but hold at FF at -4.9 ps on the nominal extraction (``exp_ready`` into the merge's count, whose register's clock came 90 ps after the budgets' reference), and the top flops' skew at 85.9 ps against 68.3 ps before the stage.
+
+The same repair with buffering left out (``size_failing_paths``, ``tools/flow_hooks.tcl``) sized 44 cells and took the worst path from -94.7 to -31.2 ps, more than the repair with the buffers did. The ECO stage's sizing step now uses it, and the drivers and the SLVT step take what is left.
+
+With sizing alone (same route database), the stage ended with 22,138 cells (6.8% over the plan): 3 drivers, 59 slew buffers and 393 hold buffers, and 478 cells changed to SLVT. Its own bound ended at -3.9 ps on setup at SS and -7.6 ps on hold at FF (data nets' coupling counted as nothing), and the nominal extraction gave +26.6 ps of setup at SS and +0.8 ps of hold at FF. The top flops' skew again grew, from 68.3 to 85.7 ps at SS. Timed on the route stage's and the ECO stage's extractions, every top flop's clock came later at the end of the ECO stage, by 15.5 ps on average, and the merge root's registers by up to 47.2 ps, which took the hold of ``exp_ready`` into the merge root's count from the stage's margin to +0.8 ps. The ECO stage reroutes the nets that it spaces, 1,000 or more on this top against about 420 on release 1.4's, and those of its buffers, and it does not trim the clock again afterwards; which reroute moved the register tree was not isolated. This is open.
+
+Whole run of 71b5621
+--------------------
+
+``make signoff SIGNOFF_ARGS=--record`` started on a clean checkout of 71b5621 (the flow above, with an empty build folder and home) at 21:52 UTC on 26 December 2026. What had ended when this record was written:
+
+- The slice: the same cells as trial S4 (4,344.5 um2), SIGNOFF PASS ``fac_slice`` with 28 checks passed (setup +34.1 ps at SS, hold +10.5 ps at FF, 13 figures written to the run's ``runs/signoff.csv`` by ``--record``). ``make ci`` on a clean checkout of the same commit passed, its floorplan check of the routed slice among it: utilization 53.97%, within 53.5% to 54.0%.
+- The top's route stage: 21,643 cells, setup +5.7 ps at SS and hold +10.2 ps at FF on its extraction, the top flops' skew 69.2 ps at SS and 36.8 ps at FF.
+- The top's ECO stage: three rounds of spacing (933, 279 and 210 nets), sizing that took its bound from -51.8 ps to 0.0 ps on estimated wires, 4 driver buffers, 218 slew buffers, 492 cells to SLVT, 407 hold buffers at the bound and 25 buffers in the last slew repair. Its own bound ended at +10.5 ps on setup at SS and -0.0 ps on hold at FF. The stage ended with 22,297 cells (7.6% over the plan), setup +37.5 ps at SS, and hold -5.4 ps at FF in its own timing, from ``u_merge.g_entry[1].held[121]`` into ``u_merge.g_entry[0].held[121]``. The top flops' skew went to 93.9 ps at SS and 66.6 ps at FF.
+
+Timed on the route stage's and the ECO stage's extractions, the capture clock of that hold path arrives 52.3 ps later at FF after the ECO stage (365.1 against 417.4 ps). Of that, 34.5 ps lie in the wire from ``clkbuf_8_2__f_clk`` to ``clkbuf_leaf_1_clk``, which feeds the merge root's clock gate, and 10.1 ps in the stage after ``clkbuf_4_0_0_clk``: the ECO stage's reroutes gave these clock nets longer or slower wires. The launch side did not move. The ECO stage neither keeps the clock nets' wires nor trims the tree after its reroutes. Whether sign-off's own timing of this top misses hold as well is to come from the run, and its results will be recorded here.
