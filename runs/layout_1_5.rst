@@ -89,4 +89,8 @@ Whole run of 71b5621
 - The top's route stage: 21,643 cells, setup +5.7 ps at SS and hold +10.2 ps at FF on its extraction, the top flops' skew 69.2 ps at SS and 36.8 ps at FF.
 - The top's ECO stage: three rounds of spacing (933, 279 and 210 nets), sizing that took its bound from -51.8 ps to 0.0 ps on estimated wires, 4 driver buffers, 218 slew buffers, 492 cells to SLVT, 407 hold buffers at the bound and 25 buffers in the last slew repair. Its own bound ended at +10.5 ps on setup at SS and -0.0 ps on hold at FF. The stage ended with 22,297 cells (7.6% over the plan), setup +37.5 ps at SS, and hold -5.4 ps at FF in its own timing, from ``u_merge.g_entry[1].held[121]`` into ``u_merge.g_entry[0].held[121]``. The top flops' skew went to 93.9 ps at SS and 66.6 ps at FF.
 
-Timed on the route stage's and the ECO stage's extractions, the capture clock of that hold path arrives 52.3 ps later at FF after the ECO stage (365.1 against 417.4 ps). Of that, 34.5 ps lie in the wire from ``clkbuf_8_2__f_clk`` to ``clkbuf_leaf_1_clk``, which feeds the merge root's clock gate, and 10.1 ps in the stage after ``clkbuf_4_0_0_clk``: the ECO stage's reroutes gave these clock nets longer or slower wires. The launch side did not move. The ECO stage neither keeps the clock nets' wires nor trims the tree after its reroutes. Whether sign-off's own timing of this top misses hold as well is to come from the run, and its results will be recorded here.
+Timed on the route stage's and the ECO stage's extractions, the capture clock of that hold path arrives 52.3 ps later at FF after the ECO stage (365.1 against 417.4 ps). Of that, 34.5 ps lie in the wire from ``clkbuf_8_2__f_clk`` to ``clkbuf_leaf_1_clk``, which feeds the merge root's clock gate, and 10.1 ps in the stage after ``clkbuf_4_0_0_clk``: the ECO stage's reroutes gave these clock nets longer or slower wires. The launch side did not move. The cells of that branch did not move. Its net, ``clknet_8_2__f_clk`` (298.8 um, on the clock rule), was routed again a little in each of the stage's incremental detailed routes, which move routed wires to make way for the nets they route: 0.4 um on M2 and 0.7 um on M3 after the route stage, 6.5 and 7.7 um after the drivers, 11.0 and 8.4 um after the SLVT step, and 20.4 and 17.0 um at the end, each piece below the clock layers at double width. The ECO stage neither keeps the clock nets' wires nor trims the tree after its reroutes.
+
+A trial on the route database of this run put ``set_dont_touch`` on all 694 clock nets of the top for the whole ECO stage. The router moved the same net in the same way (the same wires after the drivers and after the SLVT step), and every figure of the stage up to its hold repair came out as in the run, so the trial was stopped there and the change was not kept. Nets under ``dont_touch`` are kept from the repairs, not from the router's rip-up. What is left to try is the router's own order (``detailed_route -first_nets`` gives the named nets the last say), or routing the moved clock nets again and trimming the tree at the end of the stage.
+
+In the run, at the time of this record: flat timing (``make flat-timing``) gave +37.6 ps of setup at SS and -5.4 ps of hold at FF in ``func`` (the same path), ``scan_en`` settling 2,752.9 ps after its budget at SS with +3,015.4 ps of setup and +40.4 ps of hold at FF in ``shift``; the top's sign-off had passed 21 groups and failed ``slack`` on hold (-5.39 ps at FF, 10 of 21,760 endpoints, into the merge root's held entries), with its later groups still running; the crosstalk bound's sessions were running. The rest of the run's results will be recorded here.

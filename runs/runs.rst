@@ -142,6 +142,8 @@ slice SLVT, clock and data      fac        routed       -223.6   -         -147.
 1.5 top, hold kept in hand      fac        detail route +16.0    0         +11.4    -      -     4,358   layout_1_5
 1.5 top, missed hold only       fac        detail route +16.0    0         +10.0    -      -     4,267   layout_1_5
 1.5 top ECO, sizing finish      fac        ECO          +27.6    0         -4.9     -      -     4,405   layout_1_5
+1.5 make signoff 71b5621, PASS  fac_slice  sign-off     +34.1    0         +10.5    -      0     4,345   layout_1_5
+1.5 flat, 71b5621               fac        routed       +37.6    0         -5.4     -      -     -       layout_1_5
 =============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
 
 ``release make`` is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout, whose whole sign-offs are release runs. The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed and placed pictures are made by ``make fac-route-picture``, ``make slice-route-picture``, ``make fac-picture`` and ``make slice-picture`` and reduced to 64 colours for this folder by ``make run-pictures``. Those here are of release 1.4's release run of bface5a.
