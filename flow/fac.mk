@@ -85,7 +85,7 @@ $(FAC_BUILD)/route/fac.odb: $(FAC_BUILD)/cts/fac.odb $(FAC_LATE_FLOW) flow/fac_r
 
 # ECO on the routed top: timed as sign-off times it, the last misses mended and routed in place.
 $(FAC_BUILD)/eco/fac.odb: $(FAC_BUILD)/route/fac.odb $(FAC_LATE_FLOW) $(FAC_VIEWS)/fac_slice_SS_bound.lib flow/fac_eco.tcl flow/fac/repeaters.tcl flow/crosstalk_space.tcl \
-		flow/crosstalk_drive.tcl flow/faster_cells.tcl scripts/crosstalk_spef.py
+		flow/crosstalk_drive.tcl flow/faster_cells.tcl flow/clock_routes.tcl flow/clock_ndr.tcl scripts/crosstalk_spef.py
 	$(call layout_stage,fac_eco,$(FAC_BUILD)/logs/eco.log,$(FAC_VARS))
 	@cat $(FAC_BUILD)/eco/reports/before.txt $(FAC_BUILD)/eco/reports/summary.txt
 

@@ -5,6 +5,7 @@ source flow/crosstalk_space.tcl
 source flow/crosstalk_drive.tcl
 source flow/faster_cells.tcl
 source flow/fac/repeaters.tcl
+source flow/clock_routes.tcl
 set ::clock_tree_built 1
 set reports $build/eco/reports
 file mkdir $reports
@@ -26,6 +27,7 @@ report_stage eco
 file rename -force $reports/summary.txt $reports/before.txt
 file rename -force $reports/setup.txt $reports/setup_before.txt
 file rename -force $reports/hold.txt $reports/hold_before.txt
+hold_clock_routes $build/eco/clock_routes.txt
 
 # REPAIR
 # Setup with a margin for the extraction of the patched wires, then hold with the margin of
@@ -130,6 +132,7 @@ read_spef -corner slow $build/eco/${design}_last.spef
 read_spef -corner fast $build/eco/${design}_last.spef
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -violators > $reports/electrical_before_last_repair.txt
+set rerouted 0
 if {[sta::max_slew_violation_count] > 0} {
     free_kept_nets [expr {0.8 * 320.0}]
     global_route -start_incremental
@@ -138,8 +141,35 @@ if {[sta::max_slew_violation_count] > 0} {
     global_connect
     global_route -end_incremental -congestion_report_file $reports/congestion.rpt
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt
+    set rerouted 1
 }
 set_case_analysis 0 [get_ports scan_en]
+
+# LAST HOLD CHECK
+# The hold repair at the bound comes before the last slew repair, whose reroute can move clock
+# wires that report_clock_routes then lists. On the first top of release 1.5 that reroute
+# moved the merge root's branch by another 18 um of M2 and M3, and hold at FF on the nominal
+# extraction ended at -5.4 ps, which no later step of the stage judged. So hold is read once
+# more on the extraction of the routed design, and the ends that miss are padded and routed in
+# place. The output ports stay out, as above.
+if {$rerouted} {
+    write_def $build/eco/${design}_check.def
+    extract_routed $build/eco/${design}_check.def $build/eco/${design}_check.spef
+    read_spef -corner slow $build/eco/${design}_check.spef
+    read_spef -corner fast $build/eco/${design}_check.spef
+}
+set_false_path -hold -to [all_outputs]
+set hold [sta::worst_slack -min -scene fast]
+puts [format "HOLD at FF on the routed extraction before the checkpoint: %.1f ps" $hold]
+if {$hold < 0} {
+    global_route -start_incremental
+    repair_missed_hold $hold_margin
+    detailed_placement
+    global_connect
+    global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt
+}
+unset_path_exceptions -hold -to [all_outputs]
 check_antennas -report_file $reports/antenna.txt
 
 # Checkpoint, whose DEF the extraction reads.
@@ -149,6 +179,7 @@ save_stage eco
 extract_routed $build/eco/$design.def $build/eco/$design.spef
 report_stage eco
 report_clock_table $reports/clock_latency.txt
+report_clock_routes $build/eco/clock_routes.txt $reports/clock_routes.txt
 
 # Slew, capacitance and fanout with scan_en free, as sign-off checks them.
 unset_case_analysis [get_ports scan_en]
