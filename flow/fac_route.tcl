@@ -66,6 +66,15 @@ if {$worst < -0.06 * [get_property [get_clocks clk] period]} {
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt
 
+# Late arrival of the rising clock at a pin, in ps.
+proc clock_arrival_late {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at $pin"
+    }
+    return $late
+}
+
 # CLOCK ARRIVAL ON THE ROUTED TREE
 # Global routes price the clock nets loosely: they put the slice pins 68 ps and the top flops
 # 18 ps over the placement estimate, where extraction found 32 ps over and 1 ps under. So both
@@ -74,6 +83,7 @@ write_def $build/route/${design}_trim.def
 extract_routed $build/route/${design}_trim.def $build/route/${design}_trim.spef
 set slice_extracted [mean_arrival [slice_clock_pins] slow]
 set flops_extracted [mean_arrival [flop_sample] slow]
+set latest [tcl::mathfunc::max {*}[lmap pin [flop_clock_pins] { clock_arrival_late $pin slow }]]
 set pin_extracted [dict create]
 foreach pin [slice_clock_pins] { dict set pin_extracted $pin [clock_arrival $pin slow] }
 estimate_parasitics -placement
@@ -83,8 +93,23 @@ set pin_offsets [dict create]
 foreach pin [slice_clock_pins] { dict set pin_offsets $pin [expr {[dict get $pin_extracted $pin] - [clock_arrival $pin slow]}] }
 puts [format "CLOCK extracted against placement: slice pins %+.1f ps, top flops %+.1f ps" \
     [expr {$slice_extracted - $slice_placed}] [expr {$flops_extracted - $flops_placed}]]
+
+# LATEST TOP FLOP
+# The specification holds every sink to 600 ps of late arrival at SS. The trim sets the top
+# flops' mean, and the register tree spreads them around it: over 51 ps on release 1.4, where
+# the mean of 522 ps left the latest sink at 595.6 ps in flat timing, but over 72 ps on the
+# first release 1.5 top, whose latest sinks, the held entries of a merge node behind their
+# clock gate, reached 601.3 ps. The trim moves the whole register tree by the pads at
+# its root, so the mean's target comes down by what the latest sink on the extracted tree
+# (measured above) lies above 600 ps less a margin for the ECO stage's reroutes.
+set insertion_limit 600.0
+set insertion_margin 8.0
+set flop_lower [expr {max(0.0, $latest - $flops_extracted + $flop_latency - $insertion_limit + $insertion_margin)}]
+puts [format "CLOCK latest top flop %.1f ps late at SS with the mean at %.1f ps; the mean's target comes down by %.1f ps" \
+    $latest $flops_extracted $flop_lower]
 global_route -start_incremental
-trim_clock [expr {$slice_pin_latency - $slice_extracted + $slice_placed}] [expr {$flop_latency - $flops_extracted + $flops_placed}]
+trim_clock [expr {$slice_pin_latency - $slice_extracted + $slice_placed}] \
+    [expr {$flop_latency - $flop_lower - $flops_extracted + $flops_placed}]
 
 # The first routed top had its west slice pins 20 ps behind the east ones, so the two halves
 # of the trunk are balanced on the extracted offsets as well.
