@@ -79,13 +79,13 @@ $(FAC_BUILD)/cts/fac.odb: $(FAC_BUILD)/place/fac.odb $(FAC_LATE_FLOW) flow/fac_c
 	$(call layout_stage,fac_cts,$(FAC_BUILD)/logs/cts.log,$(FAC_VARS))
 	@cat $(FAC_BUILD)/cts/reports/summary.txt $(FAC_BUILD)/cts/reports/clock_latency.txt
 
-$(FAC_BUILD)/route/fac.odb: $(FAC_BUILD)/cts/fac.odb $(FAC_LATE_FLOW) flow/fac_route.tcl flow/clock_ndr.tcl flow/fac/clock.tcl flow/fac/repeaters.tcl
+$(FAC_BUILD)/route/fac.odb: $(FAC_BUILD)/cts/fac.odb $(FAC_LATE_FLOW) flow/fac_route.tcl flow/clock_ndr.tcl flow/fac/clock.tcl flow/fac/repeaters.tcl flow/fac/latest_flop.tcl
 	$(call layout_stage,fac_route,$(FAC_BUILD)/logs/route.log,$(FAC_VARS))
 	@cat $(FAC_BUILD)/route/reports/summary.txt $(FAC_BUILD)/route/reports/clock_latency.txt
 
 # ECO on the routed top: timed as sign-off times it, the last misses mended and routed in place.
 $(FAC_BUILD)/eco/fac.odb: $(FAC_BUILD)/route/fac.odb $(FAC_LATE_FLOW) $(FAC_VIEWS)/fac_slice_SS_bound.lib flow/fac_eco.tcl flow/fac/repeaters.tcl flow/crosstalk_space.tcl \
-		flow/crosstalk_drive.tcl flow/faster_cells.tcl flow/clock_routes.tcl flow/clock_ndr.tcl scripts/crosstalk_spef.py
+		flow/crosstalk_drive.tcl flow/faster_cells.tcl flow/clock_routes.tcl flow/clock_ndr.tcl flow/fac/latest_flop.tcl scripts/crosstalk_spef.py
 	$(call layout_stage,fac_eco,$(FAC_BUILD)/logs/eco.log,$(FAC_VARS))
 	@cat $(FAC_BUILD)/eco/reports/before.txt $(FAC_BUILD)/eco/reports/summary.txt
 

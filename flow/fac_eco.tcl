@@ -6,6 +6,7 @@ source flow/crosstalk_drive.tcl
 source flow/faster_cells.tcl
 source flow/fac/repeaters.tcl
 source flow/clock_routes.tcl
+source flow/fac/latest_flop.tcl
 set ::clock_tree_built 1
 set reports $build/eco/reports
 file mkdir $reports
@@ -158,6 +159,14 @@ if {$rerouted} {
     read_spef -corner slow $build/eco/${design}_check.spef
     read_spef -corner fast $build/eco/${design}_check.spef
 }
+
+# LATEST TOP FLOP
+# The route stage trims the register tree so that its latest flop lies 8 ps under the
+# specification's 600 ps, but this stage's reroutes can still lengthen a clock net: on the
+# top of 31b822c one of the tree's third level grew by 6.9 um, and the top flops' mean and
+# latest came 4.5 and 7.0 ps later than at the route stage. So the pads at the tree's root
+# take faster flavours here while the latest lies above 597 ps, before hold is read again.
+speed_tree_pads 597.0
 set_false_path -hold -to [all_outputs]
 set hold [sta::worst_slack -min -scene fast]
 puts [format "HOLD at FF on the routed extraction before the checkpoint: %.1f ps" $hold]

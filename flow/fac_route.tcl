@@ -2,6 +2,7 @@ source flow/corners.tcl
 source flow/fac/slice.tcl
 source flow/fac/clock_report.tcl
 source flow/fac/repeaters.tcl
+source flow/fac/latest_flop.tcl
 set ::clock_tree_built 1
 open_stage cts
 source flow/fac/clock.tcl
@@ -66,15 +67,6 @@ if {$worst < -0.06 * [get_property [get_clocks clk] period]} {
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt
 
-# Late arrival of the rising clock at a pin, in ps.
-proc clock_arrival_late {pin corner} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rising clock arrival at $pin"
-    }
-    return $late
-}
-
 # CLOCK ARRIVAL ON THE ROUTED TREE
 # Global routes price the clock nets loosely: they put the slice pins 68 ps and the top flops
 # 18 ps over the placement estimate, where extraction found 32 ps over and 1 ps under. So both
@@ -83,7 +75,7 @@ write_def $build/route/${design}_trim.def
 extract_routed $build/route/${design}_trim.def $build/route/${design}_trim.spef
 set slice_extracted [mean_arrival [slice_clock_pins] slow]
 set flops_extracted [mean_arrival [flop_sample] slow]
-set latest [tcl::mathfunc::max {*}[lmap pin [flop_clock_pins] { clock_arrival_late $pin slow }]]
+set latest [latest_top_flop]
 set pin_extracted [dict create]
 foreach pin [slice_clock_pins] { dict set pin_extracted $pin [clock_arrival $pin slow] }
 estimate_parasitics -placement
