@@ -229,30 +229,41 @@ proc trim_clock {slice_target flop_target} {
 # Routing can leave one half of the trunk slower than the other. The first repeater of each
 # half then takes the cell that brings the worst of its slice pins closest to the target, with
 # each pin estimated at placement and corrected by its measured offset, and the pad at the
-# trunk's root is trimmed again for the mean.
-proc balance_arms {target offsets} {
+# trunk's root is trimmed again for the mean. The halves of each half are balanced the same
+# way after them: on the top of 31b822c the two outer slices of each half came 18 to 20 ps
+# from the two inner ones, and u_slice0's flops lay 25.0 ps before their budget.
+proc balance_repeater {name target offsets} {
     global trunk_cells
+    set first [[ord::get_db_block] findInst $name]
+    if {$first eq "NULL"} { error "no trunk repeater $name" }
+    set pins [slice_pins_below [[$first findITerm Y] getNet]]
+    set best {}
+    foreach cell $trunk_cells {
+        $first swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set worst 0.0
+        foreach pin $pins {
+            set miss [expr {abs([clock_arrival $pin slow] + [dict get $offsets $pin] - $target)}]
+            set worst [expr {max($worst, $miss)}]
+        }
+        if {![llength $best] || $worst < [lindex $best 1]} { set best [list $cell $worst] }
+    }
+    $first swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    puts [format "CLOCK %s: %s, worst of %d slice pins %.1f ps from the target" $name [lindex $best 0] [llength $pins] [lindex $best 1]]
+}
+
+proc balance_arms {target offsets} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
         if {[string match clock_* [$inst getName]]} { unset_dont_touch [get_cells [$inst getName]] }
     }
     foreach side {west east} {
-        set first [$block findInst clock_trunk_${side}_1]
-        if {$first eq "NULL"} { error "no first repeater on the $side half of the trunk" }
-        set pins [slice_pins_below [[$first findITerm Y] getNet]]
-        set best {}
-        foreach cell $trunk_cells {
-            $first swapMaster [[ord::get_db] findMaster $cell]
-            estimate_parasitics -placement
-            set worst 0.0
-            foreach pin $pins {
-                set miss [expr {abs([clock_arrival $pin slow] + [dict get $offsets $pin] - $target)}]
-                set worst [expr {max($worst, $miss)}]
-            }
-            if {![llength $best] || $worst < [lindex $best 1]} { set best [list $cell $worst] }
+        balance_repeater clock_trunk_${side}_1 $target $offsets
+    }
+    foreach side {west east} {
+        foreach part {west east} {
+            balance_repeater clock_trunk_${side}_${part}_1 $target $offsets
         }
-        $first swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-        puts [format "CLOCK %s half: first repeater %s, worst pin %.1f ps from the target" $side {*}$best]
     }
     lassign [clock_roots] trunk_root
     remove_pads clock_trunk_pad $trunk_root
