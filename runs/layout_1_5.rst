@@ -80,6 +80,29 @@ The same repair with buffering left out (``size_failing_paths``, ``tools/flow_ho
 
 With sizing alone (same route database), the stage ended with 22,138 cells (6.8% over the plan): 3 drivers, 59 slew buffers and 393 hold buffers, and 478 cells changed to SLVT. Its own bound ended at -3.9 ps on setup at SS and -7.6 ps on hold at FF (data nets' coupling counted as nothing), and the nominal extraction gave +26.6 ps of setup at SS and +0.8 ps of hold at FF. The top flops' skew again grew, from 68.3 to 85.7 ps at SS. Timed on the route stage's and the ECO stage's extractions, every top flop's clock came later at the end of the ECO stage, by 15.5 ps on average, and the merge root's registers by up to 47.2 ps, which took the hold of ``exp_ready`` into the merge root's count from the stage's margin to +0.8 ps. The ECO stage reroutes the nets that it spaces, 1,000 or more on this top against about 420 on release 1.4's, and those of its buffers, and it does not trim the clock again afterwards; which reroute moved the register tree was not isolated. This is open.
 
+The ECO stage's register tree
+-----------------------------
+
+Cause. The router's incremental detailed routes load the wires already in the design and move sound ones to make way for the nets they route, clock nets among them; ``set_dont_touch`` keeps a net from the repairs, not from that. Read from the DEFs that the ECO stage of 71b5621 wrote between its steps (``clock_nets.txt`` of its crosstalk step, 694 nets), the clock nets' wire on M2 and M3 grew from 5,574 to 5,885 um while that on M6 and M7 fell by 167 um, and sixteen nets moved down by 5 to 36 um each: 8 of them after the first spacing round, 13 after the second, 15 after sizing and 16 after the slew repair. The merge root's branch, ``clknet_8_2__f_clk``, had 18 um more on M2 and M3 after the slew repair and 36 um more at the end: the last 18 um came from the last slew repair's reroute, after the stage's last look at hold.
+
+Change (5f19cd9, ``flow/clock_routes.tcl``). Before its first reroute the stage asks the routers to keep each clock net of the tree on the layers that carry its wire (a layer counts from 2 um or 5% of the net's length) and within 5% and 2 um of its length (``set_net_routing``); such nets are routed first and give way last. At the end the stage lists the clock nets that moved onto M2 and M3 by over 5 um or grew past their bound (``eco/reports/clock_routes.txt``). Where the last slew repair routes again, hold at FF is read once more on a new extraction, and the ends that miss are padded and routed in place.
+
+In the whole run of 5f19cd9 below, whose route stage wrote the same DEF as that of 71b5621, the stage with the held clock routes ended as follows (a trial of the same flow on the route database of 71b5621 wrote the same ECO DEF):
+
+================================================ ============== ==============
+ECO stage of the release 1.5 top                  71b5621        5f19cd9
+================================================ ============== ==============
+clock nets moved onto M2 and M3 by over 5 um      16             3
+clock wire on M2 and M3, change in all            +309.9 um      +26.1 um
+top flops' skew at SS / FF                        93.9 / 66.6    72.1 / 40.3
+hold buffers at the bound                         407            2
+cells (plan 20,722)                               22,297 (+7.6%) 21,851 (+5.4%)
+own bound, setup at SS / hold at FF               +10.5 / -0.0   +10.3 / +5.2
+setup at SS / hold at FF, extracted               +37.5 / -5.4   +29.3 / +10.1
+================================================ ============== ==============
+
+The route stage had left the skew at 69.2 ps at SS and 36.8 ps at FF. Of the three nets that still moved, the largest is ``clknet_0__08438_``, 9.8 um onto M2 and M3 and 3.1 um longer. The last slew repair found no pin over its limit, so the new hold step read the stage's own extraction: +10.1 ps at FF.
+
 Whole run of 71b5621
 --------------------
 
@@ -94,3 +117,39 @@ Timed on the route stage's and the ECO stage's extractions, the capture clock of
 A trial on the route database of this run put ``set_dont_touch`` on all 694 clock nets of the top for the whole ECO stage. The router moved the same net in the same way (the same wires after the drivers and after the SLVT step), and every figure of the stage up to its hold repair came out as in the run, so the trial was stopped there and the change was not kept. Nets under ``dont_touch`` are kept from the repairs, not from the router's rip-up. What is left to try is the router's own order (``detailed_route -first_nets`` gives the named nets the last say), or routing the moved clock nets again and trimming the tree at the end of the stage.
 
 In the run, at the time of this record: flat timing (``make flat-timing``) gave +37.6 ps of setup at SS and -5.4 ps of hold at FF in ``func`` (the same path), ``scan_en`` settling 2,752.9 ps after its budget at SS with +3,015.4 ps of setup and +40.4 ps of hold at FF in ``shift``; the top's sign-off had passed 21 groups and failed ``slack`` on hold (-5.39 ps at FF, 10 of 21,760 endpoints, into the merge root's held entries), with its later groups still running; the crosstalk bound's sessions were running. The rest of the run's results will be recorded here.
+
+Whole run of 5f19cd9
+--------------------
+
+``make signoff SIGNOFF_ARGS=--record`` started on a clean checkout of 5f19cd9 (empty build folder and home) at 01:28 UTC on 27 December 2026. Its slice and the top's stages up to the route stage came out as in the run of 71b5621 (the same slice, and the same route DEF of the top). Besides the run's own make, the later own checks were started by hand in the same checkout as soon as the top's final stage had ended, in two further makes with the same targets (``make -k fac-equiv fac-equiv-bad``; ``make -k -j2`` of the clock table, clock coupling, cell targets, hand-off, hand-off check, model check, hold classes and floorplan targets), and a third ran the simulations (``make -k slice-scan-sim fac-scan-sim fourstate saturation saturation-bad slice-sweep slice-sweep-bad admit-bench-bad``). The top's sign-off was then ended by the kernel for memory at 4,539 s, with three model check sessions of 6 GB each beside it, and we stopped the rest of the run there, since the clock table had already failed (below) and the flow was changed for it.
+
+- The slice: SIGNOFF PASS ``fac_slice``, 28 checks, with the figures of the run of 71b5621.
+- The top's ECO stage: the figures in the table of the section above; 21,851 cells.
+- The top's sign-off, up to its end: every group that reported passed (26 groups, ``antenna`` not applicable; ``slack`` with 36 of 36 items, ``electrical`` 13 of 13, ``frozen``, ``rebuilt``, ``lvs``, ``grid``, ``power``, ``macros``); ``drc`` and the groups after it had not reported.
+- Flat timing: +36.6 ps of setup at SS and +10.1 ps of hold at FF in ``func``; in ``shift``, ``scan_en`` reaches 54,992 pins and settles 2,756.4 ps after its budget at SS (1,445.6 ps at FF), with +3,012.2 ps of setup at SS and +38.2 ps of hold at FF on it.
+- Cell targets: PASS. The top has 21,851 cells, 5.4% over its derived plan of 20,722; the slice 25,382 (2.4% under 26,000) and the whole block 224,907 (0.9% over 223,000). SLVT 7.8%, 11.1% and 10.8% of cells, hold buffers 1.82%, 0.77% and 0.89% of cell area for the top, the slice and the whole. The bad cases failed as they must.
+- Clock table: FAIL. Every group lies within 25 ps of its budget and the spread over all 54,593 sinks is 84.5 ps, but the latest late arrival at SS is 601.3 ps against the specification's 600 ps: the held entries of ``u_merge.u_node_2_3`` behind their clock gate, whose branch passes the gate and two buffer levels after it. The top flops spread over 72.1 ps around a mean of 523.8 ps, where release 1.4's spread over 51.1 ps around 524.3 ps and left the latest sink at 595.6 ps. The bad case failed as it must.
+- Equivalence of the routed top with the RTL: equivalent, 1,735 of 1,735 points, in 7.8 s. Its bad case, the proof against the copy of the RTL with the old admission rule, found the difference at ``u_slice0.bc_admit`` on a run of 34 frames from the reset in 2,403 s of its 5,400 s, beside the top's sign-off and the timing sessions: the first whole run with the longer budget.
+- Scan shift simulations of both levels, the four-state check, the saturation bench, the slice sweep bench and the admission run on the old rule: passed, and their bad cases failed as they must, with the figures of release 1.4's run.
+- Not reached: the crosstalk bound past its four nominal sessions, the crosstalk bound's bad cases, the hold classes, the floorplan checks, the model check's comparison and the hand-off check.
+
+The clock table's insertion
+---------------------------
+
+Cause. The route stage trims the register tree's mean to the plan's 522 ps at SS, and the tree spreads the top flops around it: over 51.1 ps on release 1.4, where the latest sink came to 595.6 ps, but over 72 to 76 ps on the release 1.5 tops. Its latest sinks are the held entries of a merge node behind their clock gate, a branch through the gate and two buffer levels after it. The slices' sinks lie well under 600 ps.
+
+Trials, each in our working build with the committed flow named, from the clock tree stage's database of 5f19cd9's run (the same as that of its clean run):
+
+- 31b822c: the route stage's last trim lowers its target for the top flops' mean by what the latest top flop, late at SS on the extracted tree, lies above 592 ps. On this tree it lay at 548.7 ps with the mean at 475.1 ps before that trim, so the target came down by 3.6 ps, and the route stage ended with the top flops' mean at 516.8 ps (522.7 ps in 5f19cd9's run). The ECO stage then moved them again: one clock net of the tree's third level, ``clknet_3_0_0_clk``, grew from 93.2 to 100.1 um, past its held 5% and 2 um, and the top flops' mean and latest came 4.5 and 7.0 ps later than at the route stage (21,865 cells, setup +39.9 ps at SS, hold +9.3 ps at FF). ``make clock-table`` failed twice: the latest late arrival at 600.4 ps, and ``u_slice0``'s flops 25.0 ps before their budget (the check allows 25.0), with the trunk's slice pins between 281.0 and 313.4 ps: the two outer slices of each half lay 18 to 20 ps from the two inner ones. The arm balance of the route stage balances only the trunk's two halves.
+- 9c9ae7e: at the end of the ECO stage, the pads at the register tree's root take faster flavours, one step at a time, while the latest top flop lies above 597 ps. A flavour keeps the footprint and the pins, so no wire changes. On the ECO database of 31b822c one step (``clock_tree_pad_1`` from RVT to LVT) took the latest top flop from 600.6 to 592.6 ps in the stage's timing, with its worst setup and hold slack unchanged.
+- 1c9bf68: the arm balance also gives each quarter's first repeater the cell that brings the worse of its two slice pins closest to the target, after the halves.
+
+The layout of 1c9bf68
+~~~~~~~~~~~~~~~~~~~~~
+
+The same trial with all three changes, in our working build from the clock tree stage's database (the clock tree stage ran again, since the balance lives in its script, and gave the same tree):
+
+- The route stage's balance: after the first, the slice pins lay between 299.8 and 310.0 ps on the extraction, where they had spread over 31 ps; the second left each quarter's worse pin within 6.1 ps of the target on its estimate. The last trim's target for the top flops came down by 3.6 ps. The route stage ended with 21,643 cells, setup +5.4 ps at SS, hold +10.0 ps at FF and the top flops' mean at 516.7 ps.
+- The ECO stage: four clock nets moved onto M2 and M3 by over 5 um (6.7 um at most), and the latest top flop came to 605.6 ps in its timing. Two steps of the root pads took it to 592.8 ps. The stage ended with 21,867 cells, setup +29.0 ps at SS, hold +9.6 ps at FF, and the top flops' mean at 511.3 ps with a spread of 79.3 ps.
+- ``make clock-table``: PASS. Latest late arrival 592.7 ps, spread 79.3 ps over all 54,593 sinks, every instance within 10.8 ps of its budget (the top flops at -10.8 ps, the slice pins between 296.0 and 307.1 ps).
+- ``make cell-targets``: PASS. The top has 21,867 cells, 5.5% over its plan; the slice 25,382 and the whole block 224,923. SLVT 7.9%, 11.1% and 10.8%; hold buffers 1.82%, 0.77% and 0.89% of cell area.

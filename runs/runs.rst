@@ -144,6 +144,11 @@ slice SLVT, clock and data      fac        routed       -223.6   -         -147.
 1.5 top ECO, sizing finish      fac        ECO          +27.6    0         -4.9     -      -     4,405   layout_1_5
 1.5 make signoff 71b5621, PASS  fac_slice  sign-off     +34.1    0         +10.5    -      0     4,345   layout_1_5
 1.5 flat, 71b5621               fac        routed       +37.6    0         -5.4     -      -     -       layout_1_5
+1.5 make signoff 5f19cd9, ECO   fac        ECO          +29.3    0         +10.1    -      -     4,258   layout_1_5
+1.5 make signoff 5f19cd9, PASS  fac_slice  sign-off     +34.1    0         +10.5    -      0     4,345   layout_1_5
+1.5 flat, 5f19cd9               fac        routed       +36.6    0         +10.1    -      -     -       layout_1_5
+1.5 top ECO, 31b822c            fac        ECO          +39.9    0         +9.3     -      -     4,259   layout_1_5
+1.5 top ECO, 1c9bf68            fac        ECO          +29.0    0         +9.6     -      -     4,260   layout_1_5
 =============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
 
 ``release make`` is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout, whose whole sign-offs are release runs. The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed and placed pictures are made by ``make fac-route-picture``, ``make slice-route-picture``, ``make fac-picture`` and ``make slice-picture`` and reduced to 64 colours for this folder by ``make run-pictures``. Those here are of release 1.4's release run of bface5a.
