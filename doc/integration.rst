@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-BAMBERG-FAC (``fac``) is the flow-accounting cache of one port group. The processor carries two identical instances, each placed between the packet parser on its north side and the statistics export engine on its south side. It runs on one clock at 1.20 GHz and takes one descriptor in every cycle. Its behaviour at the ports is given in the interface specification, and its floorplan, clocking and budgets in the plan. Every figure marked as measured comes from the run named beside it. Where no run is named, it comes from release 1.4's ``make signoff`` run on a clean checkout of bface5a, whose layout is the one handed off (``runs/sweep_repair.rst``, section Release run). Main already carries the flow of release 1.5, a new layout of both levels with the same pins and outline (``runs/layout_1_5.rst``); its first whole run had not finished when these notes were last written, so none of its views is handed off and no figure here is from it.
+BAMBERG-FAC (``fac``) is the flow-accounting cache of one port group. The processor carries two identical instances, each placed between the packet parser on its north side and the statistics export engine on its south side. It runs on one clock at 1.20 GHz and takes one descriptor in every cycle. Its behaviour at the ports is given in the interface specification, and its floorplan, clocking and budgets in the plan. Every figure marked as measured comes from the run named beside it. Where no run is named, it comes from release 1.4's ``make signoff`` run on a clean checkout of bface5a, whose layout is the one handed off (``runs/sweep_repair.rst``, section Release run). Main already carries the flow of release 1.5, a new layout of both levels with the same pins and outline (``runs/layout_1_5.rst``); no whole run of it has finished, so none of its views is handed off and no figure here is from it.
 
 Changes in release 1.4
 ----------------------

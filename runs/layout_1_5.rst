@@ -89,17 +89,17 @@ Change (5f19cd9, ``flow/clock_routes.tcl``). Before its first reroute the stage 
 
 In the whole run of 5f19cd9 below, whose route stage wrote the same DEF as that of 71b5621, the stage with the held clock routes ended as follows (a trial of the same flow on the route database of 71b5621 wrote the same ECO DEF):
 
-================================================ ============== ==============
-ECO stage of the release 1.5 top                  71b5621        5f19cd9
-================================================ ============== ==============
-clock nets moved onto M2 and M3 by over 5 um      16             3
-clock wire on M2 and M3, change in all            +309.9 um      +26.1 um
-top flops' skew at SS / FF                        93.9 / 66.6    72.1 / 40.3
-hold buffers at the bound                         407            2
-cells (plan 20,722)                               22,297 (+7.6%) 21,851 (+5.4%)
-own bound, setup at SS / hold at FF               +10.5 / -0.0   +10.3 / +5.2
-setup at SS / hold at FF, extracted               +37.5 / -5.4   +29.3 / +10.1
-================================================ ============== ==============
+================================================ ================== ==================
+ECO stage of the release 1.5 top                 71b5621            5f19cd9
+================================================ ================== ==================
+clock nets moved onto M2 and M3 by over 5 um     16                 3
+clock wire on M2 and M3, change in all           +309.9 um          +26.1 um
+top flops' skew at SS / FF                       93.9 / 66.6        72.1 / 40.3
+hold buffers at the bound                        407                2
+cells (plan 20,722)                              22,297 (+7.6%)     21,851 (+5.4%)
+own bound, setup at SS / hold at FF              +10.5 / -0.0       +10.3 / +5.2
+setup at SS / hold at FF, extracted              +37.5 / -5.4       +29.3 / +10.1
+================================================ ================== ==================
 
 The route stage had left the skew at 69.2 ps at SS and 36.8 ps at FF. Of the three nets that still moved, the largest is ``clknet_0__08438_``, 9.8 um onto M2 and M3 and 3.1 um longer. The last slew repair found no pin over its limit, so the new hold step read the stage's own extraction: +10.1 ps at FF.
 
@@ -153,3 +153,20 @@ The same trial with all three changes, in our working build from the clock tree 
 - The ECO stage: four clock nets moved onto M2 and M3 by over 5 um (6.7 um at most), and the latest top flop came to 605.6 ps in its timing. Two steps of the root pads took it to 592.8 ps. The stage ended with 21,867 cells, setup +29.0 ps at SS, hold +9.6 ps at FF, and the top flops' mean at 511.3 ps with a spread of 79.3 ps.
 - ``make clock-table``: PASS. Latest late arrival 592.7 ps, spread 79.3 ps over all 54,593 sinks, every instance within 10.8 ps of its budget (the top flops at -10.8 ps, the slice pins between 296.0 and 307.1 ps).
 - ``make cell-targets``: PASS. The top has 21,867 cells, 5.5% over its plan; the slice 25,382 and the whole block 224,923. SLVT 7.9%, 11.1% and 10.8%; hold buffers 1.82%, 0.77% and 0.89% of cell area.
+- ``signoff run --only slack,electrical`` on the top: PASS, slack 36 of 36 items (setup +38.0 ps at SS, hold +9.7 ps at FF) and electrical 13 of 13. The run is no sign-off; the whole sign-off of both levels has not run on this layout.
+
+Crosstalk bound on the top of 31b822c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make crosstalk-bound`` ran in our working build on the top of 31b822c, whose register tree and trunk differ from those of 1c9bf68 (the root pads and the quarters' repeaters). Worst slack in ps from each session's summary (the bound's report needs all twelve, and the last, ``clock_shift_slow``, had not ended when this was written):
+
+========================= ========== ========== ==========
+check                     nominal    data       clock
+========================= ========== ========== ==========
+setup at SS, ``func``     +40.7      +8.5       -228.3
+setup at SS, ``shift``    +3,006.4   +2,184.3   not ended
+hold at FF, ``func``      +9.2       +5.1       -172.0
+hold at FF, ``shift``     +9.2       +5.1       -172.0
+========================= ========== ========== ==========
+
+The data bound, which release 1.4 missed by 24.6 ps on ``ex_sweep_done`` of slice 7, is met: the ECO stage's view of the slices at the bound judges what the flat check judges. The clock and data bound misses by more than on release 1.3 (-223.6 ps on setup, -147.8 ps on hold), though less on setup than on release 1.4 (-268.1 ps); it has no mend yet.

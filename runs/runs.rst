@@ -151,4 +151,4 @@ slice SLVT, clock and data      fac        routed       -223.6   -         -147.
 1.5 top ECO, 1c9bf68            fac        ECO          +29.0    0         +9.6     -      -     4,260   layout_1_5
 =============================== ========== ============ ======== ========= ======== ====== ===== ======= =================
 
-``release make`` is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout, whose whole sign-offs are release runs. The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed and placed pictures are made by ``make fac-route-picture``, ``make slice-route-picture``, ``make fac-picture`` and ``make slice-picture`` and reduced to 64 colours for this folder by ``make run-pictures``. Those here are of release 1.4's release run of bface5a.
+``release make`` is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout, whose whole sign-offs are release runs. The bench and mutant runs are in the mutants record. Sign-off's own figures for both levels are in ``signoff.csv`` beside this file, written by ``signoff run --record``. The routed and placed pictures are made by ``make fac-route-picture``, ``make slice-route-picture``, ``make fac-picture`` and ``make slice-picture`` and reduced to 64 colours for this folder by ``make run-pictures``. Those here are of the layout of 1c9bf68 in our working build (``layout_1_5.rst``, The layout of 1c9bf68); those of release 1.4's release run stand in this folder at bface5a.
