@@ -153,20 +153,38 @@ The same trial with all three changes, in our working build from the clock tree 
 - The ECO stage: four clock nets moved onto M2 and M3 by over 5 um (6.7 um at most), and the latest top flop came to 605.6 ps in its timing. Two steps of the root pads took it to 592.8 ps. The stage ended with 21,867 cells, setup +29.0 ps at SS, hold +9.6 ps at FF, and the top flops' mean at 511.3 ps with a spread of 79.3 ps.
 - ``make clock-table``: PASS. Latest late arrival 592.7 ps, spread 79.3 ps over all 54,593 sinks, every instance within 10.8 ps of its budget (the top flops at -10.8 ps, the slice pins between 296.0 and 307.1 ps).
 - ``make cell-targets``: PASS. The top has 21,867 cells, 5.5% over its plan; the slice 25,382 and the whole block 224,923. SLVT 7.9%, 11.1% and 10.8%; hold buffers 1.82%, 0.77% and 0.89% of cell area.
+- ``make flat-timing``: +24.7 ps of setup at SS and +9.7 ps of hold at FF in ``func``; in ``shift``, ``scan_en`` settles 2,755.8 ps after its budget at SS (1,434.8 ps at FF), with +3,025.7 ps of setup at SS and +35.6 ps of hold at FF on it. The top flops' clock comes about 10 ps earlier than in 5f19cd9's run, which takes that much setup from the paths out of the slices into the merge.
 - ``signoff run --only slack,electrical`` on the top: PASS, slack 36 of 36 items (setup +38.0 ps at SS, hold +9.7 ps at FF) and electrical 13 of 13. The run is no sign-off; the whole sign-off of both levels has not run on this layout.
 
 Crosstalk bound on the top of 31b822c
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make crosstalk-bound`` ran in our working build on the top of 31b822c, whose register tree and trunk differ from those of 1c9bf68 (the root pads and the quarters' repeaters). Worst slack in ps from each session's summary (the bound's report needs all twelve, and the last, ``clock_shift_slow``, had not ended when this was written):
+``make crosstalk-bound`` ran in our working build on the top of 31b822c, whose register tree and trunk differ from those of 1c9bf68 (the root pads and the quarters' repeaters), and gave CROSSTALK FAIL with 15,082 paths below a bound. Worst slack in ps (``build/fac/crosstalk/report.txt``; ">30" means no path within the 30 ps listed):
 
 ========================= ========== ========== ==========
 check                     nominal    data       clock
 ========================= ========== ========== ==========
-setup at SS, ``func``     +40.7      +8.5       -228.3
-setup at SS, ``shift``    +3,006.4   +2,184.3   not ended
+setup at SS, ``func``     >30        +8.5       -228.3
+setup at SS, ``shift``    >30        >30        >30
 hold at FF, ``func``      +9.2       +5.1       -172.0
 hold at FF, ``shift``     +9.2       +5.1       -172.0
 ========================= ========== ========== ==========
 
-The data bound, which release 1.4 missed by 24.6 ps on ``ex_sweep_done`` of slice 7, is met: the ECO stage's view of the slices at the bound judges what the flat check judges. The clock and data bound misses by more than on release 1.3 (-223.6 ps on setup, -147.8 ps on hold), though less on setup than on release 1.4 (-268.1 ps); it has no mend yet.
+The report's lines for ``func`` by class (nominal, data bound, clock and data bound):
+
+.. code-block:: text
+
+   CLASS func setup broadcast     >30   +11.0  -226.5 misses 1014
+   CLASS func setup merge         >30   +10.8  -228.3 misses 2303
+   CLASS func setup export        >30     >30   -67.2 misses 147
+   CLASS func setup slice         >30    +8.5   -24.4 misses 608
+   CLASS func setup scan          >30     >30     >30 misses 0
+   CLASS func setup other         >30   +11.0  -191.7 misses 82
+   CLASS func hold broadcast   +13.6    +9.5  -157.8 misses 1474
+   CLASS func hold merge       +19.0    +9.1  -172.0 misses 2892
+   CLASS func hold export      +23.4   +18.0   -53.4 misses 207
+   CLASS func hold slice       +14.5    +7.8    -4.4 misses 16
+   CLASS func hold scan         +9.2    +5.1  -112.4 misses 628
+   CLASS func hold other       +11.7   +10.1   -89.4 misses 161
+
+The worst paths on the clock and data bound run from ``u_slice3``'s export registers into the held entries of ``u_merge.u_node_2_3`` (setup: launch delta 144.7 ps, capture delta 120.9 ps; hold: 109.1 and 79.0 ps); the top trunk's stages add the most (up to 39.4 ps late at SS on ``clock_trunk_east_2_net``), and the trunk carries 66.1% of its wire capacitance as coupling. The data bound, which release 1.4 missed by 24.6 ps on ``ex_sweep_done`` of slice 7, is met in every class: the ECO stage's view of the slices at the bound judges what the flat check judges. The clock and data bound misses by more than on release 1.3 (-223.6 ps on setup, -147.8 ps on hold), though less on setup than on release 1.4 (-268.1 ps); it has no mend yet.
